@@ -1,0 +1,62 @@
+{
+  "top": "slioch_cpr",
+  "files": [
+    "rtl/cpr_sync.v",
+    "rtl/cpr_reset_sync.v",
+    "rtl/cpr_clock_gate.v",
+    "rtl/cpr_line_ram.v",
+    "rtl/cpr_deskew.v",
+    "rtl/cpr_reskew.v",
+    "rtl/cpr_angle_unit.v",
+    "rtl/cpr_angle_array.v",
+    "rtl/cpr_phase_delay.v",
+    "rtl/cpr_derotator.v",
+    "rtl/cpr_subcarrier.v",
+    "rtl/cpr_adder_tree.v",
+    "rtl/cpr_window.v",
+    "rtl/cpr_min_tree.v",
+    "rtl/cpr_argmin.v",
+    "rtl/cpr_unwrap.v",
+    "rtl/cpr_estimator.v",
+    "rtl/cpr_regport.v",
+    "rtl/cpr_regfile.v",
+    "rtl/cpr_mbist.v",
+    "rtl/cpr_tap.v",
+    "rtl/slioch_cpr.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "rp_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rp_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "slioch_cpr_tb",
+    "files": ["tb/slioch_cpr_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/phase_noise"],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=deskew +seed=2",
+      "+test=resets +seed=3",
+      "+test=config +seed=4",
+      "+test=regport +seed=5",
+      "+test=mbist +seed=6",
+      "+test=mbist +sram_fault=5 +seed=7",
+      "+test=tap +seed=8",
+      "+test=model_case"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cpr_model.py",
+  "macros": ["fakeregfile_64x64", "cpr_subcarrier"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slioch_cpr/settings.tcl", "sdc": ["constraints/slioch_cpr.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
