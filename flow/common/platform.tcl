@@ -1,0 +1,116 @@
+# ============================================================================
+# platform.tcl : ASAP7 views, corners and cell restrictions
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+# Corner of this session: ss (default) or ff
+set corner ss
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner [string tolower $::env(CORNER)]
+}
+set corner_tag [dict get {ss SS ff FF} $corner]
+
+# The constraints pick the SRAM derates by this role.
+set ::env(CORNER_ROLE) [dict get {ss slow ff fast} $corner]
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+set tech_lef   $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeregfile_64x64.lef]
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# LVT first, then SLVT. RVT and the SRAM-cell libraries are never read.
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+}
+
+# The macro has a typical view only; the constraints derate it per corner.
+lappend liberty_files $lib_dir/fakeregfile_64x64.lib
+
+proc read_timing_views {} {
+  foreach lib $::liberty_files {
+    read_liberty $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell restrictions
+# ----------------------------------------------------------------------------
+# Same bars as the platform: the small *xp* and *x1p* cells. Scan flops and
+# clock gates are placed only by the flow and the netlist, and DFFHQx4 has
+# no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc apply_cell_restrictions {} {
+  set cells {}
+  foreach pattern $::dont_use_cells {
+    set cells [concat $cells [get_lib_cells -quiet */$pattern]]
+  }
+  set_dont_use $cells
+}
+
+# ----------------------------------------------------------------------------
+# Grid and cells of the row
+# ----------------------------------------------------------------------------
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+set tap_cell     TAPCELL_ASAP7_75t_L
+set scan_flop    SDFHx1_ASAP7_75t_L
+set plain_flop   DFFHQNx1_ASAP7_75t_L
+set tracks_tcl   $platform_dir/openRoad/make_tracks.tcl
+set rc_tcl       $platform_dir/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+proc load_views {} {
+  read_physical_views
+  read_timing_views
+}
+
+# A checkpoint holds its own LEF views: read Liberty only before it.
+proc open_stage {path} {
+  read_timing_views
+  read_db $path
+  apply_cell_restrictions
+  source $::rc_tcl
+}
+
+proc save_stage {path_root} {
+  write_db  $path_root.odb
+  write_def $path_root.def
+}
+
+# Netlist for equivalence and simulation, without the taps and end caps
+proc save_netlist {path} {
+  write_verilog -remove_cells [list $::tap_cell] $path
+}
+
+proc thread_setting {} {
+  if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+    set_thread_count $::env(THREADS)
+  }
+}

@@ -1,0 +1,78 @@
+# ============================================================================
+# settings.tcl : layout settings of the subcarrier partition
+# ============================================================================
+
+set design                        cpr_subcarrier
+set build_dir                     build/cpr_subcarrier
+set sdc_file                      constraints/cpr_subcarrier.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_margin                   0.540
+set utilization_tolerance         0.005
+set placed_utilization_allowance  0.060
+
+# Center cells (flops as SDFHx1) until the top's netlist is synthesized
+set center_cell_area_estimate     2050.0
+
+# SRAM A of the deskew line goes to the north edge and SRAM B of the re-skew
+# line to the south edge, both mirrored so that their pins face east.
+set sram_master                   fakeregfile_64x64
+set sram_a_pattern                *deskew*
+set sram_b_pattern                *reskew*
+set sram_orientation              MY
+set macro_grid                    0.048
+set macro_halo_x                  2.160
+set macro_halo_y                  1.080
+set macro_channel_width           4.320
+set macro_channel_density         50
+
+set tap_distance                  25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_ns                  M5
+set pin_layer_ew                  M4
+set north_pins                    {rx_valid rx_data}
+set south_pins                    {tx_valid tx_data}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width                    0.018
+set strap_width                   0.120
+set strap_pitch                   2.592
+set sram_strap_width              0.312
+set sram_strap_pitch              2.688
+set sram_strap_offset             0.300
+set sram_straps                   3
+set supply_layer                  M5
+
+# Rows where the top's M6 straps cross the partition, from its lower edge:
+# VDD at offset + k pitch, VSS half a pitch above. The supply pins are M5
+# shapes at these rows only. The pitch is a multiple of the row height and
+# under the 13 um that the SRAMs need.
+set TOP_M6_PITCH                  12.960
+set TOP_M6_OFFSET                 3.240
+set TOP_M6_WIDTH                  0.288
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set min_signal_layer              M2
+set max_routing_layer             M5
+set place_density                 0.62
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains                   4
+set chain_column_width            3.0
+
+# ----------------------------------------------------------------------------
+# Repair and timing
+# ----------------------------------------------------------------------------
+set setup_margin                  0.0
+set wns_limit                     -50.0

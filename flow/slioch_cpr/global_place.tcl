@@ -1,0 +1,20 @@
+# ============================================================================
+# global_place.tcl : timing-driven global placement of the top
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/slioch_cpr/settings.tcl
+thread_setting
+
+open_top_stage $build_dir/scan_swap.odb
+read_sdc $sdc_file
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_wns
+report_tns
+report_design_area
+
+save_stage $build_dir/global_place

@@ -1,0 +1,112 @@
+# ============================================================================
+# settings.tcl : layout settings of the top level
+# ============================================================================
+
+set design         slioch_cpr
+set build_dir      build/slioch_cpr
+set partition      cpr_subcarrier
+set partition_dir  build/cpr_subcarrier
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set netlist        [env_or NETLIST $build_dir/synth.v]
+set partition_lef  [env_or PARTITION_LEF $partition_dir/$partition.lef]
+set partition_lib  [env_or PARTITION_LIB $partition_dir/${partition}_ss.lib]
+set sdc_file       [env_or SDC_FILE constraints/$design.func.sdc]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partitions west of the center are placed R0 and those east of it MY, so
+# that every partition's inner edge faces the center.
+set west_partitions   {u_sc0 u_sc1 u_sc2 u_sc3}
+set east_partitions   {u_sc4 u_sc5 u_sc6 u_sc7}
+set west_orientation  R0
+set east_orientation  MY
+set channel_min       2.160
+set macro_grid        0.048
+set partition_halo    1.080
+set tap_distance      25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_ns      M5
+set pin_layer_ew      M4
+set north_center_pins {clk rst_n}
+set west_pins         {rp_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# TOP_M6_PITCH is the partition's own TOP_M6_PITCH: its supply pins are M5
+# shapes at those rows only, and the grid below puts its M6 straps on the
+# pin rows that it finds in the partition's abstract.
+set TOP_M6_PITCH      12.960
+set rail_width        0.018
+set m5_width          0.120
+set m5_spacing        0.072
+set m5_pitch          5.400
+set m6_width          0.288
+set m7_width          0.544
+set m7_pitch          21.600
+set m8_width          1.600
+set m8_pitch          8.000
+set m9_width          1.600
+set m9_pitch          8.000
+
+# Middle band of the partitions (angle units): M6 rows split in three and
+# M7 straps at a third of theirs
+set band_fraction     0.5
+set band_m6_split     3
+set band_m7_split     3
+
+# Cut pitches that keep V6, V7 and V8 at the deck's spacing
+set cut_pitch_m6_m7   0.078
+set cut_pitch_m7_m8   0.078
+set cut_pitch_m8_m9   0.114
+
+# Bump array over the block: VDD and VSS alternate along and between rows
+set bump_pitch        50.0
+set bump_rows         3
+set bump_pad          16.0
+set bump_points       4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_signal_layer  M2
+set max_signal_layer  M7
+set min_clock_layer   M4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains of the top's own flops, by clock, on scan_in/scan_out[37:32]
+set scan_first_port   32
+set scan_chain_clocks {clk clk clk clk rp_clk tck}
+set scan_column_width 5.0
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density     0.64
+set setup_margin      0.0
+set port_buffer       BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+# The partition's timing view joins the kit's when the partition flow has
+# written it; until then the partitions are black boxes to the timer.
+proc open_top_stage {path} {
+  if {[file exists $::partition_lib]} {
+    read_liberty $::partition_lib
+  }
+  open_stage $path
+}
