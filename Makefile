@@ -1,0 +1,143 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and hand-off views
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+LEVELS    = cpr_subcarrier slioch_cpr
+PARTITION = cpr_subcarrier
+TOP       = slioch_cpr
+
+.PHONY: FORCE all synth function early ci signoff clean
+FORCE:
+
+all: synth $(PARTITION)-gpl
+
+# ----------------------------------------------------------------------------
+# Source lists
+# ----------------------------------------------------------------------------
+# The design files hold the one list of RTL sources of each level.
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+PARTITION_RTL = $(call json_files,designs/$(PARTITION).json)
+TOP_RTL       = $(call json_files,design.json)
+
+# ----------------------------------------------------------------------------
+# Content hash of stage inputs
+# ----------------------------------------------------------------------------
+# $(call stage_inputs,LEVEL,STAGE,FILES,SETTINGS) defines the rule of
+# build/LEVEL/STAGE.inputs.sha, which is rewritten only when the content of
+# FILES or the SETTINGS text changes. A stage that depends on it is redone
+# on a change of content, never on dates alone, so a checkout or a touch
+# that leaves the content as it was redoes nothing.
+define stage_inputs
+build/$(1)/$(2).inputs.sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(sort $(3)) /dev/null; printf '%s\n' '$(4)'; } | sha256sum | cut -c1-64 > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_SDC    = constraints/derates.sdc constraints/drivers.sdc
+
+$(eval $(call stage_inputs,$(PARTITION),synth,$(PARTITION_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
+  constraints/$(PARTITION).func.sdc constraints/$(PARTITION).sdc,$(SLOW_LIBS)))
+$(eval $(call stage_inputs,$(TOP),synth,$(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
+  constraints/$(TOP).func.sdc constraints/$(TOP).sdc,$(SLOW_LIBS) $(PARTITION)))
+
+# $(call synthesize,LEVEL,RTL,BLACK_BOXES)
+define synthesize
+build/$(1)/synth.v: build/$(1)/synth.inputs.sha
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) RTL_FILES="$(2)" BLACK_BOXES="$(3)" LIBERTY_FILES="$(SLOW_LIBS)" THREADS=$(THREADS) \
+	  $(SYNTH_RUN) $(SYNTH_SCRIPT) > build/$(1)/synth.log 2>&1 || { tail -30 build/$(1)/synth.log; exit 1; }; \
+	echo "$(1) synthesis: $$$$(( $$$$(date +%s) - start )) s"
+	@cat build/$(1)/synth_stats.txt
+build/$(1)/synth.sdc build/$(1)/synth_stats.txt: build/$(1)/synth.v ;
+$(1)-synth: build/$(1)/synth.v
+endef
+
+$(eval $(call synthesize,$(PARTITION),$(PARTITION_RTL),))
+$(eval $(call synthesize,$(TOP),$(TOP_RTL),$(PARTITION)))
+
+synth: $(addsuffix -synth,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Layout stages, checks and views
+# ----------------------------------------------------------------------------
+include flow/cpr_subcarrier.mk
+include flow/slioch_cpr.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence of the partition's placed netlist with its RTL
+# ----------------------------------------------------------------------------
+PARTITION_GPL = build/$(PARTITION)/scan_stitch.odb
+include tools/equivalence.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Sources only: lock, design files and the testbench
+$(addsuffix -function,$(LEVELS)): %-function:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff_$*_function
+
+# Constraints and taps before routing: the partition on its placed DEF, the
+# top on its synthesized netlist.
+$(PARTITION)-early: build/$(PARTITION)/scan_stitch.def
+	signoff run signoff/$(PARTITION).toml --early $< -j $(THREADS)
+
+$(TOP)-early: build/$(TOP)/synth.v
+	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
+
+function: $(addsuffix -function,$(LEVELS))
+early: $(addsuffix -early,$(LEVELS))
+
+# Whole sign-off of each level, partition first; it reads the layouts that
+# the flow has built.
+$(addsuffix -signoff,$(LEVELS)): %-signoff:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+signoff:
+	$(MAKE) $(PARTITION)-signoff
+	$(MAKE) $(TOP)-signoff
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs even where an earlier one failed; a step whose input is
+# missing fails in its turn.
+CI_STEPS = \
+  $(PARTITION)-function $(TOP)-function \
+  $(PARTITION)-synth $(TOP)-synth \
+  $(PARTITION)-gpl $(PARTITION)-equiv \
+  $(PARTITION)-early $(TOP)-early \
+  $(PARTITION)-check $(TOP)-check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
+	  fi; \
+	  echo "ci: $$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_*
+
+.PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -function,$(LEVELS)) $(addsuffix -early,$(LEVELS)) \
+  $(addsuffix -signoff,$(LEVELS))
