@@ -1,0 +1,231 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and access rules of Slioch-CPR
+.. ===========================================================================
+
+=====================
+Slioch-CPR interfaces
+=====================
+
+1. Top-level ports
+==================
+
+The ports of ``slioch_cpr`` are listed below by interface. Subcarrier k uses
+bits 64k to 64k+63 of each symbol bus and bit k of each valid bus.
+
+================ ====== ======= ======== ====================================================
+Port             Dir    Width   Clock    Function
+================ ====== ======= ======== ====================================================
+``clk``          in     1       \        core clock, 1.0 GHz
+``rst_n``        in     1       async    core reset, active low
+``rx_valid``     in     8       clk      symbol word valid, one bit per subcarrier
+``rx_data``      in     512     clk      four symbols per subcarrier
+``tx_valid``     out    8       clk      derotated word valid
+``tx_data``      out    512     clk      derotated symbols, 0 when not valid
+``rp_clk``       in     1       \        register port clock, 100 MHz
+``rp_rst_n``     in     1       async    register port reset, active low
+``rp_req``       in     1       rp_clk   access request
+``rp_write``     in     1       rp_clk   1 for a write
+``rp_addr``      in     8       rp_clk   word address
+``rp_wdata``     in     32      rp_clk   write data
+``rp_ack``       out    1       rp_clk   acknowledge
+``rp_rdata``     out    32      rp_clk   read data, valid while ``rp_ack`` is 1
+``tck``          in     1       \        test clock, 50 MHz at most
+``trst_n``       in     1       async    test reset, active low
+``tms``          in     1       tck      test mode select
+``tdi``          in     1       tck      test data in
+``tdo``          out    1       tck      test data out, changes on the falling edge
+``test_mode``    in     1       static   1 in scan test
+``scan_en``      in     1       static   1 while scan chains shift
+``scan_in``      in     38      shift    scan chain inputs
+``scan_out``     out    38      shift    scan chain outputs
+================ ====== ======= ======== ====================================================
+
+Input and output timing is given in the next table. Delays count from the
+mean clock arrival at the block's registers.
+
+================================== ============= ==============
+Ports                              Input delay   Output delay
+================================== ============= ==============
+``rx_valid``, ``rx_data``          400 ps        \
+``tx_valid``, ``tx_data``          \             450 ps
+``rp_*``                           5 ns          5 ns
+``tms``, ``tdi``, ``tdo``          10 ns         10 ns
+``scan_in``, ``scan_out`` (shift)  10 ns         10 ns
+================================== ============= ==============
+
+2. Symbol stream
+================
+
+A word is taken in every cycle in which its ``rx_valid`` bit is 1. There is no
+back-pressure. The same word leaves on ``tx_data`` exactly 67 cycles later with
+``tx_valid`` set, derotated by the estimate of its own time, unless one of the
+events below made it invalid. In a cycle in which ``tx_valid`` is 0, that
+subcarrier's 64 bits of ``tx_data`` are 0.
+
+A word leaves with ``tx_valid`` = 0 when any of the following holds:
+
+* its subcarrier's ``ENABLE`` bit was 0 when it reached the partition
+* its subcarrier's ``DESKEW`` or ``ENABLE`` value changed while the word was
+  held in either SRAM line (section 4.3)
+* a memory BIST run was active while it was held in either line, or it was
+  in a line when the run ended
+* ``rst_n`` was asserted while it was inside the block
+
+3. Register port
+================
+
+3.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge handshake,
+synchronous to ``rp_clk``:
+
+1. The host raises ``rp_req`` with ``rp_write``, ``rp_addr`` and, for a write,
+   ``rp_wdata``, and holds them until ``rp_ack`` rises.
+2. The block carries out the access and raises ``rp_ack``. For a read,
+   ``rp_rdata`` is valid from the same edge and stays valid while ``rp_ack``
+   is 1.
+3. The host lowers ``rp_req``.
+4. The block lowers ``rp_ack``. The host may raise the next request once it
+   sees ``rp_ack`` low.
+
+The request crosses into the core as a synchronized level, with address and
+data held by it. The acknowledge returns the same way. With ``clk`` at 1.0 GHz
+an access takes three to four ``rp_clk`` cycles from ``rp_req`` to ``rp_ack``
+and two to three more until ``rp_ack`` falls.
+
+3.2 Register map
+----------------
+
+The registers are 32 bits wide at word addresses. A read of an unmapped
+address returns 0. A write to an unmapped or read-only address is ignored and
+acknowledged like any other.
+
+======= ============ ==== ================ ===============================================================
+Address Name         Type Reset            Contents
+======= ============ ==== ================ ===============================================================
+0x00    ``ID``       RO   0x4350_5201      block identifier
+0x01    ``CONFIG``   RO   0x0000_1006      [15:8] N_ANGLES, [7:0] DIST_W
+0x02    ``ENABLE``   RW   0x0000_00FF      [7:0] subcarrier enable, bit k for subcarrier k
+0x03    ``STATUS``   RO   0x0000_0000      [0] BIST busy, [1] BIST done, [31:16] BIST fail flags
+0x04    ``PHASE``    RO   0x0000_0008      [5:0] current phase word {q, b}, [31] phase valid
+0x05    ``SCRATCH``  RW   0x0000_0000      [31:0] free for software
+0x08+k  ``DESKEW``   RW   0x0000_0000      [5:0] deskew of subcarrier k in cycles, 0 to 40
+======= ============ ==== ================ ===============================================================
+
+A value above 40 written to ``DESKEW`` is stored as 40. Bits that the table
+does not name read as 0 and ignore writes. Fail flag 16 + 2k + m belongs to
+partition k, with m = 0 for SRAM A (deskew line) and m = 1 for SRAM B (re-skew
+line).
+
+3.3 Requests that meet
+----------------------
+
+The outcome of each case in which accesses or events meet on one register or
+resource is given below.
+
+===================================================== =============================================================
+Case                                                  Outcome
+===================================================== =============================================================
+Write then read of one address, back to back          the read returns the written value
+Read then write of one address, back to back          the read returns the value before the write
+Write of ``DESKEW`` or ``ENABLE`` in traffic          section 4.3
+``rst_n`` asserted before the core acknowledges       the access waits and is carried out after the reset, on the
+                                                      register's reset value (a write lands, a read returns the
+                                                      reset value)
+``rst_n`` asserted after the core acknowledges        the handshake completes normally; a read returns the value
+                                                      read before the reset; a write is lost, because the register
+                                                      returns to its reset value
+``rp_rst_n`` asserted during an access                ``rp_ack`` falls at once; an access that the core already
+                                                      carried out stays done; the host starts again after the reset
+Access in the first ``rp_clk`` cycle after a reset    carried out normally
+===================================================== =============================================================
+
+4. Partition interface
+======================
+
+4.1 Ports
+---------
+
+The partition ``cpr_subcarrier`` has the ports below. Every input and output
+other than the clock and test pins has a port register. The inner edge faces
+the center region, east for ``u_sc0`` to ``u_sc3`` and west for ``u_sc4`` to
+``u_sc7``.
+
+================== ====== ============================= ======= ==================================
+Port               Dir    Width                         Edge    Function
+================== ====== ============================= ======= ==================================
+``clk``            in     1                             inner   core clock
+``rst_n``          in     1                             inner   synchronous reset from the top
+``cfg_enable``     in     1                             inner   subcarrier enable
+``cfg_deskew``     in     6                             inner   deskew in cycles
+``rx_valid``       in     1                             north   word valid
+``rx_data``        in     64                            north   four symbols
+``tx_valid``       out    1                             south   word valid
+``tx_data``        out    64                            south   derotated symbols
+``dist_valid``     out    1                             inner   distances valid
+``dist``           out    N_ANGLES x DIST_W             inner   distance of angle b in bits 6b+5:6b
+``phase_valid``    in     1                             inner   estimate valid
+``phase``          in     PHASE_W                       inner   phase word {q, b}
+``bist_active``    in     1                             inner   BIST owns the SRAMs
+``bist_write``     in     1                             inner   BIST write strobe
+``bist_read``      in     1                             inner   BIST read strobe
+``bist_addr``      in     6                             inner   BIST address
+``bist_data``      in     1                             inner   BIST data background
+``bist_compare``   in     1                             inner   compare the read data
+``bist_expect``    in     1                             inner   expected background
+``bist_fail``      out    2                             inner   sticky fail, [0] SRAM A, [1] SRAM B
+``test_mode``      in     1                             inner   scan test
+``scan_en``        in     1                             inner   scan shift
+``scan_in``        in     4                             inner   scan chain inputs
+``scan_out``       out    4                             inner   scan chain outputs
+================== ====== ============================= ======= ==================================
+
+4.2 Estimate and symbol timing
+------------------------------
+
+The cycle relations of doc/specification.rst sections 4 and 5 hold at the
+partition's ports: the distances of a word of aligned time t are at the
+distance port in cycle t + 10, and the phase for that word is taken at the
+phase port in cycle t + 23.
+
+4.3 Configuration changes in traffic
+------------------------------------
+
+A write of ``DESKEW`` k or ``ENABLE`` reaches the partitions' ``cfg_*`` ports
+through the core's pipeline registers. A partition that sees either value
+change clears both of its valid lines in that cycle. The words held in the
+lines then leave with ``tx_valid`` = 0, so no word leaves twice, out of order
+or with the wrong delay while ``tx_valid`` is 1. Words driven after the new
+value reached the partition's port register leave valid 67 cycles later as
+usual. A write that leaves the value unchanged does nothing.
+
+5. Test access port
+===================
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register.
+The instructions are listed below. Every other code selects BYPASS.
+
+=========== ======= ================ ==================================================
+Instruction Code    Data register    Contents
+=========== ======= ================ ==================================================
+IDCODE      0001    32 bits          0x1000_1001, selected in Test-Logic-Reset
+MBIST       1000    18 bits          capture: [0] done, [1] busy, [17:2] fail flags;
+                                     update: [0] start
+BYPASS      1111    1 bit            0
+=========== ======= ================ ==================================================
+
+Data shifts in and out least significant bit first. An Update-DR of the MBIST
+register with bit 0 set starts a run if no run is going. An Update-DR with
+bit 0 clear changes nothing, so a tester can poll done by scanning zeros. A
+start while a run is going is ignored. ``done`` stays 1 until the next start
+or a core reset. The fail flags are valid when ``done`` is 1.
+
+6. Memory BIST
+==============
+
+A run tests all sixteen macros with March C- (doc/specification.rst section
+7). While it runs, every partition's ``tx_valid`` is 0 and the estimate is
+held. After it ends, both valid lines of every partition have been cleared,
+and words driven afterwards leave valid as usual. A core reset aborts a run.
+A start request that reaches the core while ``rst_n`` is asserted is dropped.

@@ -1,0 +1,434 @@
+.. ===========================================================================
+.. specification.rst : Slioch-CPR block specification
+.. ===========================================================================
+
+==================================
+Slioch-CPR carrier phase recovery
+==================================
+
+1. Design
+=========
+
+Slioch-CPR recovers the carrier phase of eight 16-QAM subcarriers in a
+point-to-multipoint coherent receiver. Each subcarrier runs at 2 GBd in two
+polarizations, so every subcarrier delivers four complex symbols in each
+1.0 GHz cycle and the block carries 32 symbols per cycle (32 Gsymbol/s).
+
+Eight identical subcarrier partitions (``cpr_subcarrier``, instances ``u_sc0``
+to ``u_sc7``) deskew their symbols, measure the distance of one symbol per
+cycle to the constellation at every test angle, hold the symbols and derotate
+them. The top (``slioch_cpr``) adds the distances of all partitions, sums them
+over a window of eight cycles, picks the angle of least distance, unwraps it
+and broadcasts the phase back to every partition. All eight subcarriers come
+from one laser, so one estimate serves them all once their dispersion delays
+are cancelled.
+
+The estimator is the feedforward blind phase search (BPS) of T. Pfau,
+S. Hoffmann and R. Noé, "Hardware-Efficient Coherent Digital Receiver Concept
+With Feedforward Carrier Recovery for M-QAM Constellations", Journal of
+Lightwave Technology, 2009, section III (carrier recovery algorithm) and
+section IV (hardware implementation).
+
+The block also holds a register port on its own clock, a memory BIST
+controller for its sixteen SRAM macros and an IEEE 1149.1 test access port.
+
+2. Parameters and number formats
+================================
+
+The parameters below are fixed at RTL freeze. ``N_ANGLES`` may lie between 12
+and 20 and sets the size of the block, not its throughput.
+
+============== ========= =============================================
+Parameter      Value     Meaning
+============== ========= =============================================
+``N_ANGLES``   16        test angles (N)
+``DIST_W``     6         bits of one distance
+``DIST_SHIFT`` 3         right shift of the squared error before saturation
+``IDX_W``      4         bits of an angle index, ceil(log2 N)
+``PHASE_W``    6         phase word, quadrant (2 bits) and index
+============== ========= =============================================
+
+Subcarrier k uses ``rx_data[64k+63:64k]`` and ``tx_data[64k+63:64k]``. The
+word format is given in the next table. Symbol 0 is the earlier one.
+
+========== ====== ==================================
+Bits       Symbol Polarization
+========== ====== ==================================
+15:0       X0     X, first symbol
+31:16      X1     X, second symbol
+47:32      Y0     Y, first symbol
+63:48      Y1     Y, second symbol
+========== ====== ==================================
+
+Each symbol carries I in its low byte and Q in its high byte, in two's
+complement. The nominal 16-QAM levels are -72, -24, +24 and +72 on each axis.
+A corner point then has a magnitude of 102, so every constellation point fits
+in 8 bits at every carrier phase, with room for noise. The equalizer upstream
+saturates its outputs to -128 to +127.
+
+The test angles and their coefficients are
+
+    phi(b) = (b/N - 1/2) x pi/2,   b = 0 .. N-1
+
+    C(b) = round(128 cos phi(b)),  S(b) = round(128 sin phi(b))
+
+where round() rounds half away from zero. C and S are 9-bit signed
+constants.
+
+3. Algorithm
+============
+
+3.1 Distance at one test angle
+------------------------------
+
+Each cycle a partition takes one symbol x = I + jQ with its valid bit v. The
+angle unit for index b computes, with >>> an arithmetic right shift:
+
+1. yI = (I C(b) - Q S(b) + 64) >>> 7 and yQ = (I S(b) + Q C(b) + 64) >>> 7
+2. on each axis the nearest level: -72 below -48, -24 from -48 up to 0,
+   +24 from 0 up to 48, +72 from 48 up
+3. eI = yI - level(yI) and eQ = yQ - level(yQ)
+4. d = min(2^DIST_W - 1, (eI^2 + eQ^2) >> DIST_SHIFT), and d = 0 when v = 0
+
+An invalid symbol therefore gives zero distance at every angle and does not
+bias the minimum.
+
+3.2 Estimate
+------------
+
+The top adds the distances of the eight partitions for each angle and sums
+the result over the eight latest cycles, W(b). The estimate is the index b* of
+the least W(b), the lowest index on a tie. The window is valid when any
+partition delivered a valid distance in any of the eight cycles. The window
+therefore holds up to 64 symbols, four from each polarization of each
+subcarrier.
+
+3.3 Unwrap
+----------
+
+BPS finds the phase modulo pi/2. The unwrap keeps a quadrant count q (two
+bits, modulo 4) and the last index b_last, reset to q = 0 and b_last = N/2
+(phase 0). For each valid window, with delta = b* - b_last as a signed
+integer:
+
+* if delta < -N/2 (the index moved down by more than N/2), q = q + 1
+* if delta >= N/2 (the index moved up by N/2 or more), q = q - 1
+* b_last = b*
+
+An invalid window holds q and b_last. The phase word is {q, b_last}, and
+phase_valid is the window's valid bit. The unwrap closes in one cycle.
+
+3.4 Derotation
+--------------
+
+Every word is derotated by the estimate of its own time. For the phase word
+{q, b} each of its four symbols becomes
+
+    zI = (I C(b) - Q S(b) + 64) >>> 7,  zQ = (I S(b) + Q C(b) + 64) >>> 7
+
+followed by a rotation by q x pi/2, (zI, zQ), (-zQ, zI), (-zI, -zQ) or
+(zQ, -zI) for q = 0 to 3, and saturation of each part to -128 to +127.
+``tx_data`` of a subcarrier is 0 in every cycle in which its ``tx_valid`` is
+0.
+
+4. Partition pipeline
+=====================
+
+A signal driven in cycle c is sampled at the rising edge that ends cycle c,
+and a register loaded at that edge holds it in cycle c + 1. A word driven on
+``rx_data`` in cycle c of a subcarrier with deskew d (``cfg_deskew``, 0 to 40)
+has the aligned time t = c + d. All subcarriers see the same laser phase at
+the same aligned time. The stages of the partition are listed below with the
+cycle in which each holds that word.
+
+================================= ======================== ============
+Stage                             Module                   Cycle
+================================= ======================== ============
+input port register               ``cpr_subcarrier``       c + 1
+deskew line, SRAM A               ``cpr_deskew``           t + 3
+symbol select                     ``cpr_angle_array``      t + 4
+angle units                       ``cpr_angle_unit``       t + 9
+distance port register            ``cpr_subcarrier``       t + 10
+phase port register               ``cpr_phase_delay``      t + 23
+phase delay line, 40 - d          ``cpr_phase_delay``      c + 63
+re-skew line, SRAM B              ``cpr_reskew``           c + 63
+derotator                         ``cpr_derotator``        c + 66
+output port register              ``cpr_subcarrier``       c + 67
+================================= ======================== ============
+
+Every word leaves exactly 67 cycles after it was driven, whatever its
+subcarrier's deskew, so the output keeps the skew that the input had.
+
+The symbol select stage takes X0 when t is even and Y0 when t is odd. Cycles
+are numbered from reset as section 6.3 states.
+
+The deskew line delays by d + 2 cycles. The SRAM wrapper adds no register on
+the read data, so d + 2 at d = 0 is the shortest delay that never reads the
+address being written. The re-skew line is written with the deskewed words in
+cycle t + 3 and read 60 - d cycles later, so its delay r = Le + 40 - d never
+exceeds 60 of its 64 words. Le = 20 is the latency from a word leaving the
+deskew line to the estimate of its own time at the phase port register. It
+holds the symbol select and angle units (7 cycles), the later half of the
+window (4 cycles) and the estimate loop (9 cycles). Le must not exceed 23.
+
+Each SRAM line has a one-bit valid line in flip-flops beside it, on the same
+write and read pointers, because the 64-bit word has no room for the valid
+bit. A word is valid when ``rx_valid`` and the partition's ``cfg_enable`` are
+both 1.
+
+5. Estimate loop
+================
+
+The estimate loop runs from a partition's distance port register to the phase
+port register of every partition. The specification bounds it at 11 cycles
+and the design uses 9. The registers are listed below, counted from the
+distance port register.
+
+===== ======================================================================
+Cycle Register
+===== ======================================================================
+0     partition distance port register
+1     top distance input register, after up to 280 um of wire on M6
+2, 3  eight-way adder tree for each angle
+4     window sum over the last eight cycles for each angle
+5, 6  minimum over the angles with its index
+7     unwrap against the last estimate
+8     phase output registers, one copy for each partition
+9     partition phase port register
+===== ======================================================================
+
+The window register in cycle n holds the tree outputs of cycles n - 8 to
+n - 1, which cover aligned times n - 21 to n - 14. The phase port register in
+cycle t + 23 thus holds the estimate over aligned times t - 3 to t + 4,
+centered on the word of aligned time t.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The three clocks are asynchronous to each other.
+
+=========== ========= ================================================
+Clock       Period    Domain
+=========== ========= ================================================
+``clk``     1.000 ns  datapath, estimator, register file, memory BIST
+``rp_clk``  10 ns     register port front end
+``tck``     20 ns     test access port
+=========== ========= ================================================
+
+6.2 Resets
+----------
+
+Every reset is active low and asynchronous at its pin. A two-flop reset
+synchronizer in its own domain asserts it at once and releases it on a clock
+edge. The logic behind it resets synchronously, because the kit's scan
+flip-flops have no asynchronous reset. The exceptions are the reset
+synchronizers themselves and the test access port, whose state, instruction
+and start request clear asynchronously from ``trst_n`` so that they clear
+with ``tck`` stopped.
+
+Each reset alone has the effect given in the next table, with its minimum
+length. The lengths cover the longest pipeline that each reset must flush and
+three periods of each clock that it hands off to.
+
+============ ========================================================= ================================
+Reset        Effect when asserted alone                                Minimum length
+============ ========================================================= ================================
+``rst_n``    clears the datapath control, both valid lines of every    100 ``clk`` cycles
+             partition, the estimator (phase back to 0), the register
+             file (reset values), the memory BIST (a run is aborted,
+             done and fail flags clear). tx_valid is 0 until valid
+             words driven after the reset have passed the pipeline.
+             The register-port acknowledge and read-data hold register
+             are not cleared.
+``rp_rst_n`` clears the register port front end: ``rp_ack`` low, no       4 ``rp_clk`` periods (40 ns)
+             request forwarded. The core's registers keep their values.
+``trst_n``   clears the test access port to Test-Logic-Reset with          3 ``tck`` periods (60 ns)
+             IDCODE selected, and withdraws a start request not yet
+             taken. A running BIST is not stopped.
+============ ========================================================= ================================
+
+No port accepts a transfer while the logic behind it is in reset. A register
+access that reaches the core while ``rst_n`` is asserted waits, and is
+carried out when the reset ends. An access that the core has acknowledged
+always completes its handshake with its read data, because the acknowledge
+follows the synchronized request and the read data stays in a register that
+``rst_n`` does not clear. A register written before a core reset holds its
+reset value afterwards.
+
+6.3 Reset timing and cycle numbering
+------------------------------------
+
+The top synchronizes ``rst_n`` with two flip-flops and passes the
+synchronized reset to every partition through two pipeline registers of equal
+depth, where it is registered once more at the partition's port. Edge 0 is the
+first rising edge of ``clk`` at which the first synchronizer flip-flop samples
+``rst_n`` high, and cycle n is the period after edge n. The top's own logic
+leaves reset in cycle 1 and the partitions' logic in cycle 4. Section 4's
+cycle and symbol select rule use this numbering.
+
+6.4 Modes
+---------
+
+Each level has three modes.
+
+========= ============================================ ================================================
+Mode      Clocks                                       Held inputs
+========= ============================================ ================================================
+``func``  ``clk`` 1 ns, ``rp_clk`` 10 ns, ``tck`` 20 ns ``test_mode`` = 0, ``scan_en`` = 0
+``shift`` every clock 20 ns                            ``test_mode`` = 1, ``scan_en`` = 1
+``mbist`` as ``func``                                  as ``func``, the SRAM wrappers' BIST select at 1
+========= ============================================ ================================================
+
+In ``shift`` the tester drives each clock pin at 50 MHz. A chain never mixes
+clock domains, so no lockup latch is needed.
+
+7. Memories and memory BIST
+===========================
+
+Each partition holds two ``fakeregfile_64x64`` macros of the ASAP7 platform,
+64 words of 64 bits with separate write and read clocks, both on ``clk``. They
+measure 8.36 x 28 um and have every pin on the left edge on M4. Each stands
+behind the wrapper ``cpr_line_ram``, which holds the valid line, the BIST input
+multiplexer and the read comparator. A read of the address being written in
+the same cycle returns an unknown word.
+
+The platform's Liberty view of the macro is typical only (0.7 V, 25 C). The
+kit's flip-flops are about 1.45 times slower at the slow corner and 0.75 times
+as fast at the fast corner as at typical, so the constraints derate the macro
+by those ratios (late at the slow corner, early at the fast one). This exceeds
+the 10% floor for a view that is typical only. Every figure that rests on this
+view is an estimate.
+
+The memory BIST runs March C- on all sixteen macros at once at the core clock:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with
+all-zero and all-one words. Each operation takes one cycle, a read and then the
+write of the same address in the next, so a run takes 640 cycles plus the
+pipeline. March tests are described in "Programmable Built-In Self-Test
+Scheme for the Trimming and Testing of STT-MRAMs", chapter on march test
+algorithms, and in "Testing and Yield Enhancement Methods for Nonvolatile
+Random Access Memories", chapter on memory fault models and march tests.
+
+The controller broadcasts address, data background and the read, write and
+compare strobes to every partition through port registers. Each wrapper
+compares its read data with the expected word and keeps a sticky fail flag,
+returned on ``bist_fail``. While a run owns the SRAMs, the valid bits read from
+both lines are forced to 0, so ``tx_valid`` is 0 and the estimator sees no
+valid distance and holds its estimate. Both lines are cleared when the run
+ends, so no word read during the run leaves valid.
+
+8. Test
+=======
+
+Scan is inserted by the flow. Flip-flops are swapped for SDFHx1 after the
+floorplan and stitched by location after a first global placement. Each
+partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top
+has four ``clk`` chains, one ``rp_clk`` chain and one ``tck`` chain on
+``scan_in[37:32]`` and ``scan_out[37:32]``, and connects the partitions'
+chains to ``scan_in[31:0]`` and ``scan_out[31:0]``, four for each partition in
+order. No chain ends on the first stage of a synchronizer. Clock gates are
+ICGx1 cells behind the wrapper ``cpr_clock_gate``, with their test enable on
+``scan_en``. ``test_mode`` bypasses the reset synchronizers so that the tester
+controls every reset.
+
+The test access port has a 4-bit instruction register with IDCODE, MBIST and
+BYPASS. Its MBIST data register holds a start bit. Only an Update-DR that
+loads the start bit as 1 starts a run, so a status scan that shifts in 0 leaves
+the run alone. Capture-DR returns done, busy and the sixteen fail flags
+through synchronizers. doc/interface.rst gives the codes and bit positions.
+
+9. Floorplan
+============
+
+The die is a 5:1 strip. West to east it holds ``u_sc0`` to ``u_sc3`` (placed
+R0), the center region with the top's own logic, and ``u_sc4`` to ``u_sc7``
+(placed MY), in one row with channels of at most 10 um. The center sits where
+the distances meet and the phase starts, so no distance or phase wire is longer
+than half the strip.
+
+With partitions of height H and area A at 52% utilization, a center of area C
+and ten gaps (eight channels g of at most 10 um and two end gaps e), the strip
+closes when
+
+    W = 8 A/H + C/H + 8 g + 2 e = 5 (H + 2 e)
+
+The areas are counted from the first synthesis with every flip-flop counted as
+SDFHx1 (0.3645 um2), because the scan swap comes after the floorplan. The
+outline derived from the synthesized netlist is given in section 9.1.
+
+9.1 Outline
+-----------
+
+The figures below come from the first synthesis at ``N_ANGLES`` = 16 and are
+filled in by the floorplan run that section runs/ records.
+
+.. include:: outline.rst
+
+Inside a partition, SRAM A and the input registers sit near the north edge,
+the angle units fill a middle band of about half the partition's height, and
+SRAM B, the phase delay and the derotator sit near the south edge. The top
+routes its distance, phase, control, BIST and scan wires east and west on M6
+over the partitions, spread over the whole height and interleaved with the M6
+power straps at a fixed ratio.
+
+10. Power grid and IR budget
+============================
+
+Static IR drop may not exceed 3% of the supply on any rail at 1.25 times the
+power of the power-virus workload. Static drop is linear in current, so this
+is 2.4% at power-virus power, the power that sign-off computes. The drops of
+the two levels add, so the budget is shared out as the next table gives.
+
+========================================= ================= =======================================
+Level                                     Limit at 1x power Reason
+========================================= ================= =======================================
+partition, M5 supply pins to cells        0.6%              rails and M5 straps only
+top, bumps to partition supply pins       1.8%              three bump rows across the strip
+========================================= ================= =======================================
+
+Each SRAM counts 3 mW on the power-virus workload. 3 mW in 8.36 x 28 um is
+about 13 W/mm2. Through plain 0.12 um M5 straps at a 2.976 um pitch fed at both
+ends, the drop in the middle of a macro would be about 19 mV (2.8% at 0.63 V),
+far over the partition's share. The M5 straps over each SRAM are therefore
+widened, and the top's M6 straps of both rails cross it at a pitch of 13 um or
+less. The partition's supply pins are M5 shapes only at the rows where the
+top's M6 straps cross, so that the partition's own analysis and the top's are
+fed at the same points and their drops add.
+
+The top adds M6 and M7 straps, denser over the partitions' middle band, and
+wide M8 and M9 straps, fed from the bumps of a 50 um array over the block. The
+strip holds three bump rows, with VDD and VSS alternating along each row and
+from row to row.
+
+11. Timing budgets
+==================
+
+The top's port budgets are the specification's: 400 ps input delay on the
+symbols, 450 ps output delay to the FEC decoder and 5 ns on the register port.
+The partition's budgets are derived from the strip, so that a partition
+register, the top's wire and a top register fit in one period with 30 ps of
+uncertainty. They are input and output delays, the share of the period taken
+outside the partition.
+
+=================================== ================ ================================================
+Partition ports                     Delay            Reason
+=================================== ================ ================================================
+``rx_*`` in                         0.55 ns          the top's 400 ps, skew across the hierarchy, channel
+``tx_*`` out                        0.60 ns          the top's 450 ps, skew across the hierarchy, channel
+``dist*``, ``bist_fail`` out        0.65 ns          up to 280 um of M6 and a top register
+``phase*``, ``cfg_*``, ``bist_*``,  0.65 ns          the same wire from the center
+``rst_n`` in
+=================================== ================ ================================================
+
+Every budget counts from the mean clock arrival at the registers of its own
+level. The top's clock tree starts each partition's ``clk`` pin early by that
+partition's own insertion delay, so that the partitions' registers and the
+top's share one mean arrival and the skew across the hierarchy stays within
+100 ps. Only LVT and SLVT cells are used, and SLVT cells are at most 32% of all
+instances.
+
+All timing holds at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation and 30 ps setup uncertainty, and hold also at the fast corner with
+10 ps uncertainty.
