@@ -233,22 +233,29 @@ Each reset alone has the effect given in the next table, with its minimum
 length. The lengths cover the longest pipeline that each reset must flush and
 three periods of each clock that it hands off to.
 
-============ ========================================================= ================================
-Reset        Effect when asserted alone                                Minimum length
-============ ========================================================= ================================
-``rst_n``    clears the datapath control, both valid lines of every    100 ``clk`` cycles
-             partition, the estimator (phase back to 0), the register
-             file (reset values), the memory BIST (a run is aborted,
-             done and fail flags clear). tx_valid is 0 until valid
-             words driven after the reset have passed the pipeline.
-             The register-port acknowledge and read-data hold register
-             are not cleared.
-``rp_rst_n`` clears the register port front end: ``rp_ack`` low, no       4 ``rp_clk`` periods (40 ns)
-             request forwarded. The core's registers keep their values.
-``trst_n``   clears the test access port to Test-Logic-Reset with          3 ``tck`` periods (60 ns)
-             IDCODE selected, and withdraws a start request not yet
-             taken. A running BIST is not stopped.
-============ ========================================================= ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 26
+
+   * - Reset
+     - Effect when asserted alone
+     - Minimum length
+   * - ``rst_n``
+     - Clears the datapath control, both valid lines of every partition, the
+       estimator (phase back to 0), the register file (reset values) and the
+       memory BIST (a run is aborted, done and fail flags clear). tx_valid is 0
+       until valid words driven after the reset have passed the pipeline. The
+       register-port acknowledge and read-data hold register are not cleared.
+     - 100 ``clk`` cycles
+   * - ``rp_rst_n``
+     - Clears the register port front end. ``rp_ack`` falls and no request is
+       forwarded. The core's registers keep their values.
+     - 4 ``rp_clk`` periods (40 ns)
+   * - ``trst_n``
+     - Clears the test access port to Test-Logic-Reset with IDCODE selected,
+       and withdraws a start request not yet taken. A running BIST is not
+       stopped.
+     - 3 ``tck`` periods (60 ns)
 
 No port accepts a transfer while the logic behind it is in reset. A register
 access that reaches the core while ``rst_n`` is asserted waits, and is
@@ -274,13 +281,13 @@ cycle and symbol select rule use this numbering.
 
 Each level has three modes.
 
-========= ============================================ ================================================
-Mode      Clocks                                       Held inputs
-========= ============================================ ================================================
-``func``  ``clk`` 1 ns, ``rp_clk`` 10 ns, ``tck`` 20 ns ``test_mode`` = 0, ``scan_en`` = 0
-``shift`` every clock 20 ns                            ``test_mode`` = 1, ``scan_en`` = 1
-``mbist`` as ``func``                                  as ``func``, the SRAM wrappers' BIST select at 1
-========= ============================================ ================================================
+========= ============================================== ================================================
+Mode      Clocks                                         Held inputs
+========= ============================================== ================================================
+``func``  ``clk`` 1 ns, ``rp_clk`` 10 ns, ``tck`` 20 ns   ``test_mode`` = 0, ``scan_en`` = 0
+``shift`` every clock 20 ns                              ``test_mode`` = 1, ``scan_en`` = 1
+``mbist`` as ``func``                                    as ``func``, the SRAM wrappers' BIST select at 1
+========= ============================================== ================================================
 
 In ``shift`` the tester drives each clock pin at 50 MHz. A chain never mixes
 clock domains, so no lockup latch is needed.
@@ -361,10 +368,22 @@ outline derived from the synthesized netlist is given in section 9.1.
 9.1 Outline
 -----------
 
-The figures below come from the first synthesis at ``N_ANGLES`` = 16 and are
-filled in by the floorplan run that section runs/ records.
+The outline below was derived from the synthesis at ``N_ANGLES`` = 20 and
+placed in run r03 (runs/r03_placement.rst). The partition holds 2,120.6 um2 of
+cells with flip-flops counted as SDFHx1 and 468.2 um2 of SRAMs with their
+halos, so its core is 4,978 um2 at 52%. The center's own cells take 1,933.8
+um2, so the center region needs 3,719 um2. The equation then gives H = 98.8 um,
+rounded to whole rows.
 
-.. include:: outline.rst
+===================== ============================= ============================
+Region                Outline                       Utilization
+===================== ============================= ============================
+partition, eight      52.164 x 98.550 um            52.0% sized, 53.6% placed
+center                37.7 x 98.6 um                52% sized, 56.0% placed
+channels              9.85 to 9.90 um               \
+end gaps              5.0 um                        \
+die                   544.050 x 108.810 um (5:1)    \
+===================== ============================= ============================
 
 Inside a partition, SRAM A and the input registers sit near the north edge,
 the angle units fill a middle band of about half the partition's height, and
