@@ -48,5 +48,25 @@ the east edge (``make cpr_subcarrier-check-bad``) and failed on its pin-side
 item, as it should. The top's check was run once on a DEF with ``u_sc5``
 turned to R0 and an rx pin moved, and failed on five items.
 
+Excerpt of the top's worst path (build/slioch_cpr/place_timing.rpt), the
+comparison chain of the argmin's first stage:
+
+.. code-block:: text
+
+   Startpoint: u_estimator.u_window.window_q[169]$_SDFF_PP0_
+   Endpoint: u_estimator.u_argmin.g_group[1].g_real.index_q[0]$_DFF_P_
+     3    3.98   61.21   77.19   77.19 ^ window_q[169]/QN (SDFHx1_ASAP7_75t_L)
+     9    6.54   42.94   55.55  561.96 v _12795_/Y (OA332x2_ASAP7_75t_SL)
+     4    3.62   32.17   48.03  778.26 v _13413_/Y (OA332x2_ASAP7_75t_SL)
+                                 83.9   slack (MET)
+
+Excerpt of the partition's worst path (build/cpr_subcarrier/place_timing.rpt):
+
+.. code-block:: text
+
+   Startpoint: u_angle_array.symbol[9]$_DFF_P_
+   Endpoint: u_angle_array.g_angle[0].u_unit.rotated_q[7]$_DFF_P_
+                                 38.05   slack (MET)
+
 Not run at this stage: clock tree, routing, extraction and every sign-off check
 that needs them.
