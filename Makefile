@@ -77,6 +77,12 @@ include flow/cpr_subcarrier.mk
 include flow/slioch_cpr.mk
 
 # ----------------------------------------------------------------------------
+# The project's own checks beside the sign-off command
+# ----------------------------------------------------------------------------
+include tools/checks.mk
+include checks/checks.mk
+
+# ----------------------------------------------------------------------------
 # Equivalence of the partition's placed netlist with its RTL
 # ----------------------------------------------------------------------------
 PARTITION_GPL = build/$(PARTITION)/scan_stitch.odb
@@ -108,6 +114,7 @@ $(addsuffix -signoff,$(LEVELS)): %-signoff:
 signoff:
 	$(MAKE) $(PARTITION)-signoff
 	$(MAKE) $(TOP)-signoff
+	$(MAKE) own-checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -119,7 +126,8 @@ CI_STEPS = \
   $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
-  $(PARTITION)-check $(TOP)-check
+  $(PARTITION)-check $(TOP)-check \
+  check-xprop check-loop check-loop-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
