@@ -93,7 +93,7 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 # Sources only: lock, design files and the testbench
 $(addsuffix -function,$(LEVELS)): %-function:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff_$*_function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_$*_function
 
 # Constraints and taps before routing: the partition on its placed DEF, the
 # top on its synthesized netlist.

@@ -44,7 +44,9 @@
       "+test=mbist +seed=6",
       "+test=mbist +sram_fault=5 +seed=7",
       "+test=tap +seed=8",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=mbist +sram_fault=12 +seed=9",
+      "+test=mbist +sram_fault=11 +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
