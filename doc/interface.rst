@@ -90,9 +90,11 @@ synchronous to ``rp_clk``:
    sees ``rp_ack`` low.
 
 The request crosses into the core as a synchronized level, with address and
-data held by it. The acknowledge returns the same way. With ``clk`` at 1.0 GHz
-an access takes three to four ``rp_clk`` cycles from ``rp_req`` to ``rp_ack``
-and two to three more until ``rp_ack`` falls.
+data held by it. The acknowledge returns the same way. ``rp_ack`` rises at the third ``rp_clk`` edge after the edge that samples
+``rp_req`` high, and falls at the third edge after the edge that samples it
+low, while ``rst_n`` is high. ``rp_rdata`` is loaded at the edge at which
+``rp_ack`` rises. After a write it holds the register's value from before the
+write. ``rp_rst_n`` clears ``rp_ack`` and ``rp_rdata`` to 0.
 
 3.2 Register map
 ----------------
@@ -113,7 +115,8 @@ Address Name         Type Reset            Contents
 0x08+k  ``DESKEW``   RW   0x0000_0000      [5:0] deskew of subcarrier k in cycles, 0 to 40
 ======= ============ ==== ================ ===============================================================
 
-A value above 40 written to ``DESKEW`` is stored as 40. Bits that the table
+A value of bits [5:0] above 40 written to ``DESKEW`` is stored as 40. Bits
+[31:6] are ignored, so 0x41 stores 1. Bits that the table
 does not name read as 0 and ignore writes. Fail flag 16 + 2k + m belongs to
 partition k, with m = 0 for SRAM A (deskew line) and m = 1 for SRAM B (re-skew
 line).
@@ -137,7 +140,7 @@ Write of ``DESKEW`` or ``ENABLE`` in traffic          section 4.3
                                                       read before the reset; a write is lost, because the register
                                                       returns to its reset value
 ``rp_rst_n`` asserted during an access                ``rp_ack`` falls at once; an access that the core already
-                                                      carried out stays done; the host starts again after the reset
+                                                      carried out stays done, even if ``rp_ack`` never rose
 Access in the first ``rp_clk`` cycle after a reset    carried out normally
 ===================================================== =============================================================
 
@@ -192,13 +195,22 @@ phase port in cycle t + 23.
 4.3 Configuration changes in traffic
 ------------------------------------
 
-A write of ``DESKEW`` k or ``ENABLE`` reaches the partitions' ``cfg_*`` ports
-through the core's pipeline registers. A partition that sees either value
-change clears both of its valid lines in that cycle. The words held in the
-lines then leave with ``tx_valid`` = 0, so no word leaves twice, out of order
-or with the wrong delay while ``tx_valid`` is 1. Words driven after the new
-value reached the partition's port register leave valid 67 cycles later as
-usual. A write that leaves the value unchanged does nothing.
+A write of ``DESKEW`` k or ``ENABLE`` takes effect at the core edge that
+raises the core's acknowledge (edge A). The partitions' ``cfg_*`` pins change
+in cycle A + 1, and the partition's port register holds the new value from
+cycle s = A + 2. A partition that sees either value change clears both of its
+valid lines at edge s + 1, together with the word passing from the deskew line
+to the re-skew line at that edge. The outcome for a word of that subcarrier
+driven in cycle c is then:
+
+* c >= s: it leaves valid 67 cycles later, with the new deskew.
+* s - 63 < c < s: it leaves with ``tx_valid`` = 0.
+* c <= s - 63: it had left before the change.
+
+So no word leaves twice, out of order or with the wrong delay while
+``tx_valid`` is 1. The distances of the words already past the deskew line
+still count in the estimate. A write that leaves the value unchanged does
+nothing.
 
 5. Test access port
 ===================
@@ -219,13 +231,21 @@ Data shifts in and out least significant bit first. An Update-DR of the MBIST
 register with bit 0 set starts a run if no run is going. An Update-DR with
 bit 0 clear changes nothing, so a tester can poll done by scanning zeros. A
 start while a run is going is ignored. ``done`` stays 1 until the next start
-or a core reset. The fail flags are valid when ``done`` is 1.
+or a core reset. The fail flags are valid when ``done`` is 1. Update-IR and
+Update-DR take effect at the rising edge of ``tck`` that leaves the Update
+state. ``trst_n`` clears the controller, the instruction register, the start
+request and ``tdo`` asynchronously and releases them asynchronously. IEEE
+1149.1 requires ``tms`` to be high while ``trst_n`` rises, so the controller
+stays in Test-Logic-Reset whatever the phase of ``tck``.
 
 6. Memory BIST
 ==============
 
 A run tests all sixteen macros with March C- (doc/specification.rst section
-7). While it runs, every partition's ``tx_valid`` is 0 and the estimate is
+7). If E is the first ``clk`` edge that samples the start request high,
+STATUS shows busy from cycle E + 2, the 640 operations run in cycles E + 2 to
+E + 641, and done is 1 with busy 0 from cycle E + 658. The test access port
+sees done two ``tck`` edges later. While it runs, every partition's ``tx_valid`` is 0 and the estimate is
 held. After it ends, both valid lines of every partition have been cleared,
 and words driven afterwards leave valid as usual. A core reset aborts a run.
 A start request that reaches the core while ``rst_n`` is asserted is dropped.
