@@ -103,20 +103,17 @@ set_output_delay {*}$tck_outside -max 5000 [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0    [get_ports tdo]
 
 # Scan chains: 31:0 pass to the partitions, 35:32 are the clk chains, 36
-# the rp_clk chain and 37 the tck chain. While shifting each has half the
-# shift period outside; otherwise the tester ignores them, and a short
-# budget on clk keeps them timed.
+# the rp_clk chain and 37 the tck chain, each timed on its own clock. While
+# shifting each has half the shift period outside; otherwise the tester
+# ignores them, and a short budget keeps them timed.
 for {set bit 0} {$bit < 38} {incr bit} {
     set outside $clk_outside
-    set budget  100
-    if {$sdc_mode eq "shift"} {
-        set budget 10000
-        if {$bit == 36} {
-            set outside $rp_clk_outside
-        } elseif {$bit == 37} {
-            set outside $tck_outside
-        }
+    if {$bit == 36} {
+        set outside $rp_clk_outside
+    } elseif {$bit == 37} {
+        set outside $tck_outside
     }
+    set budget [expr {$sdc_mode eq "shift" ? 10000 : 100}]
     set_input_delay  {*}$outside -max $budget [get_ports "scan_in\[$bit\]"]
     set_input_delay  {*}$outside -min 0       [get_ports "scan_in\[$bit\]"]
     set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$bit\]"]

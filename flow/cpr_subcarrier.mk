@@ -5,7 +5,7 @@
 SC        = cpr_subcarrier
 SC_BUILD  = build/$(SC)
 SC_FLOW   = flow/$(SC)
-SC_COMMON = flow/common/platform.tcl flow/common/strip.tcl $(SC_FLOW)/settings.tcl
+SC_COMMON = flow/common/platform.tcl flow/common/strip.tcl flow/common/timing.tcl $(SC_FLOW)/settings.tcl
 SC_SDC    = constraints/$(SC).func.sdc constraints/$(SC).sdc constraints/derates.sdc constraints/drivers.sdc
 SC_MODES  = func shift mbist
 
@@ -44,20 +44,37 @@ $(eval $(call sc_stage,global_place,pdn,$(SC_SDC)))
 $(eval $(call sc_stage,scan_stitch,global_place,flow/common/scan.tcl))
 $(eval $(call sc_stage,repair,scan_stitch,$(SC_SDC)))
 $(eval $(call sc_stage,detail_place,repair,$(SC_SDC)))
+$(eval $(call sc_stage,cts,detail_place,$(SC_SDC)))
+$(eval $(call sc_stage,route,cts,$(SC_SDC)))
+$(eval $(call sc_stage,final,route,$(SC_SDC)))
 
 $(SC_BUILD)/scan_stitch.v: $(SC_BUILD)/scan_stitch.odb ;
 $(SC_BUILD)/detail_place.v $(SC_BUILD)/place_timing.rpt: $(SC_BUILD)/detail_place.odb ;
+$(SC_BUILD)/final.v $(SC_BUILD)/final.spef: $(SC_BUILD)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The SRAM has no layout in the kit and stays an empty cell.
+$(SC_BUILD)/final.gds: $(SC_BUILD)/final.def flow/common/gds_merge.py
+	@start=$$(date +%s); \
+	$(PIN_CMD) $(PYTHON_EXE) flow/common/gds_merge.py --def $< --gds $@ --allow-empty 'fake.*' \
+	  > $(SC_BUILD)/gds.log 2>&1 || { tail -20 $(SC_BUILD)/gds.log; exit 1; }; \
+	echo "$(SC) gds: $$(( $$(date +%s) - start )) s" | tee -a $(SC_BUILD)/run_times.txt
 
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# Abstract and timing models of the placed partition, provisional until the
-# partition is routed. Each corner's model comes from a session of its own.
-$(SC_BUILD)/$(SC).lef: $(SC_BUILD)/detail_place.odb $(SC_FLOW)/abstract.tcl
+# Abstract and timing models of the routed partition. Each corner's model
+# comes from a session of its own.
+SC_CORNERS = ss tt ff
+
+$(SC_BUILD)/$(SC).lef: $(SC_BUILD)/final.odb $(SC_FLOW)/abstract.tcl
 	@$(call sc_run,abstract,$(SC_FLOW)/abstract.tcl)
 
-$(SC_BUILD)/$(SC)_%.lib: $(SC_BUILD)/detail_place.odb $(SC_FLOW)/timing_model.tcl $(SC_SDC)
+$(SC_BUILD)/$(SC)_%.lib: $(SC_BUILD)/final.odb $(SC_BUILD)/final.spef $(SC_FLOW)/timing_model.tcl $(SC_SDC)
 	@$(call sc_run,timing_model_$*,$(SC_FLOW)/timing_model.tcl,CORNER=$* SDC_NO_DRIVERS=1)
+$(SC_BUILD)/insertion_%.txt: $(SC_BUILD)/$(SC)_%.lib ;
 
 # ----------------------------------------------------------------------------
 # Checks and picture
@@ -99,7 +116,27 @@ $(SC)-gpl:       $(SC_BUILD)/scan_stitch.odb
 	done; exit $$failed
 $(SC)-place:     $(SC_BUILD)/detail_place.odb
 	@head -2 $(SC_BUILD)/place_timing.rpt
-$(SC)-views:     $(SC_BUILD)/$(SC).lef $(SC_BUILD)/$(SC)_ss.lib $(SC_BUILD)/$(SC)_ff.lib
+$(SC)-cts:       $(SC_BUILD)/cts.odb
+	@grep '^cts' $(SC_BUILD)/timing_summary.txt | tail -1
+$(SC)-route:     $(SC_BUILD)/route.odb
+	@grep '^route:' $(SC_BUILD)/route.log
+$(SC)-final:     $(SC_BUILD)/final.gds $(SC_BUILD)/final.v
+	@grep '^final' $(SC_BUILD)/timing_summary.txt | tail -1
+$(SC)-views:     $(SC_BUILD)/$(SC).lef $(addprefix $(SC_BUILD)/$(SC)_,$(addsuffix .lib,$(SC_CORNERS))) \
+                 $(SC_BUILD)/final.gds $(SC_BUILD)/final.v
+	@cat $(addprefix $(SC_BUILD)/insertion_,$(addsuffix .txt,$(SC_CORNERS)))
 $(SC)-picture:   $(SC_BUILD)/place.png
 
-.PHONY: $(SC)-floorplan $(SC)-gpl $(SC)-place $(SC)-views $(SC)-check $(SC)-check-bad $(SC)-picture
+# Slack of one stage in every mode at the slow and fast corners, a session
+# each (TIMING_STAGE = detail_place, cts, route or final)
+TIMING_STAGE ?= final
+$(SC)-timing: $(SC_BUILD)/$(TIMING_STAGE).odb
+	@for mode in $(SC_MODES); do for corner in ss ff; do \
+	  TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$$mode CORNER=$$corner $(PNR_RUN) $(SC_FLOW)/mode_timing.tcl \
+	    > $(SC_BUILD)/mode_timing_$(TIMING_STAGE)_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(SC_BUILD)/mode_timing_$(TIMING_STAGE)_$${mode}_$${corner}.log; exit 1; }; \
+	  grep '^timing:' $(SC_BUILD)/mode_timing_$(TIMING_STAGE)_$${mode}_$${corner}.log; \
+	done; done
+
+.PHONY: $(SC)-floorplan $(SC)-gpl $(SC)-place $(SC)-cts $(SC)-route $(SC)-final $(SC)-views $(SC)-check \
+  $(SC)-check-bad $(SC)-picture $(SC)-timing

@@ -8,6 +8,8 @@ TL_FLOW   = flow/$(TL)
 TL_COMMON = flow/common/platform.tcl flow/common/strip.tcl $(TL_FLOW)/settings.tcl
 TL_SDC    = constraints/$(TL).func.sdc constraints/$(TL).sdc constraints/derates.sdc constraints/drivers.sdc
 TL_VIEWS  = build/cpr_subcarrier/cpr_subcarrier.lef build/cpr_subcarrier/cpr_subcarrier_ss.lib
+TL_VIEWS_FF      = build/cpr_subcarrier/cpr_subcarrier_ff.lib
+TL_PARTITION_GDS = build/cpr_subcarrier/final.gds
 
 # $(call tl_run,LOG,SCRIPT,ENV): the log holds the whole run, and a failing
 # run shows its tail.
@@ -18,14 +20,15 @@ tl_run = start=$$(date +%s); \
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# $(call tl_stage,STAGE,PREVIOUS,FILES): each stage reads the previous
+# $(call tl_stage,STAGE,PREVIOUS,FILES,ENV): each stage reads the previous
 # checkpoint, and its input hash covers the previous stage's hash, its own
-# script and FILES, so a change anywhere upstream redoes it.
+# script and FILES, so a change anywhere upstream redoes it. ENV sets the
+# session's corner where a stage needs one.
 define tl_stage
-$(eval $(call stage_inputs,$(TL),$(1),$(TL_FLOW)/$(1).tcl $(TL_COMMON) $(3) $(TL_BUILD)/$(2).inputs.sha,))
+$(eval $(call stage_inputs,$(TL),$(1),$(TL_FLOW)/$(1).tcl $(TL_COMMON) $(3) $(TL_BUILD)/$(2).inputs.sha,$(4)))
 $(TL_BUILD)/$(1).inputs.sha: $(TL_BUILD)/$(2).odb
 $(TL_BUILD)/$(1).odb: $(TL_BUILD)/$(1).inputs.sha
-	@$$(call tl_run,$(1),$(TL_FLOW)/$(1).tcl)
+	@$$(call tl_run,$(1),$(TL_FLOW)/$(1).tcl,$(4))
 $(TL_BUILD)/$(1).def: $(TL_BUILD)/$(1).odb ;
 endef
 
@@ -45,6 +48,27 @@ $(eval $(call tl_stage,global_place,scan_swap,$(TL_SDC)))
 $(eval $(call tl_stage,scan_stitch,global_place,flow/common/scan.tcl))
 $(eval $(call tl_stage,repair,scan_stitch,$(TL_SDC)))
 $(eval $(call tl_stage,detail_place,repair,$(TL_SDC)))
+
+# From the clock tree on, a session holds one corner: the tree, its balance
+# and setup repair at ss, hold repair at ff.
+TL_CLOCK = $(TL_FLOW)/clock_balance.tcl $(TL_SDC) $(TL_VIEWS) $(TL_VIEWS_FF)
+$(eval $(call tl_stage,cts,detail_place,$(TL_CLOCK),CORNER=ss))
+$(eval $(call tl_stage,hold,cts,$(TL_CLOCK),CORNER=ff))
+$(eval $(call tl_stage,route,hold,$(TL_CLOCK),CORNER=ss))
+$(eval $(call tl_stage,final,route,$(TL_CLOCK),CORNER=ss))
+$(TL_BUILD)/final.v $(TL_BUILD)/final.spef $(TL_BUILD)/final_timing.rpt: $(TL_BUILD)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Each partition instance takes the partition's own GDS, whose SRAMs have
+# no layout in the kit and stay empty cells.
+$(TL_BUILD)/final.gds: $(TL_BUILD)/final.def $(TL_PARTITION_GDS) flow/common/gds_merge.py
+	@start=$$(date +%s); \
+	$(PIN_CMD) $(PYTHON_EXE) flow/common/gds_merge.py --def $< --gds $@ \
+	  --lef $(word 1,$(TL_VIEWS)) --cells $(TL_PARTITION_GDS) --allow-empty 'fake.*' \
+	  > $(TL_BUILD)/gds.log 2>&1 || { tail -20 $(TL_BUILD)/gds.log; exit 1; }; \
+	echo "$(TL) gds: $$(( $$(date +%s) - start )) s" | tee -a $(TL_BUILD)/run_times.txt
 
 $(TL_BUILD)/bumps.toml $(TL_BUILD)/channel_tracks.rpt: $(TL_BUILD)/pdn.odb ;
 $(TL_BUILD)/place_timing.rpt: $(TL_BUILD)/detail_place.odb ;
@@ -70,5 +94,24 @@ $(TL)-gpl:       $(TL_BUILD)/scan_stitch.odb
 $(TL)-place:     $(TL_BUILD)/detail_place.odb
 	@head -2 $(TL_BUILD)/place_timing.rpt
 $(TL)-picture:   $(TL_BUILD)/place.png
+$(TL)-cts:       $(TL_BUILD)/hold.odb
+	@grep -h '^clock [sf]' $(TL_BUILD)/cts.log $(TL_BUILD)/hold.log
+$(TL)-route:     $(TL_BUILD)/route.odb
+	@grep '^route:' $(TL_BUILD)/route.log
+	@grep -q '^route: 0 violations' $(TL_BUILD)/route.log
+$(TL)-final:     $(TL_BUILD)/final.gds $(TL_BUILD)/final.v
+	@head -2 $(TL_BUILD)/final_timing.rpt
 
-.PHONY: $(TL)-floorplan $(TL)-gpl $(TL)-place $(TL)-check $(TL)-picture
+# The sign-off configuration holds a copy of the bump feed points, which
+# must match what the grid script computed for this layout.
+$(TL)-bumps:     $(TL_BUILD)/bumps.toml signoff/$(TL).toml
+	@grep -o '\["M9", [0-9.]*, [0-9.]*\]' $< > $(TL_BUILD)/bumps_built.txt
+	@grep -o '\["M9", [0-9.]*, [0-9.]*\]' signoff/$(TL).toml > $(TL_BUILD)/bumps_committed.txt
+	@if cmp -s $(TL_BUILD)/bumps_built.txt $(TL_BUILD)/bumps_committed.txt; then \
+	  echo "$(TL) bumps: signoff/$(TL).toml holds the $$(wc -l < $(TL_BUILD)/bumps_built.txt) feed points of $<"; \
+	else \
+	  echo "$(TL) bumps: signoff/$(TL).toml differs from $<; copy its [power] sources"; exit 1; \
+	fi
+
+.PHONY: $(TL)-floorplan $(TL)-gpl $(TL)-place $(TL)-check $(TL)-picture $(TL)-cts $(TL)-route $(TL)-final \
+  $(TL)-bumps

@@ -6,15 +6,15 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
-# Corner of this session: ss (default) or ff
+# Corner of this session: ss (default), tt or ff
 set corner ss
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corner [string tolower $::env(CORNER)]
 }
-set corner_tag [dict get {ss SS ff FF} $corner]
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 
 # The constraints pick the SRAM derates by this role.
-set ::env(CORNER_ROLE) [dict get {ss slow ff fast} $corner]
+set ::env(CORNER_ROLE) [dict get {ss slow tt typical ff fast} $corner]
 
 # ----------------------------------------------------------------------------
 # Physical views
@@ -35,23 +35,40 @@ proc read_physical_views {} {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# LVT first, then SLVT. RVT and the SRAM-cell libraries are never read.
-set liberty_files {}
-foreach vt {LVT SLVT} {
-  lappend liberty_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+# LVT first, then SLVT. RVT and the SRAM-cell libraries are never read. The
+# macro has a typical view only; the constraints derate it per corner.
+proc corner_liberty_files {tag} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  lappend files $::lib_dir/fakeregfile_64x64.lib
+  return $files
 }
 
-# The macro has a typical view only; the constraints derate it per corner.
-lappend liberty_files $lib_dir/fakeregfile_64x64.lib
+set liberty_files [corner_liberty_files $corner_tag]
 
 proc read_timing_views {} {
   foreach lib $::liberty_files {
     read_liberty $lib
+  }
+}
+
+# Slow and fast corners in one session, so that repair weighs setup at the
+# first and hold at both
+set repair_corners {ss ff}
+
+proc read_corner_timing_views {} {
+  define_corners {*}$::repair_corners
+  foreach name $::repair_corners {
+    foreach lib [corner_liberty_files [dict get {ss SS tt TT ff FF} $name]] {
+      read_liberty -corner $name $lib
+    }
   }
 }
 
@@ -80,8 +97,10 @@ set site_width   0.054
 set tap_cell     TAPCELL_ASAP7_75t_L
 set scan_flop    SDFHx1_ASAP7_75t_L
 set plain_flop   DFFHQNx1_ASAP7_75t_L
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set tracks_tcl   $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl       $platform_dir/setRC.tcl
+set rcx_rules    $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -94,6 +113,13 @@ proc load_views {} {
 # A checkpoint holds its own LEF views: read Liberty only before it.
 proc open_stage {path} {
   read_timing_views
+  read_db $path
+  apply_cell_restrictions
+  source $::rc_tcl
+}
+
+proc open_stage_corners {path} {
+  read_corner_timing_views
   read_db $path
   apply_cell_restrictions
   source $::rc_tcl

@@ -76,3 +76,25 @@ set chain_column_width            3.0
 # ----------------------------------------------------------------------------
 set setup_margin                  0.0
 set wns_limit                     -50.0
+
+# ----------------------------------------------------------------------------
+# Clock tree (times in ps)
+# ----------------------------------------------------------------------------
+set clock_wire_layer              M5
+set sram_clock_pin_names          {wclk rclk}
+set sram_clock_buffer             BUFx12_ASAP7_75t_L
+set sram_clock_buffer_offset      3.0
+set clock_root_buffer             BUFx12_ASAP7_75t_L
+set clock_buffers                 {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size            24
+set clock_cluster_diameter        20
+
+# Hold is padded a little past zero at both corners, because flat timing of
+# the hierarchy reads a few ps worse than the partition alone.
+set hold_margin                   10
+set routed_hold_floor             5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set routing_adjustment            0.25

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_model.tcl : Liberty model of the partition at one corner
+# timing_model.tcl : Liberty model of the routed partition at one corner
 # ============================================================================
 
 source flow/common/platform.tcl
@@ -12,8 +12,22 @@ thread_setting
 if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
   error "set SDC_NO_DRIVERS=1 for a timing model"
 }
-open_stage $build_dir/detail_place.odb
+open_stage $build_dir/final.odb
+set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# The top's tree starts the partition's clk pin early by the mean clock
+# arrival at its registers.
+set insertion [mean_clock_arrival clk]
+set stream [open $build_dir/insertion_$corner.txt w]
+puts $stream [format "# insertion_%s.txt : written by flow/cpr_subcarrier/timing_model.tcl" $corner]
+puts $stream [format "clk insertion delay at %s: %.1f ps" $corner_tag $insertion]
+close $stream
+puts [format "timing model: clk insertion delay at %s %.1f ps" $corner_tag $insertion]

@@ -101,6 +101,22 @@ for {set i 1} {$i < [llength $pin_rows]} {incr i} {
   }
 }
 set m6_rows [lsort -real -index 0 [concat $pin_rows $band_rows]]
+
+# Margins: the rows above and below the partitions hold the symbols' port
+# and hold buffers, whose rails would otherwise be fed only from the
+# channels, up to 30 um away along M1 and M2. Each margin gets an M6 pair
+# across the die, and M3 straps over the partitions' columns join it to the
+# rails.
+set margins [list \
+  [list $core_lly $outline_partition_y] \
+  [list [expr {$outline_partition_y + $outline_partition_h}] $core_ury]]
+foreach margin $margins nets {{VDD VSS} {VSS VDD}} {
+  lassign $margin low high
+  foreach share $margin_m6_rows net_name $nets {
+    lappend m6_rows [list [expr {$low + $share * ($high - $low)}] $net_name]
+  }
+}
+set m6_rows [lsort -real -index 0 $m6_rows]
 puts "pdn: [llength $pin_rows] M6 rows on partition pins, [llength $band_rows] more in the band [um $band_lo] to [um $band_hi] um"
 
 # ----------------------------------------------------------------------------
@@ -216,13 +232,48 @@ foreach {name x orientation} $outline_placements {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Margin M3 straps
+# ----------------------------------------------------------------------------
+# Over each partition's column the margin rows get M3 straps, in pairs at
+# the center's M5 pitch, from past the core's outer rail, which they must
+# enclose, to near the partition. M3 keeps them clear of the symbol pins,
+# which are M5 shapes on the die edge and on the partition's edge.
+set m3_layer [$tech findLayer M3]
+set margin_straps 0
+foreach margin $margins outer {low high} {
+  lassign $margin low high
+  if {$outer eq "low"} {
+    set low  [expr {$low - $margin_overhang}]
+    set high [expr {$high - $margin_clearance}]
+  } else {
+    set low  [expr {$low + $margin_clearance}]
+    set high [expr {$high + $margin_overhang}]
+  }
+  foreach {name x orientation} $outline_placements {
+    set count [expr {int(floor(($outline_partition_w - 2.0 * $margin_clearance - $pair) / $m5_pitch)) + 1}]
+    set first [expr {$x + ($outline_partition_w - ($count - 1) * $m5_pitch - $pair) / 2.0}]
+    for {set i 0} {$i < $count} {incr i} {
+      set xs [expr {$first + $i * $m5_pitch}]
+      foreach net_name {VDD VSS} offset [list 0.0 [expr {$m5_width + $m5_spacing}]] {
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        odb::dbSBox_create $swire $m3_layer [dbu [expr {$xs + $offset}]] [dbu $low] \
+          [dbu [expr {$xs + $offset + $m5_width}]] [dbu $high] STRIPE
+        incr margin_straps
+      }
+    }
+  }
+}
+
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name band
+add_pdn_connect -grid band -layers {M2 M3}
+add_pdn_connect -grid band -layers {M3 M6}
 add_pdn_connect -grid band -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid band -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 pdngen
-puts "pdn: $band_m7 M7 straps over the partitions' middle band"
+puts "pdn: $band_m7 M7 straps over the partitions' middle band, $margin_straps M3 straps in the margins"
 
 # ----------------------------------------------------------------------------
 # Grid checks

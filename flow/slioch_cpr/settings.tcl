@@ -16,7 +16,8 @@ proc env_or {name default} {
 
 set netlist        [env_or NETLIST $build_dir/synth.v]
 set partition_lef  [env_or PARTITION_LEF $partition_dir/$partition.lef]
-set partition_lib  [env_or PARTITION_LIB $partition_dir/${partition}_ss.lib]
+# The partition's timing view of the session's corner (platform.tcl)
+set partition_lib  [env_or PARTITION_LIB $partition_dir/${partition}_$corner.lib]
 set sdc_file       [env_or SDC_FILE constraints/$design.func.sdc]
 
 # ----------------------------------------------------------------------------
@@ -54,17 +55,27 @@ set m5_spacing        0.072
 set m5_pitch          5.400
 set m6_width          0.288
 set m7_width          0.544
-set m7_pitch          21.600
+set m7_pitch          10.800
+
+# M8 and M9 straps of 1.6 um need 1.0 um to the other rail's: at 5.4 um
+# pitch they leave 1.1.
 set m8_width          1.600
-set m8_pitch          8.000
+set m8_pitch          5.400
 set m9_width          1.600
-set m9_pitch          8.000
+set m9_pitch          5.400
 
 # Middle band of the partitions (angle units): M6 rows split in three and
 # M7 straps at a third of theirs
 set band_fraction     0.5
 set band_m6_split     3
 set band_m7_split     3
+
+# Margin M3 straps keep this far from the partitions and reach this far past
+# the core's outer rail, and the margin's two M6 rows lie at these shares
+# of its height.
+set margin_clearance  0.600
+set margin_overhang   0.100
+set margin_m6_rows    {0.45 0.75}
 
 # Cut pitches that keep V6, V7 and V8 at the deck's spacing
 set cut_pitch_m6_m7   0.078
@@ -84,6 +95,26 @@ set min_signal_layer  M2
 set max_signal_layer  M7
 set min_clock_layer   M4
 
+# Global-route capacity held back on every signal layer
+set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set branch_root_offset     3.0
+
+# Partition registers are held within this of the top's mean arrival at the
+# slow corner, a fifth of the 100 ps allowed across the hierarchy.
+set balance_tolerance      20.0
+set balance_rounds         12
+set balance_buffer         BUFx2_ASAP7_75t_L
+set balance_step           15.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -97,6 +128,11 @@ set scan_column_width 5.0
 # ----------------------------------------------------------------------------
 set place_density     0.64
 set setup_margin      0.0
+
+# The balance on extraction after routing moves the partitions up to 25 ps
+# later, which the top's paths into them lose on hold, so hold is repaired
+# with 20 ps in hand.
+set hold_margin       20.0
 set port_buffer       BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------

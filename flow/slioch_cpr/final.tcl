@@ -1,0 +1,57 @@
+# ============================================================================
+# final.tcl : filler cells, final database, netlist and parasitics
+# ============================================================================
+
+source flow/common/platform.tcl
+source flow/slioch_cpr/settings.tcl
+source flow/slioch_cpr/clock_balance.tcl
+thread_setting
+
+open_top_stage $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only: decap cells placed after routing can break the spacing
+# to the wires above them.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
+# ----------------------------------------------------------------------------
+# Database, netlist and parasitics
+# ----------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage $build_dir/final
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $build_dir/final.v
+
+# The timer sees the extraction once it is read back.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+report_clock_balance [partition_insertion_mid]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+set report $build_dir/final_timing.rpt
+set stream [open $report w]
+puts $stream "# final_timing.rpt : written by flow/slioch_cpr/final.tcl"
+puts $stream [format "# WNS %.1f ps, hold %.1f ps at %s, extracted parasitics" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $corner]
+close $stream
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} >> $report
