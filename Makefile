@@ -81,6 +81,7 @@ include flow/slioch_cpr.mk
 # ----------------------------------------------------------------------------
 include tools/checks.mk
 include checks/checks.mk
+include checks/hierarchy.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the partition's placed netlist with its RTL
@@ -111,9 +112,13 @@ early: $(addsuffix -early,$(LEVELS))
 $(addsuffix -signoff,$(LEVELS)): %-signoff:
 	signoff run signoff/$*.toml -j $(THREADS)
 
+$(PARTITION)-signoff: $(PARTITION)-final $(PARTITION)-views
+$(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
+
 signoff:
 	$(MAKE) $(PARTITION)-signoff
 	$(MAKE) $(TOP)-signoff
+	$(MAKE) hierarchy-checks
 	$(MAKE) own-checks
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,6 @@
 # present layout (TOP_RUN and PARTITION_RUN name others) and run in sta,
 # one corner a session.
 HIERARCHY_BUILD   = build/slioch_cpr/checks
-HIERARCHY_ENV     =
 HIERARCHY_CORNERS = SS FF
 HIERARCHY_STA     = $(PIN_CMD) sta -no_splash -exit
 HIERARCHY_FILES   = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
@@ -17,7 +16,7 @@ HIERARCHY_FILES   = checks/flat_session.tcl constraints/slioch_cpr.func.sdc cons
 hierarchy_run = mkdir -p $(HIERARCHY_BUILD); failed=0; \
 	for corner in $(HIERARCHY_CORNERS); do \
 	  log=$(HIERARCHY_BUILD)/$(2)_$$corner.log; \
-	  $(HIERARCHY_ENV) CORNER=$$corner REPORT=$(HIERARCHY_BUILD)/$(2)_$$corner.rpt \
+	  CORNER=$$corner REPORT=$(HIERARCHY_BUILD)/$(2)_$$corner.rpt \
 	    $(HIERARCHY_STA) $(1) > $$log 2>&1 || failed=1; \
 	  grep -h '^\(PASS\|FAIL\)' $$log || { tail -5 $$log; failed=1; }; \
 	done; exit $$failed
@@ -30,18 +29,18 @@ hierarchy-timing: checks/flat_timing.tcl $(HIERARCHY_FILES)
 hierarchy-skew: checks/hierarchy_skew.tcl $(HIERARCHY_FILES)
 	@$(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew)
 
-hierarchy-checks:
+hierarchy-checks: checks/flat_timing.tcl checks/hierarchy_skew.tcl $(HIERARCHY_FILES)
 	@failed=0; \
-	$(MAKE) --no-print-directory hierarchy-timing || failed=1; \
-	$(MAKE) --no-print-directory hierarchy-skew || failed=1; \
+	( $(call hierarchy_run,checks/flat_timing.tcl,flat_timing) ) || failed=1; \
+	( $(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew) ) || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on a layout that misses its target. Cells 60% slower
-# on late paths break setup, and 200 ps more in the root of one
-# partition's clock tree breaks the skew.
+# on late paths break setup, and one partition's clock tree at three times
+# its delay breaks the skew.
 $(HIERARCHY_BUILD)/slow_cells.sdc:
 	@mkdir -p $(@D)
 	@printf '%s\n' '# slow_cells.sdc : written by checks/hierarchy.mk' \
@@ -50,19 +49,19 @@ $(HIERARCHY_BUILD)/slow_cells.sdc:
 $(HIERARCHY_BUILD)/late_partition.sdc:
 	@mkdir -p $(@D)
 	@printf '%s\n' '# late_partition.sdc : written by checks/hierarchy.mk' \
-	  'foreach pin [get_pins -of_objects [get_nets u_sc3/clk] -filter "direction == input"] {' \
-	  '  set cell [get_cells -of_objects $$pin]' \
-	  '  set_annotated_delay -cell -from $$pin -to [get_pins -of_objects $$cell -filter "direction == output"] 200' \
-	  '}' > $@
+	  'set_timing_derate -clock -early -cell_delay 3.0 [get_cells u_sc3/clkbuf*]' \
+	  'set_timing_derate -clock -late -cell_delay 3.0 [get_cells u_sc3/clkbuf*]' > $@
 
+# A bad run passes only if the check itself says FAIL, so a crash or a
+# missing input does not count as the failure sought.
 hierarchy-checks-bad: $(HIERARCHY_BUILD)/slow_cells.sdc $(HIERARCHY_BUILD)/late_partition.sdc
-	@passed=0; \
-	if $(MAKE) --no-print-directory hierarchy-timing HIERARCHY_CORNERS=SS HIERARCHY_BUILD=$(HIERARCHY_BUILD)/bad \
-	     HIERARCHY_ENV='EXTRA_SDC=$(HIERARCHY_BUILD)/slow_cells.sdc'; then \
-	  echo "flat timing passed with slow cells"; passed=1; \
-	fi; \
-	if $(MAKE) --no-print-directory hierarchy-skew HIERARCHY_CORNERS=SS HIERARCHY_BUILD=$(HIERARCHY_BUILD)/bad \
-	     HIERARCHY_ENV='EXTRA_SDC=$(HIERARCHY_BUILD)/late_partition.sdc'; then \
-	  echo "hierarchy skew passed with a late partition"; passed=1; \
-	fi; \
-	[ $$passed -eq 0 ] && echo "both checks fail on their bad inputs, as they must"
+	@mkdir -p $(HIERARCHY_BUILD)/bad; wrong=0; \
+	EXTRA_SDC=$(HIERARCHY_BUILD)/slow_cells.sdc CORNER=SS REPORT=$(HIERARCHY_BUILD)/bad/flat_timing_SS.rpt \
+	  $(HIERARCHY_STA) checks/flat_timing.tcl > $(HIERARCHY_BUILD)/bad/flat_timing_SS.log 2>&1; \
+	grep -h '^\(PASS\|FAIL\)' $(HIERARCHY_BUILD)/bad/flat_timing_SS.log; \
+	grep -q '^FAIL: flat timing' $(HIERARCHY_BUILD)/bad/flat_timing_SS.log || { echo "flat timing did not fail on slow cells"; wrong=1; }; \
+	EXTRA_SDC=$(HIERARCHY_BUILD)/late_partition.sdc CORNER=SS REPORT=$(HIERARCHY_BUILD)/bad/hierarchy_skew_SS.rpt \
+	  $(HIERARCHY_STA) checks/hierarchy_skew.tcl > $(HIERARCHY_BUILD)/bad/hierarchy_skew_SS.log 2>&1; \
+	grep -h '^\(PASS\|FAIL\)' $(HIERARCHY_BUILD)/bad/hierarchy_skew_SS.log; \
+	grep -q '^FAIL: hierarchy skew' $(HIERARCHY_BUILD)/bad/hierarchy_skew_SS.log || { echo "hierarchy skew did not fail on a late partition"; wrong=1; }; \
+	[ $$wrong -eq 0 ] && echo "both checks fail on their bad inputs, as they must"
