@@ -83,6 +83,19 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after the first global placement"
 
 # ----------------------------------------------------------------------------
+# Inputs without a load
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["phase_valid"]
+reason = "the derotator applies every phase it receives, valid or not, so the partition reads only the phase word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or test multiplexer; the pin is kept so that every level has the same test ports"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # Every data input is registered at the port on clk. The test controls are
