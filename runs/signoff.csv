@@ -1,0 +1,15 @@
+name,figure,value
+cpr_subcarrier,bench_cycles,6698
+cpr_subcarrier,bench_symbols_per_cycle,32
+cpr_subcarrier,cell_area_um2,2268.01
+cpr_subcarrier,core_area_um2,4979.16
+cpr_subcarrier,die_area_um2,5140.76
+cpr_subcarrier,excepted_endpoints,0
+cpr_subcarrier,exceptions,4
+cpr_subcarrier,hold_slack_ns,0.009235
+cpr_subcarrier,period_ns,1
+cpr_subcarrier,power_mw,21.9997
+cpr_subcarrier,setup_slack_ns,0.045453
+cpr_subcarrier,synth_cells,13399
+cpr_subcarrier,timed_endpoints,16822
+cpr_subcarrier,wire_length_um,59419.5
