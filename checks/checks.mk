@@ -6,7 +6,7 @@ CHECKS_BUILD = build/checks
 CHECK_CELLS  = $(CHECKS_BUILD)/liberty_cells.v
 CHECK_LIBS   = $(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))
 CHECK_MODELS = $(CHECK_CELLS) checks/cell_models.v rtl/macros/fakeregfile_64x64.v
-CHECK_RTL    = $(TOP_RTL) rtl/macros/fakeregfile_64x64.v checks/cell_models.v
+CHECK_RTL    = $(TOP_RTL) rtl/macros/fakeregfile_64x64.v checks/cell_models.v $(CHECK_CELLS)
 SC_RECORD    = build/cpr_subcarrier/scan_chains.txt
 TL_RECORD    = build/slioch_cpr/scan_chains.txt
 

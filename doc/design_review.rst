@@ -49,12 +49,12 @@ target and their record in runs/.
      - The SRAM's typical-only view derated by 10% is 65 to 95 ps optimistic at SS.
      - medium
      - Derate by the flip-flops' own ratios, 1.45 late at SS and 0.75 early at FF. SRAM figures are marked as estimates.
-     - Slow and fast corner timing of the routed partition (not run yet).
+     - Slow and fast corner timing of the routed partition and top in every mode (runs r06 and r07), SRAM paths on the derated view.
    * - R6
      - Port budgets left no room for 100 ps of skew across the hierarchy.
      - medium
      - Budgets count from each level's mean clock arrival. The top's tree starts each partition's clock early by its own insertion delay. Partition budgets are 0.55 ns on rx and 0.60 ns on tx.
-     - Flat timing and skew scripts on the first routed top (not run yet).
+     - ``make hierarchy-checks``: flat timing across the hierarchy and skew at the port registers of both levels, 26.1 ps at SS (run r07).
    * - R7
      - The 5:1 outline did not close with channels of at most 10 um.
      - high
@@ -69,12 +69,12 @@ target and their record in runs/.
      - Angle units overfill a middle third, and the M6 corridors overfill.
      - medium
      - An angle band of about half the height. Buses spread over the whole height of M6, interleaved with the straps.
-     - M6 track report of the top floorplan (run r03, 52.8% at the busiest channel) and the top's global-route overflow (not run yet).
+     - M6 track report of the top floorplan (run r03, 52.8% at the busiest channel) and the top's global-route overflow, 0 (run r07).
    * - R10
      - The SRAMs are the IR hot spot (about 13 W/mm2), and partition and top drops could miss each other.
      - medium
      - Widened M5 straps over each SRAM, the top's M6 straps of both rails across it at 12.96 um pitch, partition supply pins only at those M6 rows.
-     - Partition and top IR checks, before and after each fix (not run yet).
+     - Partition and top IR checks, before and after each fix: partition 0.54% against 0.6%, top 5.47% before and 1.17% after against 1.8% (runs r06 and r07).
    * - S1
      - With ``tck`` stopped, ``trst_n`` cannot clear a synchronously reset TAP, so a start bit that powers up as 1 starts a BIST run in mission mode.
      - high
