@@ -13,3 +13,18 @@ cpr_subcarrier,setup_slack_ns,0.045453
 cpr_subcarrier,synth_cells,13399
 cpr_subcarrier,timed_endpoints,16822
 cpr_subcarrier,wire_length_um,59419.5
+slioch_cpr,bench_cycles,6698
+slioch_cpr,bench_symbols_per_cycle,32
+slioch_cpr,cell_area_um2,3302.5
+slioch_cpr,core_area_um2,58880.9
+slioch_cpr,die_area_um2,59198.1
+slioch_cpr,excepted_endpoints,2392
+slioch_cpr,exceptions,17
+slioch_cpr,hold_slack_ns,0.005902
+slioch_cpr,max_delays_ns,31
+slioch_cpr,period_ns,1
+slioch_cpr,power_mw,190.257
+slioch_cpr,setup_slack_ns,0.068911
+slioch_cpr,synth_cells,9724
+slioch_cpr,timed_endpoints,26651
+slioch_cpr,wire_length_um,266360
