@@ -7,13 +7,20 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
+# Kit, flow and Python locations of this machine, where the environment
+# lacks them; the Python must have the klayout module.
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 
 LEVELS    = cpr_subcarrier slioch_cpr
 PARTITION = cpr_subcarrier
 TOP       = slioch_cpr
 
-.PHONY: FORCE all synth function early ci signoff clean
+.PHONY: FORCE all synth function early ci signoff handoff clean
 FORCE:
 
 all: synth $(PARTITION)-gpl
@@ -120,6 +127,23 @@ signoff:
 	$(MAKE) $(TOP)-signoff
 	$(MAKE) hierarchy-checks
 	$(MAKE) own-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off to chip integration
+# ----------------------------------------------------------------------------
+HANDOFF = build/handoff
+
+handoff: $(PARTITION)-views $(TOP)-final $(TOP)-views
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@for level in $(LEVELS); do \
+	  cp build/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp build/$$level/$$level.lef $(HANDOFF)/lef/; \
+	  cp build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib build/$$level/$${level}_ff.lib $(HANDOFF)/lib/; \
+	done
+	@cp constraints/*.sdc $(HANDOFF)/sdc/
+	@find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------------------
 # Continuous integration

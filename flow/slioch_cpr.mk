@@ -80,6 +80,10 @@ $(TL)-check: $(TL_BUILD)/detail_place.odb flow/common/scan.tcl $(TL_FLOW)/check_
 	@$(call tl_run,check,$(TL_FLOW)/check_floorplan.tcl,CHECK_DB=$(TL_BUILD)/detail_place.odb)
 	@grep '^check\|^floorplan check' $(TL_BUILD)/check.log
 
+$(TL_BUILD)/final.png: $(TL_BUILD)/final.def $(TL_FLOW)/picture.tcl
+	STAGE=final PICTURE=final $(GUI_RUN) $(TL_FLOW)/picture.tcl > $(TL_BUILD)/picture_final.log 2>&1 \
+	  || { tail -20 $(TL_BUILD)/picture_final.log; exit 1; }
+
 $(TL_BUILD)/place.png: $(TL_BUILD)/detail_place.def $(TL_FLOW)/picture.tcl
 	STAGE=detail_place PICTURE=place $(GUI_RUN) $(TL_FLOW)/picture.tcl > $(TL_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TL_BUILD)/picture.log; exit 1; }
@@ -93,7 +97,14 @@ $(TL)-floorplan: $(TL_BUILD)/pdn.odb
 $(TL)-gpl:       $(TL_BUILD)/scan_stitch.odb
 $(TL)-place:     $(TL_BUILD)/detail_place.odb
 	@head -2 $(TL_BUILD)/place_timing.rpt
-$(TL)-picture:   $(TL_BUILD)/place.png
+$(TL)-picture:   $(TL_BUILD)/place.png $(TL_BUILD)/final.png
+$(TL)-views:     $(addprefix $(TL_BUILD)/$(TL)_,ss.lib tt.lib ff.lib)
+
+# Hand-off views of the top, one corner a session; the slow session also
+# writes the LEF abstract.
+$(TL_BUILD)/$(TL)_tt.lib $(TL_BUILD)/$(TL)_ff.lib: $(TL_BUILD)/$(TL)_ss.lib
+$(TL_BUILD)/$(TL)_%.lib: $(TL_BUILD)/final.odb $(TL_BUILD)/final.spef $(TL_FLOW)/views.tcl
+	@$(call tl_run,views_$*,$(TL_FLOW)/views.tcl,CORNER=$* SDC_NO_DRIVERS=1)
 $(TL)-cts:       $(TL_BUILD)/hold.odb
 	@grep -h '^clock [sf]' $(TL_BUILD)/cts.log $(TL_BUILD)/hold.log
 $(TL)-route:     $(TL_BUILD)/route.odb
@@ -113,5 +124,5 @@ $(TL)-bumps:     $(TL_BUILD)/bumps.toml signoff/$(TL).toml
 	  echo "$(TL) bumps: signoff/$(TL).toml differs from $<; copy its [power] sources"; exit 1; \
 	fi
 
-.PHONY: $(TL)-floorplan $(TL)-gpl $(TL)-place $(TL)-check $(TL)-picture $(TL)-cts $(TL)-route $(TL)-final \
+.PHONY: $(TL)-views $(TL)-floorplan $(TL)-gpl $(TL)-place $(TL)-check $(TL)-picture $(TL)-cts $(TL)-route $(TL)-final \
   $(TL)-bumps
