@@ -12,16 +12,27 @@ Slioch-CPR runs
 Each row is one run of the flow or of the sign-off command, named by its
 record in this folder. Slack figures are at the slow corner (SS, 0.63 V,
 100 C) with 5% derate and 30 ps setup uncertainty. Placement figures use ideal
-clocks and placement parasitics. Overflow is the global placer's final density
-overflow. A dash marks a figure that the stage does not give.
+clocks and placement parasitics, and sign-off figures are the worst over
+every mode. A dash marks a figure that the stage does not give.
 
-=========================== ======== ================= ========== ====== ====== ========= ===== ===========
-Run                         Commit   Level             Stage      WNS ps TNS ps Hold ps   DRC   Area um2
-=========================== ======== ================= ========== ====== ====== ========= ===== ===========
-r01_first_synthesis         e6ed8f7  cpr_subcarrier    synthesis  \-     \-     \-        \-    2,254 (N=16)
-r03_placement (partition)   e240608  cpr_subcarrier    placement  +38.1  0.0    \-        \-    2,668 cells
-r03_placement (top)         e240608  slioch_cpr        placement  +83.9  0.0    \-        \-    2,797 cells
-=========================== ======== ================= ========== ====== ====== ========= ===== ===========
+=========================== ======== ================= ========== ====== ====== ======= ===== ==========
+Run                         Commit   Level             Stage      WNS ps TNS ps Hold ps DRC   Area um2
+=========================== ======== ================= ========== ====== ====== ======= ===== ==========
+r01_first_synthesis         e6ed8f7  cpr_subcarrier    synthesis  \-     \-     \-      \-    2,254
+r03_placement (partition)   e240608  cpr_subcarrier    placement  +38.1  0.0    \-      \-    2,668
+r03_placement (top)         e240608  slioch_cpr        placement  +83.9  0.0    \-      \-    2,797
+r06_partition_signoff, 1st  9c6ab03  cpr_subcarrier    sign-off   +43.2  0.0    +13.3   0     2,335
+r06_partition_signoff, 3rd  9c6ab03  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,266
+r07_top_signoff, 1st        9c6ab03  slioch_cpr        sign-off   +68.5  0.0    -1.9    0     3,228
+r07_top_signoff, 3rd        9c6ab03  slioch_cpr        sign-off   +68.7  0.0    +5.7    0     3,228
+r08_signoff_pass            2ea4c2d  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
+r08_signoff_pass            742f332  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
+=========================== ======== ================= ========== ====== ====== ======= ===== ==========
+
+Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded.
+Area is the cell area without taps, fill and macros. DRC counts the router's
+violations and the DRC deck's findings in the rules it judges. Global-route
+overflow was 0 at the end of every routed run.
 
 The global placer's final overflow was 0.0998 at the partition and 0.1343 at
 the top in r03 (target 0.10).
@@ -35,3 +46,7 @@ the top in r03 (target 0.10).
 * r03_placement.rst: both levels placed at 1.0 GHz, and the floorplan checks
 * r04_first_bench.rst: the first testbench runs on the RTL and the two faults
   that they found
+* r05_mutants_coverage.rst: mutants and coverage of the testbench
+* r06_partition_signoff.rst: the partition's first whole sign-off runs
+* r07_top_signoff.rst: the top's first whole sign-off runs and the IR fixes
+* r08_signoff_pass.rst: both levels signed off, and the project's own checks

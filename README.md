@@ -10,36 +10,51 @@ and unwraps the phase and broadcasts it back. The top also holds a register
 port, a March C- memory BIST for the sixteen SRAM macros and an IEEE 1149.1
 test access port.
 
-![Placed top: eight partitions in a 5:1 strip around the center region](doc/images/slioch_cpr_place.png)
+![Routed top: eight partitions in a 5:1 strip around the center region](doc/images/slioch_cpr_final.png)
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement exist at both levels; clock trees,
-routing, GDS and the whole sign-off run are the next work.
+Both levels are **signed off**: the machine's `signoff` command gave SIGNOFF
+PASS on the routed partition and on the routed top (run r08 in runs/), and
+the project's own checks pass. The SRAM macro has a typical-only timing view
+and no layout, so every figure that rests on it is an estimate. The size
+estimate of 223,000 instances is not reached.
 
 ## Targets and results
 
-The figures come from commit e240608 (run r03 in runs/, and the testbench at
-that commit) unless the row names another run. Timing figures are at the slow
-corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps uncertainty, on placed
-layouts with ideal clocks.
+The figures come from run r08 (commits 2ea4c2d and 742f332) unless the row
+names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) and hold
+also at the fast corner, with 5% derate, 30 ps setup and 10 ps hold
+uncertainty, on extracted parasitics, worst over the modes func, shift and
+mbist.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz | WNS +38.1 ps (partition), +83.9 ps (top), placed | r03 | open until routed |
-| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | constrained, early sign-off passes | CI | open until routed |
-| Modes | func, shift at 50 MHz, mbist | one constraint set each, early sign-off passes | CI | open until routed |
-| Uncertainty | 30 ps setup, 10 ps hold | in every constraint set | CI | open until routed |
-| Skew across the hierarchy | 100 ps | not measured | | open |
-| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints | CI | open until routed |
-| SLVT share | at most 32% | 2.2% (partition), 1.9% (top), placed | r03 | open until routed |
-| Outline | 5:1, 52%, channels at most 10 um | 544.05 x 108.81 um, 52.0% sized, channels 9.85 to 9.90 um | r03 | met at placement |
-| Pins | symbols north and south over their partition, register port and test west | floorplan check passes | r03 | met at placement |
-| Layers | partitions M1 to M5, top to M7, M8 and M9 power | floorplan check passes | r03 | open until routed |
-| Static IR drop | 3% at 1.25 x power-virus power | not run | | open |
-| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | bench | met in RTL simulation |
-| Size | about 223,000 instances | 127,554 placed at N_ANGLES = 20, the largest legal value | r01, r03 | missed |
-| Estimate loop | at most 11 cycles | 9 by construction, checked by the testbench's latency | bench | met in RTL simulation |
-| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes on the RTL, fault flagged on the right macro | bench | open until the final netlist |
+| Core clock | 1.0 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | r08 | met |
+| Hold | SS and FF | +9.2 ps (partition), +5.9 ps (top), +5.9 ps flat at FF | r08 | met |
+| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | r08 | met |
+| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | r08 | met |
+| Skew across the hierarchy | 100 ps | 27.6 ps at SS, 23.4 ps at FF | r08 | met |
+| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints | r08 | met |
+| SLVT share | at most 32% | 2.6% of the hierarchy | r08 | met |
+| Outline | 5:1, 52%, channels at most 10 um | 544.05 x 108.81 um, partitions sized at 52.0%, channels 9.85 to 9.90 um | r03 | met |
+| Pins | symbols north and south over their partition, register port and test west | floorplan check passes | r03 | met |
+| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | r08 | met |
+| Static IR drop | 3% at 1.25 x power-virus power, 0.6% partition and 1.8% top at 1 x | 0.538% and 1.115% (VDD), 2.07% at 1.25 x | r08 | met (estimate) |
+| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | r08 | met |
+| Estimate loop | at most 11 cycles | 9 | r08 | met |
+| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro | r08 | met |
+| Size | about 223,000 instances | 142,689 cells at N_ANGLES = 20, the largest legal value | r01, r08 | missed |
+
+## RTL freeze
+
+The RTL is frozen at commit 742f332 with the outline below (run r03). A later
+change to the RTL needs a reason from a report, a review or a failing test.
+
+| Region | Outline | Utilization |
+|---|---|---|
+| die | 544.050 x 108.810 um | |
+| partition, eight | 52.164 x 98.550 um | 52.0% sized, 55.5% routed |
+| center region | 37.7 x 98.6 um | 52% sized |
+| channels | 9.85 to 9.90 um, end gaps 5.0 um | |
 
 ## Using it
 
@@ -56,7 +71,9 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make cpr_subcarrier-check`, `make slioch_cpr-check` | floorplan and scan targets |
 | `make function` | `signoff run --only lock,design,bench` at both levels |
 | `make early` | `signoff run --early` at both levels |
-| `make signoff` | the whole sign-off of both levels |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and constraints of both levels in build/handoff (doc/integration.rst) |
+| `make signoff` | both levels to GDS and views, the whole sign-off of each, then the own checks |
+| `make hierarchy-checks`, `make own-checks` | flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks |
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -72,16 +89,17 @@ the content of its inputs changes.
 | constraints/ | constraints by level and mode |
 | flow/ | the layout scripts, one per stage, and their make fragments |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| doc/ | specification, interfaces, design review |
+| doc/ | specification, interfaces, design review, integration notes |
+| checks/ | the project's own checks beside the sign-off command |
 | runs/ | table and records of the runs |
 | tools/ | the tool layer |
 
 ## Open items
 
-* Clock trees, routing, fill, GDS and the hand-off views of both levels.
-* The whole sign-off run at both levels, static IR drop and power.
-* The project's own scripts: flat timing and skew across the hierarchy, scan
-  shift and memory BIST simulations on the final netlists, the four-state
-  reset simulation.
-* Mutants and coverage in CI.
-* The size estimate of 223,000 instances is not reached (run r01).
+* The size estimate of 223,000 instances is not reached (run r01): the block
+  places 142,689 cells at the largest legal number of test angles.
+* The SRAM view is typical only and the macro has no GDS, so its timing,
+  power and IR figures are estimates, and DRC and LVS see it as a black box.
+* The DRC deck runs on a sample of windows, and markers in rules that stock
+  blocks also break are not judged.
+* Four mutants survive (run r05), each with its reason.
