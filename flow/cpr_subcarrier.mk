@@ -31,8 +31,10 @@ endef
 
 # The floorplan reads the netlist and, once it exists, the top's statistics
 # for the center area of the strip.
-$(eval $(call stage_inputs,$(SC),floorplan,$(SC_FLOW)/floorplan.tcl $(SC_COMMON) $(SC_BUILD)/synth.v $(wildcard build/slioch_cpr/synth_stats.txt),))
-$(SC_BUILD)/floorplan.inputs.sha: $(SC_BUILD)/synth.v
+# The outline shares the strip with the center, whose area comes from the
+# top's synthesis, so that synthesis runs first.
+$(eval $(call stage_inputs,$(SC),floorplan,$(SC_FLOW)/floorplan.tcl $(SC_COMMON) $(SC_BUILD)/synth.v build/slioch_cpr/synth_stats.txt,))
+$(SC_BUILD)/floorplan.inputs.sha: $(SC_BUILD)/synth.v build/slioch_cpr/synth_stats.txt
 $(SC_BUILD)/floorplan.odb: $(SC_BUILD)/floorplan.inputs.sha
 	@$(call sc_run,floorplan,$(SC_FLOW)/floorplan.tcl)
 $(SC_BUILD)/floorplan.def $(SC_BUILD)/outline.tcl: $(SC_BUILD)/floorplan.odb ;
