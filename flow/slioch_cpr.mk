@@ -53,6 +53,7 @@ $(eval $(call tl_stage,detail_place,repair,$(TL_SDC)))
 # and setup repair at ss, hold repair at ff.
 TL_CLOCK = $(TL_FLOW)/clock_balance.tcl $(TL_SDC) $(TL_VIEWS) $(TL_VIEWS_FF)
 $(eval $(call tl_stage,cts,detail_place,$(TL_CLOCK),CORNER=ss))
+$(TL_BUILD)/cts.inputs.sha: $(TL_VIEWS_FF)
 $(eval $(call tl_stage,hold,cts,$(TL_CLOCK),CORNER=ff))
 $(eval $(call tl_stage,route,hold,$(TL_CLOCK),CORNER=ss))
 $(eval $(call tl_stage,final,route,$(TL_CLOCK),CORNER=ss))
