@@ -60,6 +60,16 @@ SLVT share                       2.8% partition, 1.6% top, 2.6% of 142,689 cells
 estimate loop                    9 cycles, limit 11
 ================================ ===================================================
 
+A clean checkout of commit 6a38295 then ran ``make signoff`` with 8 threads
+and an empty environment. Its first attempt stopped at the check that the
+committed bump points match the layout: the partition had been floorplanned
+before the top was synthesized and took the plan's estimate of the center's
+area, which gave another outline. The partition's floorplan now waits for the
+top's synthesis, and the top's clock tree for the partition's fast view. The
+clean rebuild then gave the same top DEF as the signed-off one, and ``make
+signoff`` gave SIGNOFF PASS at both levels, with every recorded figure within
+its tolerance, and the same results of the own checks.
+
 Not judged by these runs: the DRC deck ran on 36 of 60 windows of the
 partition and 121 of 605 of the top, and markers in rules that stock blocks
 also break were not judged. The SRAM has a typical-only view, so its timing,

@@ -12,9 +12,10 @@ test access port.
 
 ![Routed top: eight partitions in a 5:1 strip around the center region](doc/images/slioch_cpr_final.png)
 
-Both levels are **signed off**: the machine's `signoff` command gave SIGNOFF
-PASS on the routed partition and on the routed top (run r08 in runs/), and
-the project's own checks pass. The SRAM macro has a typical-only timing view
+Both levels are **signed off**: `make signoff` from a clean checkout of
+commit 6a38295 rebuilt both levels to GDS, the machine's `signoff` command gave
+SIGNOFF PASS on the routed partition and on the routed top, and the project's
+own checks passed (run r08 in runs/). The SRAM macro has a typical-only timing view
 and no layout, so every figure that rests on it is an estimate. The size
 estimate of 223,000 instances is not reached.
 
