@@ -85,6 +85,15 @@ $(TL_BUILD)/final.png: $(TL_BUILD)/final.def $(TL_FLOW)/picture.tcl
 	STAGE=final PICTURE=final $(GUI_RUN) $(TL_FLOW)/picture.tcl > $(TL_BUILD)/picture_final.log 2>&1 \
 	  || { tail -20 $(TL_BUILD)/picture_final.log; exit 1; }
 
+# Placed cells of the whole hierarchy, shaded by unit
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS  = $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(word 1,$(TL_VIEWS))
+
+$(TL_BUILD)/layout.png: $(TL_BUILD)/final.def build/cpr_subcarrier/final.def $(word 1,$(TL_VIEWS)) flow/common/layout_picture.py
+	python3 flow/common/layout_picture.py --top-def $(TL_BUILD)/final.def --partition-def build/cpr_subcarrier/final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --png $@
+
 $(TL_BUILD)/place.png: $(TL_BUILD)/detail_place.def $(TL_FLOW)/picture.tcl
 	STAGE=detail_place PICTURE=place $(GUI_RUN) $(TL_FLOW)/picture.tcl > $(TL_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TL_BUILD)/picture.log; exit 1; }
@@ -98,7 +107,7 @@ $(TL)-floorplan: $(TL_BUILD)/pdn.odb
 $(TL)-gpl:       $(TL_BUILD)/scan_stitch.odb
 $(TL)-place:     $(TL_BUILD)/detail_place.odb
 	@head -2 $(TL_BUILD)/place_timing.rpt
-$(TL)-picture:   $(TL_BUILD)/place.png $(TL_BUILD)/final.png
+$(TL)-picture:   $(TL_BUILD)/place.png $(TL_BUILD)/final.png $(TL_BUILD)/layout.png
 $(TL)-views:     $(addprefix $(TL_BUILD)/$(TL)_,ss.lib tt.lib ff.lib)
 
 # Hand-off views of the top, one corner a session; the slow session also

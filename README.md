@@ -10,7 +10,17 @@ and unwraps the phase and broadcasts it back. The top also holds a register
 port, a March C- memory BIST for the sixteen SRAM macros and an IEEE 1149.1
 test access port.
 
-![Routed top: eight partitions in a 5:1 strip around the center region](doc/images/slioch_cpr_final.png)
+![Routed top: placed cells of the eight partitions and the center region, shaded by unit, with the sixteen SRAMs in blue](doc/images/slioch_cpr_layout.png)
+
+The picture is drawn by flow/common/layout_picture.py from the routed DEFs of
+run r08. In each partition the symbols enter on the north edge through the
+deskew line (blue, SRAM A at the top of the macro column), pass the angle
+array (orange) and its distance port (yellow), and leave on the south edge
+through the phase delay (purple) and the re-skew line and derotator (green,
+SRAM B at the bottom). The center region (red outline) holds the estimator
+(red), the register port (cyan) and the BIST and TAP (white). Cells without a
+unit in their names (logic and buffers) are grey. The partitions east of the
+center are mirrored.
 
 Both levels are **signed off**: `make signoff` from a clean checkout of
 commit 6a38295 rebuilt both levels to GDS, the machine's `signoff` command gave
