@@ -51,7 +51,8 @@
       "+test=tap +seed=8",
       "+test=model_case",
       "+test=mbist +sram_fault=12 +seed=9",
-      "+test=mbist +sram_fault=11 +seed=10"
+      "+test=mbist +sram_fault=11 +seed=10",
+      "+test=enable_edges +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,8 @@ XPROP_INJECT ?= 3
 
 OWN_CHECKS = check-scan check-xprop check-mbist-netlist check-slvt check-loop
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
+  check-mutant-proof check-mutant-proof-bad
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -198,6 +199,20 @@ check-loop-bad: $(CHECK_RTL) checks/loop_length_tb.sv tests/cases/negative/loop_
 	  $(filter-out rtl/cpr_estimator.v,$(CHECK_RTL)) $$dir/cpr_estimator.v checks/loop_length_tb.sv,) && caught=1; \
 	grep '^partition 0\|^CHECK' $$dir/sim.log; \
 	$(call verdict_bad,check-loop,three more registers in the loop)
+
+# ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+# The derotator against a copy with its saturation bound moved by one, and
+# the range of the phase delay's tap index, proved on copies under
+# build/checks
+check-mutant-proof: checks/mutant_proof.py rtl/cpr_derotator.v rtl/cpr_phase_delay.v
+	@python3 checks/mutant_proof.py --output $(CHECKS_BUILD)/mutant_proof
+
+check-mutant-proof-bad: checks/mutant_proof.py rtl/cpr_derotator.v rtl/cpr_phase_delay.v
+	@caught=0; expected=1; \
+	python3 checks/mutant_proof.py --bad --output $(CHECKS_BUILD)/mutant_proof_bad && caught=1; \
+	$(call verdict_bad,check-mutant-proof,a saturation bound and an index bound that the design crosses)
 
 # ----------------------------------------------------------------------------
 # All checks

@@ -49,7 +49,7 @@ Ports                              Input delay   Output delay
 ``rx_valid``, ``rx_data``          400 ps        \
 ``tx_valid``, ``tx_data``          \             450 ps
 ``rp_*``                           5 ns          5 ns
-``tms``, ``tdi``, ``tdo``          10 ns         10 ns
+``tms``, ``tdi``, ``tdo``          5 ns          5 ns
 ``scan_in``, ``scan_out`` (shift)  10 ns         10 ns
 ================================== ============= ==============
 
@@ -64,9 +64,10 @@ subcarrier's 64 bits of ``tx_data`` are 0.
 
 A word leaves with ``tx_valid`` = 0 when any of the following holds:
 
-* its subcarrier's ``ENABLE`` bit was 0 when it reached the partition
-* its subcarrier's ``DESKEW`` or ``ENABLE`` value changed while the word was
-  held in either SRAM line (section 4.3)
+* its subcarrier's ``ENABLE`` bit, as the partition's ``cfg_enable`` pin
+  carries it, was 0 in the cycle in which the word was driven (section 4.3)
+* the partition's port register took a new ``DESKEW`` or ``ENABLE`` value of
+  its subcarrier 1 to 62 cycles after the word was driven (section 4.3)
 * a memory BIST run was active while it was held in either line, or it was
   in a line when the run ended
 * ``rst_n`` was asserted while it was inside the block
@@ -107,10 +108,10 @@ acknowledged like any other.
 Address Name         Type Reset            Contents
 ======= ============ ==== ================ ===============================================================
 0x00    ``ID``       RO   0x4350_5201      block identifier
-0x01    ``CONFIG``   RO   0x0000_1006      [15:8] N_ANGLES, [7:0] DIST_W
+0x01    ``CONFIG``   RO   0x0000_1406      [15:8] N_ANGLES, [7:0] DIST_W
 0x02    ``ENABLE``   RW   0x0000_00FF      [7:0] subcarrier enable, bit k for subcarrier k
 0x03    ``STATUS``   RO   0x0000_0000      [0] BIST busy, [1] BIST done, [31:16] BIST fail flags
-0x04    ``PHASE``    RO   0x0000_0008      [5:0] current phase word {q, b}, [31] phase valid
+0x04    ``PHASE``    RO   0x0000_000A      [6:0] current phase word {q, b}, [31] phase valid
 0x05    ``SCRATCH``  RW   0x0000_0000      [31:0] free for software
 0x08+k  ``DESKEW``   RW   0x0000_0000      [5:0] deskew of subcarrier k in cycles, 0 to 40
 ======= ============ ==== ================ ===============================================================
@@ -195,22 +196,57 @@ phase port in cycle t + 23.
 4.3 Configuration changes in traffic
 ------------------------------------
 
+A partition samples its ``cfg_enable`` pin at the same edge as ``rx_valid``
+and ``rx_data``. A word driven in cycle c is taken when ``rx_valid`` and
+``cfg_enable`` are both 1 in cycle c, and it leaves valid in cycle c + 67
+unless a change drops it.
+
 A write of ``DESKEW`` k or ``ENABLE`` takes effect at the core edge that
 raises the core's acknowledge (edge A). The partitions' ``cfg_*`` pins change
 in cycle A + 1, and the partition's port register holds the new value from
-cycle s = A + 2. A partition that sees either value change clears both of its
-valid lines at edge s + 1, together with the word passing from the deskew line
-to the re-skew line at that edge. The outcome for a word of that subcarrier
-driven in cycle c is then:
+cycle s = A + 2. Every partition takes a write of ``ENABLE`` in the same
+cycle s. A partition that sees either value change clears both of its valid
+lines at edge s + 1, together with the word passing from the deskew line to
+the re-skew line at that edge. Every word of that subcarrier driven in cycles
+s - 62 to s - 1 is then dropped, wherever it is in the pipeline. The next
+table gives the place of each word at edge s + 1, with d the deskew before
+the change.
 
-* c >= s: it leaves valid 67 cycles later, with the new deskew.
-* s - 63 < c < s: it leaves with ``tx_valid`` = 0.
-* c <= s - 63: it had left before the change.
+===================== ============================================ ==============================
+Word driven in cycle  Place at edge s + 1                          Outcome
+===================== ============================================ ==============================
+c >= s                on the pins, or not yet driven               taken under the new values
+s - 1                 input port register, written into the        dropped
+                      deskew line at that edge
+s - d - 2 to s - 2    deskew line                                  dropped
+s - d - 3             deskew line's output register, written into  dropped, its distances count
+                      the re-skew line at that edge
+s - 62 to s - d - 4   re-skew line                                 dropped, its distances count
+c <= s - 63           re-skew line's output register, derotator    leaves in cycle c + 67, at
+                      or output port register                      the latest in s + 4
+===================== ============================================ ==============================
+
+For ``ENABLE`` the words around the change therefore leave as the next table
+gives. The pin carries the new value from cycle s - 1, so the word driven in
+that cycle is the first one sampled with it, and it is dropped whichever way
+the enable moves.
+
+===================== ================================ ================================
+Word driven in cycle  Enable rises (0 to 1)            Enable falls (1 to 0)
+===================== ================================ ================================
+c <= s - 63           not taken                        leaves valid in cycle c + 67
+s - 62 to s - 2       not taken                        dropped
+s - 1                 dropped                          not taken
+c >= s                leaves valid in cycle c + 67     not taken
+===================== ================================ ================================
+
+With a valid word in every cycle, ``tx_valid`` of a subcarrier that is turned
+on is 0 up to cycle s + 66 and 1 from cycle s + 67, and that of a subcarrier
+that is turned off is 1 up to cycle s + 4 and 0 from cycle s + 5.
 
 So no word leaves twice, out of order or with the wrong delay while
-``tx_valid`` is 1. The distances of the words already past the deskew line
-still count in the estimate. A write that leaves the value unchanged does
-nothing.
+``tx_valid`` is 1. Where two changes come less than 63 cycles apart, each
+drops its own words. A write that leaves the value unchanged does nothing.
 
 5. Test access port
 ===================

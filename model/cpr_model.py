@@ -167,6 +167,31 @@ def select_symbols(rx_real, rx_imag, aligned):
             np.take_along_axis(rx_imag, selected, axis=2)[..., 0])
 
 
+# enable is the ENABLE byte for the whole stream, or the partitions'
+# cfg_enable pins in every cycle as an array (cycles, subcarrier). The pins
+# before the first cycle equal those of the first.
+def enable_pins(enable, cycles):
+    if np.ndim(enable) == 0:
+        bits = np.array([(int(enable) >> k) & 1 for k in range(SUBCARRIERS)], dtype=bool)
+        return np.tile(bits, (cycles, 1))
+    return np.asarray(enable, dtype=bool)
+
+
+# A pin change reaches the port register in cycle s, one cycle after the
+# pin, and the lines are cleared at the edge that ends s. The words driven
+# in s - 62 to s - 1 are dropped, and those from s - d - 2 on had not yet
+# left the deskew line, so their distances are lost as well.
+def enable_clears(pins, deskew):
+    dropped = np.zeros(pins.shape, dtype=bool)
+    unseen = np.zeros(pins.shape, dtype=bool)
+    for k in range(SUBCARRIERS):
+        for pin_cycle in np.flatnonzero(pins[1:, k] != pins[:-1, k]) + 1:
+            change = pin_cycle + 1
+            dropped[max(0, change - 62):change, k] = True
+            unseen[max(0, change - deskew[k] - 2):change, k] = True
+    return dropped, unseen
+
+
 # Index 0 of every array is the first cycle of the stream, and every cycle
 # before it is taken as rx_valid = 0 since reset. tx arrays are LATENCY
 # cycles longer than rx. Symbols are arrays (cycles, subcarrier, symbol) in
@@ -174,15 +199,18 @@ def select_symbols(rx_real, rx_imag, aligned):
 def run_block(rx_valid, rx_real, rx_imag, deskew, enable,
               angles=ANGLES_DEFAULT, dist_width=DIST_WIDTH_DEFAULT, dist_shift=DIST_SHIFT_DEFAULT):
     deskew = np.asarray(deskew, dtype=np.int64)
-    enable_bits = np.array([(enable >> k) & 1 for k in range(SUBCARRIERS)], dtype=bool)
     cycles = rx_valid.shape[0]
-    valid = rx_valid.astype(bool) & enable_bits[None, :]
+    pins = enable_pins(enable, cycles)
+    dropped, unseen = enable_clears(pins, deskew)
+    taken = rx_valid.astype(bool) & pins
+    counted = taken & ~unseen
+    valid = taken & ~dropped
 
     aligned = np.arange(cycles)[:, None] + deskew[None, :]
     select_real, select_imag = select_symbols(rx_real, rx_imag, aligned)
-    distances = angle_distances(select_real, select_imag, valid, angles, dist_width, dist_shift)
+    distances = angle_distances(select_real, select_imag, counted, angles, dist_width, dist_shift)
 
-    quadrant, index = estimate(distances, valid, deskew, angles)
+    quadrant, index = estimate(distances, counted, deskew, angles)
     word_quadrant = quadrant[aligned]
     word_index = index[aligned]
     out_real, out_imag = derotate(rx_real, rx_imag, word_quadrant[..., None], word_index[..., None], angles)
@@ -568,6 +596,22 @@ def check(arguments):
                               for k in range(SUBCARRIERS)], axis=1)
         outputs.append(realigned)
     report("skew_invariance", bool(np.array_equal(outputs[0], outputs[1])))
+
+    # enable edges: subcarrier k's pin falls in cycle 100 + k and rises in
+    # cycle 250 + 2k, so tx_valid is 1 up to cycle 105 + k, 0 from 106 + k
+    # and 1 again from 318 + 2k
+    cycles = 400
+    pins = np.ones((cycles, SUBCARRIERS), dtype=bool)
+    expected = np.zeros((cycles + LATENCY, SUBCARRIERS), dtype=bool)
+    for k in range(SUBCARRIERS):
+        pins[100 + k:250 + 2 * k, k] = False
+        expected[LATENCY:106 + k, k] = True
+        expected[318 + 2 * k:, k] = True
+    edge_real = levels[rng.integers(0, 4, (cycles, SUBCARRIERS, SYMBOLS))]
+    edge_imag = levels[rng.integers(0, 4, (cycles, SUBCARRIERS, SYMBOLS))]
+    result = run_block(np.ones((cycles, SUBCARRIERS), dtype=bool), edge_real, edge_imag, deskew, pins, angles,
+                       arguments.dist_width, arguments.dist_shift)
+    report("enable_edges", bool(np.array_equal(result["tx_valid"], expected)))
 
     # committed cases replay
     for name in CASES:

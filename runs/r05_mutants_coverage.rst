@@ -34,22 +34,132 @@ The survivors of the first run, and the checks that now catch them:
 * The test-mode bypass of the reset synchronizer: a core reset with
   ``test_mode`` at 1.
 
-The survivors that remain are given below with the reason no test catches
-them.
+The survivors that the mutant check still counts after the second pass
+below are given with the reason.
 
-=============================================== ===============================================================
-Survivor                                        Reason
-=============================================== ===============================================================
-deskew read pointer reset, 63 - d to 59 - d     changes only the address read while the line is empty after
-                                                reset; that word has valid 0, so its output is forced to 0
-derotator ``< -128`` to ``< -127``              equivalent: both give -128 at -128; the proof did not end
-                                                within its minute
-sign bit of the phase delay's tap index         the simulator cuts the index to its width, so the mutant
-                                                behaves as the RTL
-``cfg_enable_last`` stuck at 1 (partition)      keeps the word that enters the line in the cycle the enable
-                                                goes from 0 to 1; that word was driven with the enable at 0,
-                                                and the interface leaves it unchecked
-=============================================== ===============================================================
+=============================================== ===== ===============================================================
+Survivor                                        Level Reason
+=============================================== ===== ===============================================================
+deskew read pointer reset, 63 - d to 59 - d     top   changes only the address read while the line is empty after
+                                                      reset; that word has valid 0, so its output is forced to 0
+derotator ``< -128`` to ``< -127``              top   equivalent: both give -128 at -128; proved on the derotator
+                                                      alone, while the command's own proof on the whole top stops
+                                                      at its time limit without a verdict
+sign bit of the phase delay's tap index         part. the bit is 0 in every state (proved), and set it puts the
+                                                      index outside the taps; the two-state simulator of the check
+                                                      drops it and runs the RTL, and the bench in four states
+                                                      catches it
+reset synchronizer ``test_mode`` stuck at 0 at  top   drawn since the test bypass is built from kit cells; with
+the mode inverter                                     ``test_mode`` at 1 the second stage is 0 whenever the pin is
+                                                      low, so the select follows the pin either way; the command's
+                                                      proof leaves out the two cells, and this one is reasoned,
+                                                      not proved
+=============================================== ===== ===============================================================
 
 A top run takes about 9 minutes and a partition run about 3 minutes on 4
 cores, most of it in mutants. CI runs both.
+
+Second pass on the survivors
+============================
+
+The partition's control mutant ``cfg_enable_last`` stuck at 1 keeps a word
+that the RTL drops. When a partition's enable rises, its port register holds
+the new value from cycle s, and the change clears both valid lines at the
+edge that ends s. The word driven in cycle s - 1 is sampled with the pin
+already at 1, but it is written into the deskew line at that same edge and is
+lost. The mutant sees no change on a rise, so that word leaves valid in cycle
+s + 66. The interface gave no rule for it, and the config run let it leave
+either way. doc/interface.rst section 4.3 now gives the place and outcome of
+every word around a change, with a table for each direction of the enable,
+and the reference model follows the same rule. ``python3 model/cpr_model.py
+cases --output build/mutant_probe/cases`` writes the three cases again
+identical to tests/cases, because each holds one enable for its whole stream,
+and ``python3 model/cpr_model.py check`` passes its 9 checks, the new
+``enable_edges`` among them.
+
+The new bench run ``+test=enable_edges +seed=11``, the twelfth, stands in
+both design files. It writes ``ENABLE`` in full traffic through FF, 55, AA,
+55, AA and FF at two sets of random deskew values, so that each of the three
+middle writes turns four subcarriers off and four on. The cycle s cannot be
+seen at the ports, so exactly one s between the request and 8 cycles after
+``rp_ack`` must give the ``tx_valid`` of all eight subcarriers over the
+change. On the RTL it is found 30 cycles before ``rp_ack`` in every write,
+the cycle in which the partitions' ``cfg_enable`` port registers change, as a
+copy of the bench that reads those registers showed once. A
+partition that keeps the word of cycle s - 1 fits s - 1 while the ones turned
+off fit s, so no cycle fits. The partition's mutant run catches the mutant
+with it (mutant 95). The top's draw does not hold this mutant, so a bench
+built by Verilator 5.046 with ``rtl/cpr_subcarrier.v`` replaced by a copy in
+``build/mutant_probe/enable_last/``, whose line 169 reads
+``cfg_enable_last <= 1'b1;``, was run with the same plusargs. It fails on the
+six writes that turn subcarriers both ways, and the same build on the RTL
+passes.
+
+.. code-block:: text
+
+   95,control,caught,"test=enable_edges,seed=11",rtl/cpr_subcarrier.v:164: cfg_enable_last stuck at 1
+   ERROR at 1300250 ns, cycle 1199: ENABLE 55 to aa: 0 cycles of change between 1074 and 1121 fit
+     tx_valid of every subcarrier, expected 1
+   BENCH FAIL: 6 errors in test enable_edges
+
+The derotator's ``< -128`` to ``< -127`` and the phase delay's index are
+proved by ``make check-mutant-proof`` (``checks/mutant_proof.py``), which
+writes an edited copy of the RTL file and an SBY job under build/checks and
+runs SymbiYosys with smtbmc and z3 4.13.3 in prove mode at depth 6, from all
+flops at zero. The derotator's job is a miter of the RTL and the copy, with
+the partition's 20 angles and coefficient table. It shares the logic that the
+two hold alike, so that only the saturation and what follows it are left to
+the solver. Without that the induction step, which has to match two copies of
+every multiplier, had not ended at the 300 s time-out, and that attempt
+counts as a failure. A bounded run of the unshared miter to depth 8 passed in
+18.7 s. The phase delay's job proves that ``tap * PHASE_W`` stays below 512 at
+``PHASE_W`` = 7, so the tenth bit of the index, which the front end adds as a
+sign and which the mutant sets, is 0 in every state. ``make
+check-mutant-proof-bad`` runs the same jobs with a bound that the design
+crosses, and both fail as they must.
+
+============================================= ====== ===== ======== ===================================
+Job                                           Result Depth Wall     Counterexample
+============================================= ====== ===== ======== ===================================
+derotator, ``< -127`` against ``< -128``      pass   6     5.1 s    \
+phase delay, ``tap * PHASE_W < 512``          pass   6     0.4 s    \
+derotator, ``< -126`` against ``< -128``      fail   6     4.3 s    step 3, 0x81 against 0x80
+phase delay, ``tap * PHASE_W < 441``          fail   6     0.4 s    step 2, ``tap`` = 63
+============================================= ====== ===== ======== ===================================
+
+With the sign bit set, the index of the phase delay lies below 0, outside the
+448 bits of taps, and the phase is unknown in every cycle. Verilator reads
+only the nine bits that such a vector needs, so in the mutant check the
+mutant is the RTL and no input can tell them apart. A copy of
+``rtl/cpr_phase_delay.v`` in ``build/mutant_probe/phase_sign/`` that indexes
+with ``$signed({1'b1, tap_offset})`` passes ``workload``, ``model_case`` and
+``enable_edges`` under Verilator. Under the simulator in four states
+(``CHECK_SIM`` of tools/checks.mk) the same copy fails ``+test=workload
++seed=1`` from the first valid word, and the RTL passes.
+
+.. code-block:: text
+
+   ERROR at 891000 ns, cycle 790: subcarrier 0: unknown tx_valid 1 or tx_data xxxxxxxxxxxxxxxx
+   BENCH FAIL: 46400 errors in test workload
+
+The mutant and coverage checks ran again on the new bench, with the same
+command and 4 cores, into build/signoff_mut_part_r05b and
+build/signoff_mut_top_r05b. The partition's run took 5 minutes and the top's
+11, 154 s and 511 s of it in mutants. The figures are given below against the
+runs of this record and the whole sign-off of r08, whose draw at the top
+differs from this record's because the reset synchronizer changed in
+between.
+
+============================= ======== ======== ======== ========= ========= ==========
+Figure                        Top r05  Top r08  Top r05b Part. r05 Part. r08 Part. r05b
+============================= ======== ======== ======== ========= ========= ==========
+mutants caught, of 30         28       27       27       29        29        29
+control mutants, of 20        20       20       20       19        19        20
+lines covered                 100%     100%     100%     100%      100%      100%
+branches covered              100%     100%     100%     100%      100%      100%
+============================= ======== ======== ======== ========= ========= ==========
+
+The new run also passes the gate-level check on the synthesized and final
+netlists of both levels, from three random starts and from all ones
+(``--only design,gatesim`` into build/signoff_gates_part_r05b and
+build/signoff_gates_top_r05b).
