@@ -5,10 +5,15 @@
 include = "signoff/cpr_subcarrier.limits.toml"
 design  = "designs/cpr_subcarrier.json"
 
+# Folder of the partition's build; -D build=FOLDER judges an experiment's
+# layout built there.
+[vars]
+build = "build/cpr_subcarrier"
+
 [files]
-synth = "build/cpr_subcarrier/synth.v"
-def   = "build/cpr_subcarrier/final.def"
-gds   = "build/cpr_subcarrier/final.gds"
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -3,8 +3,13 @@
 # ============================================================================
 
 set design                        cpr_subcarrier
-set build_dir                     build/cpr_subcarrier
 set sdc_file                      constraints/cpr_subcarrier.func.sdc
+set build_dir                     build/cpr_subcarrier
+
+# BUILD_DIR puts an experiment's checkpoints in a folder of its own
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+  set build_dir $::env(BUILD_DIR)
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -49,6 +54,22 @@ set sram_strap_pitch              2.688
 set sram_strap_offset             0.300
 set sram_straps                   3
 set supply_layer                  M5
+
+# SRAM_STRAPS=plain gives the macro column the plain width and pitch. It
+# builds the grid without the SRAM fix, to measure the drop that the fix
+# removes, and is never used for the signed-off layout.
+set sram_strap_kind               wide
+if {[info exists ::env(SRAM_STRAPS)] && $::env(SRAM_STRAPS) ne ""} {
+  set sram_strap_kind $::env(SRAM_STRAPS)
+}
+switch -- $sram_strap_kind {
+  wide    {}
+  plain   {
+    set sram_strap_width $strap_width
+    set sram_strap_pitch $strap_pitch
+  }
+  default { error "SRAM_STRAPS is wide or plain, not $sram_strap_kind" }
+}
 
 # Rows where the top's M6 straps cross the partition, from its lower edge:
 # VDD at offset + k pitch, VSS half a pitch above. The supply pins are M5
