@@ -115,9 +115,13 @@ function: $(addsuffix -function,$(LEVELS))
 early: $(addsuffix -early,$(LEVELS))
 
 # Whole sign-off of each level, partition first; it reads the layouts that
-# the flow has built.
+# the flow has built. RELEASE=1 adds the release bars, under which nothing
+# may be pending.
+RELEASE ?=
+SIGNOFF_FLAGS = $(if $(RELEASE),--release)
+
 $(addsuffix -signoff,$(LEVELS)): %-signoff:
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 $(PARTITION)-signoff: $(PARTITION)-final $(PARTITION)-views
 $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
@@ -127,23 +131,41 @@ signoff:
 	$(MAKE) $(TOP)-signoff
 	$(MAKE) hierarchy-checks
 	$(MAKE) own-checks
+	$(MAKE) handoff
+	$(MAKE) handoff-sdc-check
 
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration
 # ----------------------------------------------------------------------------
-HANDOFF = build/handoff
+# Layout, abstracts, timing views, netlists and the parasitics of each
+# corner as the sign-off extracted them, then the self-contained
+# constraints, the IR results and the test views, and last the manifest,
+# which holds each file against the file that the sign-off read.
+HANDOFF      = build/handoff
+HANDOFF_RUN ?=
+HANDOFF_COPY = gds lef lib netlist spef
+
+include handoff/handoff.mk
+include handoff/ir.mk
+include handoff/test.mk
 
 handoff: $(PARTITION)-views $(TOP)-final $(TOP)-views
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
 	@for level in $(LEVELS); do \
 	  cp build/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
 	  cp build/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/spef/$$level.spef; \
 	  cp build/$$level/$$level.lef $(HANDOFF)/lef/; \
 	  cp build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib build/$$level/$${level}_ff.lib $(HANDOFF)/lib/; \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level.$$corner.spef || exit 1; \
+	  done; \
 	done
-	@cp constraints/*.sdc $(HANDOFF)/sdc/
-	@find $(HANDOFF) -type f | sort
+	@$(MAKE) --no-print-directory handoff-sdc handoff-ir handoff-test
+	@python3 handoff/manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" \
+	  $(foreach level,$(LEVELS),--level $(level)=build/signoff/$(level)/report.json \
+	    --source gds/$(level).gds=build/$(level)/final.gds --source netlist/$(level).v=build/$(level)/final.v \
+	    --source lef/$(level).lef=build/$(level)/$(level).lef \
+	    $(foreach corner,ss tt ff,--source lib/$(level)_$(corner).lib=build/$(level)/$(level)_$(corner).lib))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -156,7 +178,7 @@ CI_STEPS = \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
   $(PARTITION)-check $(TOP)-check \
-  check-xprop check-loop check-loop-bad
+  check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

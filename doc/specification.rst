@@ -36,16 +36,18 @@ controller for its sixteen SRAM macros and an IEEE 1149.1 test access port.
 ================================
 
 The parameters below are fixed at RTL freeze. ``N_ANGLES`` may lie between 12
-and 20 and sets the size of the block, not its throughput.
+and 20 and sets the size of the block, not its throughput. It was set to 20
+after the first synthesis (run r01), and ``DIST_SHIFT`` to 5 by the reference
+model's sizing run (run r02).
 
 ============== ========= =============================================
 Parameter      Value     Meaning
 ============== ========= =============================================
-``N_ANGLES``   16        test angles (N)
+``N_ANGLES``   20        test angles (N)
 ``DIST_W``     6         bits of one distance
-``DIST_SHIFT`` 3         right shift of the squared error before saturation
-``IDX_W``      4         bits of an angle index, ceil(log2 N)
-``PHASE_W``    6         phase word, quadrant (2 bits) and index
+``DIST_SHIFT`` 5         right shift of the squared error before saturation
+``IDX_W``      5         bits of an angle index, ceil(log2 N)
+``PHASE_W``    7         phase word, quadrant (2 bits) and index
 ============== ========= =============================================
 
 Subcarrier k uses ``rx_data[64k+63:64k]`` and ``tx_data[64k+63:64k]``. The
@@ -392,6 +394,78 @@ routes its distance, phase, control, BIST and scan wires east and west on M6
 over the partitions, spread over the whole height and interleaved with the M6
 power straps at a fixed ratio.
 
+9.2 Size
+--------
+
+The statement of work plans about 223,000 placed instances, 26,000 for each
+partition and 15,000 for the top's own logic. The planned size is corrected to
+the 142,689 cells that the hierarchy places at ``N_ANGLES`` = 20, the largest
+accepted value (runs r01 and r08). Only the angle units and the top's
+per-angle logic grow with ``N_ANGLES``. Each angle costs about 3,100
+synthesized cells over the hierarchy, so no accepted value reaches the
+estimate. No logic is added to reach it.
+
+The synthesized cells of each unit are given in the next table. They are
+counted in the flat netlists ``build/<level>/synth.v`` of run r08 (rebuilt at
+commit 6a38295 with the RTL frozen at 742f332). Each combinational cell counts
+with the registers that its fan-out reaches, in proportion where it reaches
+several units. A statistics pass of Yosys on the same netlists gives the same
+totals with the macros and partitions added (13,401 and 9,732).
+
+========= ==================================================== ======== ==========
+Level     Unit                                                 Cells    Flip-flops
+========= ==================================================== ======== ==========
+partition angle units, 20 of 336 cells (``cpr_angle_unit``)    6,728    1,360
+partition symbol select and clock gate                         116      87
+partition derotator                                            4,226    463
+partition deskew line control and valid line (SRAM A)          566      81
+partition re-skew line control and valid line (SRAM B)         493      81
+partition phase delay                                          582      292
+partition port registers and configuration                     688      287
+partition one partition in all                                 13,399   2,651
+top       distance input and phase output registers            1,111    1,032
+top       adder trees                                          2,126    502
+top       window                                               4,175    1,688
+top       min tree and argmin                                  836      52
+top       unwrap                                               36       8
+top       register port (``rp_clk``)                           220      75
+top       register file                                        463      121
+top       memory BIST                                          139      34
+top       test access port                                     161      46
+top       synchronizers, reset synchronizers included          83       48
+top       broadcast, configuration and reset registers         374      161
+top       the top's own logic in all                           9,724    3,767
+========= ==================================================== ======== ==========
+
+The layout then adds the cells in the next table, counted in
+``build/<level>/final.def`` of the same run by instance name against the
+synthesized netlist. Placed cells are the sign-off report's ``placed_cells``,
+without taps, fill and macros. The scan swap replaces each flip-flop with
+SDFHx1 one for one and the stitch inserts no cell, so scan adds area but no
+instances. About half of the top's repair buffers are driven by the
+partitions' outputs, whose wires cross the strip. About 70% of its hold
+buffers sit on the scan paths (SI pins) and on the partitions' symbol inputs.
+
+=================================== ============== ============== ==============
+Cells                               partition      top's own      hierarchy
+=================================== ============== ============== ==============
+statement of work estimate          26,000         15,000         223,000
+synthesized                         13,399         9,724          116,916
+removed by timing repair            -382           -127           -3,183
+remapped by timing repair           +109           +132           +1,004
+clock tree buffers                  +160           +358           +1,638
+hold buffers                        +947           +5,033         +12,609
+port buffers                        +289           +1,118         +3,430
+buffers on long wires, slew, load   +221           +7,488         +9,256
+tie cells split by the layout       +127           +3             +1,019
+placed cells                        14,870         23,729         142,689
+taps                                977            7,485          15,301
+placed cells and taps               15,847         31,214         157,990
+fill, not counted                   64,401         396,143        911,351
+=================================== ============== ============== ==============
+
+The hierarchy column counts eight partitions and the top's own cells.
+
 10. Power grid and IR budget
 ============================
 
@@ -408,13 +482,19 @@ top, bumps to partition supply pins       1.8%              three bump rows acro
 ========================================= ================= =======================================
 
 Each SRAM counts 3 mW on the power-virus workload. 3 mW in 8.36 x 28 um is
-about 13 W/mm2. Through plain 0.12 um M5 straps at a 2.976 um pitch fed at both
-ends, the drop in the middle of a macro would be about 19 mV (2.8% at 0.63 V),
-far over the partition's share. The M5 straps over each SRAM are therefore
+about 13 W/mm2. Through plain 0.12 um M5 straps at the core grid's 2.592 um
+pitch fed at both ends, the drop in the middle of a macro would be about
+17 mV (2.6% at 0.63 V), far over the partition's share. The M5 straps over each SRAM are therefore
 widened, and the top's M6 straps of both rails cross it at a pitch of 13 um or
 less. The partition's supply pins are M5 shapes only at the rows where the
 top's M6 straps cross, so that the partition's own analysis and the top's are
-fed at the same points and their drops add.
+fed at the same points and their drops add. With plain straps over the SRAMs
+the partition's VDD drop at a macro was 0.92%, against 0.54% with the widened
+straps, both estimates on the SRAM's typical-only view (run r09). The M6
+crossings of the top feed the plain straps at every 12.96 um, which keeps that
+figure well under the hand estimate. The drop peaks at the SRAMs, not in the
+angle-unit band, because the macros' power density is about eight times the
+band's.
 
 The top adds M6 and M7 straps, denser over the partitions' middle band, and
 wide M8 and M9 straps, fed from the bumps of a 50 um array over the block. The
@@ -451,3 +531,147 @@ instances.
 All timing holds at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
 variation and 30 ps setup uncertainty, and hold also at the fast corner with
 10 ps uncertainty.
+
+11.1 Timing exceptions
+----------------------
+
+The next table lists every timing exception of both levels with the
+endpoints that it covers in each mode, as the sign-off exceptions check of
+run r08 counted them at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 14 8 10 16 14
+
+   * - Level
+     - From
+     - To
+     - Kind
+     - Modes
+     - Endpoints func, shift, mbist
+     - Reason
+     - Shown safe by
+   * - top
+     - ``test_mode``, ``scan_en``
+     - every pin they reach
+     - case analysis, 0 (1 in ``shift``), two commands
+     - all
+     - not counted
+     - The tester holds scan mode and scan enable static in each mode.
+     - crossings scheme ``static``, scan shift check (``check-scan``)
+   * - top
+     - outputs of ``u_mbist.busy_q`` and the eight ``bist_active_q``
+       broadcast registers
+     - every pin they reach
+     - case analysis, held busy (QN at 0), one command on 9 pins
+     - ``mbist``
+     - not counted
+     - A BIST run owns all SRAMs, so only the BIST paths into the macros
+       are timed.
+     - ``+test=mbist``, netlist March C- run (``check-mbist-netlist``)
+   * - top
+     - clock ``rp_clk``
+     - clock ``clk``
+     - max delay of one ``clk`` period without clock latency, and hold
+       false path
+     - all
+     - 121, 121, 121
+     - Register port request, held address, write data and read select
+       cross to the core.
+     - crossings ``synchroniser`` (``u_regport.request_q``) and
+       ``qualified`` (``write_q``, ``address_q``, ``write_data_q``),
+       ``+test=regport``
+   * - top
+     - clock ``clk``
+     - clock ``rp_clk``
+     - as above
+     - all
+     - 33, 33, 33
+     - Acknowledge level and read data hold register cross to the port.
+     - crossings ``synchroniser`` (``u_regfile.ack_q``) and ``qualified``
+       (``u_regfile.hold_q``), ``+test=regport``
+   * - top
+     - clock ``tck``
+     - clock ``clk``
+     - as above
+     - all
+     - 1, 1, 1
+     - BIST start request level of the four-phase handshake.
+     - crossings ``synchroniser`` (``u_tap.start_request_q``),
+       ``+test=tap``, ``+test=mbist``
+   * - top
+     - clock ``clk``
+     - clock ``tck``
+     - as above
+     - all
+     - 19, 19, 18
+     - BIST acknowledge, busy, done and fail flags return to the TAP.
+       The held busy flag leaves 18 in ``mbist``.
+     - crossings ``synchroniser`` (``u_mbist.start_ack_q``, ``busy_q``,
+       ``done_q``, ``fail_q``), ``+test=tap``
+   * - top
+     - port ``rst_n``
+     - every endpoint it reaches
+     - max delay of one ``clk`` period without clock latency, and hold
+       false path
+     - all
+     - 3, 597, 3
+     - Asserts asynchronously at the core reset synchronizer and has no
+       input delay. In ``shift``, ``test_mode`` passes the pin through
+       ``u_core_reset_sync.u_reset_select`` to the synchronous reset logic
+       of 595 scan flip-flops (estimator, register file, BIST controller,
+       partition reset stage). ``scan_en`` at 1 selects their scan input,
+       so neither the bound nor the missing hold check changes what they
+       capture while shifting.
+     - crossings ``reset`` (``func``) and ``other`` (``shift``,
+       ``mbist``), ``+test=resets``, scan shift check with every reset
+       inactive
+   * - top
+     - port ``rp_rst_n``
+     - every endpoint it reaches
+     - max delay of one ``rp_clk`` period without clock latency, and hold
+       false path
+     - all
+     - 3, 36, 3
+     - As ``rst_n``, at the register port synchronizer. In ``shift`` the
+       bypass reaches 34 scan flip-flops of the register port
+       (``rp_rdata_q``, ``rp_ack_q``, ``request_q``), whose scan input is
+       selected.
+     - as ``rst_n``
+   * - top
+     - port ``trst_n``
+     - every endpoint it reaches
+     - max delay of one ``tck`` period without clock latency, and hold
+       false path
+     - all
+     - 10, 10, 10
+     - Clears the TAP state, instruction, start request and ``tdo``
+       register asynchronously, with ``tck`` stopped.
+     - crossings ``other`` (IEEE 1149.1 test reset), ``+test=tap``,
+       ``+test=resets``
+   * - partition
+     - ``test_mode``, ``scan_en``
+     - every pin they reach
+     - case analysis, 0 (1 in ``shift``), two commands
+     - all
+     - not counted
+     - As at the top. The partition reads no ``test_mode``.
+     - crossings scheme ``static``, scan shift check (``check-scan``)
+   * - partition
+     - port ``bist_active`` and the output of its port register
+     - every pin they reach
+     - case analysis, 1 (QN at 0), two commands
+     - ``mbist``
+     - not counted
+     - A BIST run owns both SRAM lines.
+     - ``+test=mbist``, netlist March C- run (``check-mbist-netlist``)
+
+Each bound is one period of the named clock, which is 20 ns for every clock
+in ``shift``. A bound and its hold false path cover the same endpoints and
+share a row. The top's 17 exceptions in run r08 are therefore its three case
+analysis commands and seven such pairs, and its 2,392 excepted endpoints are
+twice the sum of the counts above. Case analysis excepts no endpoint in that
+count, so the partition's four exceptions except none. Narrowing the reset
+bounds to the synchronizers would leave the other paths from each reset pin
+unclocked and untimed, because the pins have no input delay. Run r10 lists
+the endpoints that the reset bounds reach in ``shift``.

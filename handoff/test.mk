@@ -1,0 +1,27 @@
+# ============================================================================
+# test.mk : scan, test port and BIST views of the hand-off
+# ============================================================================
+
+HANDOFF_TEST     ?= build/handoff/test
+HANDOFF_TEST_SIM  = $(CHECKS_BUILD)/mbist_timing
+HANDOFF_TEST_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) build/cpr_subcarrier/cpr_subcarrier.lef
+HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),build/$(level)/final.def build/$(level)/final.v \
+  build/$(level)/scan_chains.txt)
+
+.PHONY: handoff-test
+
+# The view reads the routed layouts as they stand and never rebuilds them,
+# so a level that is not routed fails here.
+handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv checks/mbist_netlist_tb.sv
+	@for file in $(HANDOFF_TEST_FINAL); do \
+	  [ -f $$file ] || { echo "handoff-test: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_TEST_SIM); \
+	printf '%s\n' $(CHECK_MODELS) build/cpr_subcarrier/final.v build/slioch_cpr/final.v \
+	  checks/mbist_netlist_tb.sv handoff/mbist_timing_tb.sv > $(HANDOFF_TEST_SIM)/files.f; \
+	$(CHECK_SIM) -f $(HANDOFF_TEST_SIM)/files.f --top mbist_timing_tb > $(HANDOFF_TEST_SIM)/sim.log 2>&1 \
+	  || { tail -20 $(HANDOFF_TEST_SIM)/sim.log; exit 1; }; \
+	grep '^memory BIST\|^mbist timing' $(HANDOFF_TEST_SIM)/sim.log
+	@python3 handoff/test_view.py --out $(HANDOFF_TEST) $(addprefix --lef ,$(HANDOFF_TEST_LEFS)) \
+	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log
