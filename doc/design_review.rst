@@ -14,7 +14,8 @@ statement of work and the plan, and a second time by reading the plan and the
 requirements. Each finding below was shown with a failing case. The table gives
 the case, its severity, the fix and the test or run that covers it. Bench runs
 are named by their plusargs in tb/slioch_cpr_tb.sv, flow runs by their make
-target and their record in runs/.
+target and their record in runs/. Findings S5 to S9 came from a reading of
+the signed-off design and its records.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +96,28 @@ target and their record in runs/.
      - medium
      - Nominal levels of +-24 and +-72 (corner magnitude 102), saturation at the equalizer, slicer thresholds at 0 and +-48.
      - Bench run ``test=workload`` (drift through every quadrant) and the model's phase-error run r02.
+   * - S5
+     - When a partition's enable rises, the word driven in the cycle before the port register changes (s - 1) is the first sampled with the pin at 1, and the clear at edge s + 1 drops it. The interface gave no rule for it, so a partition that kept it (``cfg_enable_last`` stuck at 1) passed every test.
+     - low
+     - No RTL change. The interface (section 4.3) gives the place and outcome of every word around a change of ``ENABLE`` or ``DESKEW``, and the reference model follows the rule.
+     - Bench run ``test=enable_edges``, which catches the mutant in the partition's mutant run (run r05).
+   * - S6
+     - Two survivors of the mutant check had no verdict: the derotator's bound ``< -128`` moved to ``< -127``, whose proof on the whole top did not end, and the sign bit of the phase delay's tap index, which the two-state simulator drops.
+     - low
+     - No design change. The derotator is proved equal to the mutant on its own, and the tap index is proved below 512, so the sign bit is never set. A copy with the bit set fails the four-state testbench.
+     - ``make check-mutant-proof`` and ``check-mutant-proof-bad`` in CI (k-induction on z3, 5.2 s and 0.4 s), run r05.
+   * - S7
+     - The timing exceptions were listed only in comments. In ``shift`` the bounds on ``rst_n`` and ``rp_rst_n`` reach 595 and 34 scan flip-flops through the reset bypass, which their reason did not name, and their hold false paths leave those paths without a hold check.
+     - low
+     - A table of every exception with its endpoints in each mode, reason and cover (specification, section 11.1). The bounds stay as they are, because ``scan_en`` at 1 selects the scan input of each of those flip-flops while shifting and a narrower bound would leave the paths untimed.
+     - Exceptions check of the sign-off (counts), endpoint listing in run r10, scan shift check ``make check-scan``.
+   * - S8
+     - The planned size of about 223,000 placed instances was never corrected, although the largest accepted ``N_ANGLES`` places 142,689 cells.
+     - low
+     - The specification gives the corrected planned size with its derivation per unit from synthesis and layout (section 9.2). No logic is added.
+     - Runs r01 and r08 (synthesis and placed cells of both levels).
+   * - S9
+     - The IR record gave the partition's SRAM hot spot only with the widened M5 straps, so the fix had no figure before it.
+     - low
+     - A grid setting builds the partition once with plain straps over the SRAMs. The drop is 0.92% VDD and 0.78% VSS with them, against 0.54% and 0.38% with the widened straps, timing met in both, and it peaks at the SRAMs, not in the angle-unit band.
+     - Run r09 (power, ir and slack checks of both grids).

@@ -6,56 +6,448 @@
 Slioch-CPR integration notes
 =============================
 
-1. Views
-========
+Slioch-CPR is delivered as one hard block, ``slioch_cpr``, a strip of
+544.050 x 108.810 um that sits between the equalizer to its north and the FEC
+decoder to its south. It holds eight hardened ``cpr_subcarrier`` partitions,
+the top's own logic in a center region and sixteen ``fakeregfile_64x64``
+SRAM macros of the ASAP7 platform, two in each partition. It runs on three
+asynchronous clocks (``clk`` at 1.0 GHz, ``rp_clk`` at 100 MHz and ``tck`` at
+50 MHz) and one supply pair, VDD and VSS. Both levels were signed off in run
+r08 (runs/r08_signoff_pass.rst), and release 1.0 rebuilt the same layouts
+from a clean checkout and signed them off again with the release bars (run
+r11, runs/r11_release.rst), with every figure equal to r08's. Every figure
+below names the run that made it.
+
+1. Views and manifest
+=====================
 
 ``make handoff`` builds both levels and collects their views in
-``build/handoff``. The top ``slioch_cpr`` is delivered as a hard block with
-the partitions inside it. The partition's views are included for flat
-analysis. The files are listed below.
+``build/handoff``. The partition's views are included for flat analysis and
+for the GDS merge, because the top's layout instantiates them. The folders are
+listed below.
 
-=================== ===================================================== ===============================
-Folder              Files                                                 Contents
-=================== ===================================================== ===============================
-``gds/``            ``slioch_cpr.gds``, ``cpr_subcarrier.gds``            layout, SRAMs as empty cells
-``lef/``            ``slioch_cpr.lef``, ``cpr_subcarrier.lef``            abstracts
-``lib/``            ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``          timing models, one per corner
-``netlist/``        ``slioch_cpr.v``, ``cpr_subcarrier.v``                routed netlists
-``spef/``           ``slioch_cpr.spef``, ``cpr_subcarrier.spef``          parasitics of one copy each
-``sdc/``            ``<level>.<mode>.sdc`` and the files they source      constraints by level and mode
-=================== ===================================================== ===============================
+=============== ================================================= ==============================================
+Folder          Files                                             Contents
+=============== ================================================= ==============================================
+``gds/``        ``slioch_cpr.gds``, ``cpr_subcarrier.gds``        layout, SRAMs as empty cells
+``lef/``        ``slioch_cpr.lef``, ``cpr_subcarrier.lef``        abstracts
+``lib/``        ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing models, one per corner
+``netlist/``    ``slioch_cpr.v``, ``cpr_subcarrier.v``            routed netlists
+``spef/``       ``<level>.SS.spef``, ``.TT.spef``, ``.FF.spef``   parasitics of one copy each, as the sign-off
+                                                                  extracted them at each corner
+``sdc/``        ``<level>.<mode>.<corner>.sdc``                   self-contained constraints, written by
+                                                                  ``handoff/write_sdc.tcl``
+``ir/``         ``summary.rst``, maps and node voltages per level static IR results, written by
+                                                                  ``handoff/ir_results.py``
+``test/``       ``test_view.rst``, ``scan_chains.csv``,           scan chains, test access port and BIST
+                ``scan_order_<level>.txt``                        procedure, written by ``handoff/test_view.py``
+``MANIFEST``    \                                                 every file with its size and SHA-256
+=============== ================================================= ==============================================
 
-The ``fakeregfile_64x64`` macros come from the ASAP7 platform, which has no
-layout for them, so the GDS holds an empty cell of that name and the chip's
-GDS merge must supply the macro. The macro's Liberty view is typical only,
-and the constraints derate it by 1.45 late at the slow corner and 0.75 early
-at the fast corner.
+Each SDC file holds the constraints of one level in one mode (``func``,
+``shift`` or ``mbist``) at one corner and sources no other file. The port
+budgets count from the mean clock arrival at the block's registers, so each
+file writes every port delay as a number from the ideal clock edge: the
+budget plus the late arrival (``-max``) or the early arrival (``-min``) of a
+reference register at that corner. The header names the reference register
+of each clock and its arrivals. Read in OpenSTA with the routed netlist, the
+SPEF of its corner and the kit's Liberty (the partition's own view at the
+top), each file gives the signed-off worst setup and hold slack of its mode
+and corner within 1 ps (run r10, and ``make handoff-sdc-check`` at every
+sign-off). In ``shift`` a stock OpenSTA session passes only the falling edge
+of ``clk`` through the partitions' clock gate, whose enable ``scan_en``
+holds, and so leaves about half of a partition's registers untimed. The
+sign-off times them, and its worst figures agree with the hand-off files.
 
-2. Floorplan and power
-======================
+``MANIFEST`` gives each file's path, size in bytes and SHA-256, the commit it
+was built from, the run record and the verdict of each level's sign-off. A
+file that a sign-off read is marked with that level where its digest equals
+the one that the sign-off recorded, and ``make handoff`` fails where one
+differs or where a level did not pass.
 
-The block is a strip of 544.050 x 108.810 um. Symbols enter on the north edge
-over their own partition and leave on the south edge below it. The register
-port, the test access port and the scan ports are on the west edge. ``clk``
-and ``rst_n`` are on the north edge over the center region.
+The timing corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF. The SRAM
+macro's Liberty view is typical only, and the constraints derate it by 1.45
+late at the slow corner and 0.75 early at the fast corner (specification
+section 7). The platform has no layout for the macro, so the GDS holds an
+empty cell named ``fakeregfile_64x64`` and the chip's GDS merge must supply
+it.
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry VDD and VSS in
-straps of 1.6 um at a 5.4 um pitch. The block expects a 50 um bump array over
-it, three rows along the strip, with VDD and VSS alternating along each row
-and from row to row. The bump centres are at x = 22.025 + 50 j um (j = 0 to
-10) and y = 4.405, 54.405 and 104.405 um (build/slioch_cpr/bumps.rpt), and a bump is VDD where its row and
-column numbers add to an even number. The static drop inside the block at
-power-virus power is 1.12% from these bumps to the partitions' pins and 0.54%
-inside a partition, 0.63 V supply, power 190 mW.
+2. Floorplan, pins and keep-outs
+================================
 
-3. Timing
+2.1 Outline
+-----------
+
+The die runs from (0, 0) to (544.050, 108.810) um and the abstract is a LEF
+``CLASS BLOCK`` of that size. West to east it holds ``u_sc0`` to ``u_sc3``
+(placed R0), the center region and ``u_sc4`` to ``u_sc7`` (placed MY), each
+partition 52.164 x 98.550 um with its lower edge at y = 5.088 um. The lower
+left corners of the partitions are given below (run r08).
+
+========= ========= ========= ========= ========= ========= ========= =========
+``u_sc0`` ``u_sc1`` ``u_sc2`` ``u_sc3`` ``u_sc4`` ``u_sc5`` ``u_sc6`` ``u_sc7``
+========= ========= ========= ========= ========= ========= ========= =========
+4.992     67.056    129.072   191.136   300.756   362.772   424.836   486.900
+========= ========= ========= ========= ========= ========= ========= =========
+
+2.2 Signal pins
+---------------
+
+Every signal pin is on the die edge. The pins of each group are listed below
+with their layer, edge and range in um, taken from
+``build/slioch_cpr/final.def`` of run r08. Symbol pins are 0.024 x 0.384 um on M5, ``clk`` and ``rst_n``
+0.024 x 0.084 um on M5, and the west pins 0.084 x 0.024 um on M4.
+
+======================================= ====== ====== =========================================
+Pins                                    Layer  Edge   Range
+======================================= ====== ====== =========================================
+``rx_data``, ``rx_valid``               M5     north  over their partition, next table
+``tx_data``, ``tx_valid``               M5     south  over their partition, next table
+``clk``                                 M5     north  x = 271.500
+``rst_n``                               M5     north  x = 258.828
+``rp_*`` (77 pins)                      M4     west   y = 78.060 to 92.652
+``tck``, ``trst_n``, ``tms``, ``tdi``,  M4     west   y = 92.172 to 94.380
+``tdo``
+``scan_in``, ``scan_out`` (76 pins)     M4     west   y = 2.028 to 91.692
+``scan_en``                             M4     west   y = 9.612
+``test_mode``                           M4     west   y = 35.340
+======================================= ====== ====== =========================================
+
+The symbol pins of subcarrier k stand over the column of its partition, at the
+same x on the north and south edges, as given below. The equalizer's outputs
+and the FEC decoder's inputs should leave and arrive at the same columns, so
+that no symbol wire crosses the strip.
+
+=========== ============================== ===============
+Subcarrier  ``rx_data``, ``tx_data`` bits  ``*_valid``
+=========== ============================== ===============
+0           x = 5.916 to 55.452            x = 56.220
+1           x = 67.980 to 117.516          x = 118.284
+2           x = 129.996 to 179.532         x = 180.300
+3           x = 192.060 to 241.596         x = 242.364
+4           x = 302.460 to 351.996         x = 301.692
+5           x = 364.476 to 414.012         x = 363.708
+6           x = 426.540 to 476.076         x = 425.772
+7           x = 488.604 to 538.140         x = 487.836
+=========== ============================== ===============
+
+2.3 Power and keep-outs
+-----------------------
+
+The block routes signals on M1 to M7 and carries VDD and VSS on M8 and M9.
+Its supply pins are the M9 straps, 1.6 um wide at a 5.4 um pitch and running
+north to south from y = 0.261 to 108.549 um (101 VDD straps and 100 VSS
+straps). The abstract obstructs every layer from M1 to M9 over the whole die,
+so the chip routes no signal and no power over the block. Power reaches it
+only from the bumps above, through the M9 straps.
+
+The block was analysed with a 50 um bump array of 11 columns and three rows,
+pads of 16 um, at the centres x = 22.025 + 50 j um (j = 0 to 10) and
+y = 4.405, 54.405 and 104.405 um (``build/slioch_cpr/bumps.rpt``). A bump is
+VDD where its row and column numbers add to an even number, so the rails
+alternate along each row and from row to row. Each bump feeds the straps of
+its rail under its pad at four points on each strap. The chip's bump plan must
+put bumps of the same rails at these positions, because the IR results of
+section 5 hold only for this feed.
+
+3. Clocks
 =========
 
-Every port delay counts from the mean clock arrival at the block's registers
-(doc/interface.rst gives the budgets). The three clocks are asynchronous to
-each other, and every crossing inside the block is synchronized. ``rst_n``,
-``rp_rst_n`` and ``trst_n`` are asynchronous at their pins. ``trst_n`` must
-rise while ``tms`` is high, as IEEE 1149.1 requires.
+The three clocks are asynchronous to each other, and every crossing inside
+the block is synchronized. Every port delay counts from the mean clock
+arrival at the block's registers (doc/interface.rst section 1), so the
+chip's tree must balance its own registers at the block's boundary against
+that mean arrival, not against the clock pin. The insertion delay from each
+clock pin to the mean arrival at its registers is given below, from the
+sign-off of the top in run r08 (``clock_arrival_*`` in
+``build/signoff/slioch_cpr/report.json``, the same in every mode).
 
-In scan shift every clock runs at 50 MHz. ``test_mode`` and ``scan_en`` are
-static in each mode and must be 0 in mission mode.
+=========== ================= ========= ========= =========
+Clock       Period            SS        TT        FF
+=========== ================= ========= ========= =========
+``clk``     1 ns (20 ns)      420.1 ps  303.8 ps  235.8 ps
+``rp_clk``  10 ns (20 ns)     243.3 ps  180.4 ps  146.5 ps
+``tck``     20 ns             266.6 ps  200.3 ps  165.0 ps
+=========== ================= ========= ========= =========
+
+The period in parentheses applies in scan shift. Inside the block the top
+starts each partition's ``clk`` pin early by the partition's own insertion
+delay, 165.2 ps at SS, 121.3 ps at TT and 96.5 ps at FF
+(``build/cpr_subcarrier/insertion_*.txt``, run r08), so the partitions'
+registers and the top's share one mean arrival. The skew across the
+hierarchy at the boundary registers was 27.6 ps at SS and 23.4 ps at FF, and
+the skew of the top's own port registers 11.4 ps (run r08).
+
+The chip's tree must therefore reach the block's ``clk`` pin 420.1 ps ahead
+of the registers of the equalizer and the FEC decoder that exchange symbols
+with it at SS, 303.8 ps at TT and 235.8 ps at FF. The insertion delay of the
+block shrinks by 184 ps from SS to FF, and a chip tree that scales
+differently uses up setup margin at one corner and hold margin at the other.
+The Liberty views time every port from the clock pin, so their arcs already
+contain this delay, and a chip analysis with them at each corner checks the
+balance directly. The same holds for ``rp_clk`` against the host of the
+register port, whose budgets are 5 ns, and for ``tck`` against the tester.
+
+4. Resets
+=========
+
+Each reset is active low and asynchronous at its pin. ``rst_n`` and
+``rp_rst_n`` are released on an edge of their own clock by a two-flop
+synchronizer, and the logic behind them resets synchronously, so their
+clocks must run during the reset. ``trst_n`` clears the test access port and
+releases it asynchronously. The minimum length of each reset, from the
+specification (section 6.2), is given below.
+
+=============== =================================== =========================================
+Reset           Minimum length                      Clock that must run
+=============== =================================== =========================================
+``rst_n``       100 ``clk`` cycles (100 ns)         ``clk``
+``rp_rst_n``    4 ``rp_clk`` periods (40 ns)        ``rp_clk``
+``trst_n``      3 ``tck`` periods (60 ns)           none, it clears the test access port
+                                                    asynchronously
+=============== =================================== =========================================
+
+At power-up all three resets are asserted together with ``test_mode`` and
+``scan_en`` at 0 and the clocks running, held for at least their minimum
+lengths and released in any order. ``tms`` must be high while ``trst_n``
+rises, as IEEE 1149.1 requires. Counting from edge 0, the first ``clk``
+edge that samples ``rst_n`` high, the top's own logic leaves reset in cycle 1
+and the partitions in cycle 4 (specification section 6.3). A symbol word
+passes the block in 67 cycles, and ``tx_valid`` stays 0 until the first
+valid words come out.
+
+``trst_n`` must be asserted at power-up even where the test access port is
+never used. The port's state, instruction and start request power up
+unknown and clear only from ``trst_n`` or in Test-Logic-Reset, and a start
+request left over can begin a BIST run that takes the SRAMs from the
+datapath (design review, finding S1). Holding ``trst_n`` low in mission mode
+is allowed. Each reset alone has the effect that the specification gives
+(section 6.2). No port accepts a transfer while the logic behind it is in
+reset, and a register access that reaches the core during a core reset waits
+and is carried out when the reset ends. With ``test_mode``
+at 1 the synchronizers are bypassed and the tester drives every reset
+directly.
+
+5. Power and IR drop
+====================
+
+5.1 Power
+---------
+
+The power of each mode is given below at the typical corner (0.7 V, 25 C).
+The functional figures are the sign-off's, on the power-virus workload
+(random 16-QAM on every subcarrier at full rate, run r08). The shift and BIST
+figures were read from the final netlists at the same corner, by a method
+that agrees with the sign-off's within 0.5%, on a window of random bits
+shifted through all 38 chains at 50 MHz and on the 656 cycles of a March C-
+run on all sixteen SRAMs (run r09b).
+
+=============================== ============== ============== ==============
+Level                           ``func``       ``shift``      ``mbist``
+=============================== ============== ============== ==============
+one partition                   22.00 mW       1.46 mW        16.05 mW
+its two SRAMs                   11.16 mW       0.80 mW        11.06 mW
+top's own cells                 15.06 mW       1.16 mW        7.02 mW
+block                           190.3 mW       12.85 mW       135.4 mW
+=============================== ============== ============== ==============
+
+Each SRAM macro draws 5.6 mW in ``func`` and 5.5 mW in ``mbist`` by its
+typical-only view (runs r09 and r09b), where the specification assumes 3 mW,
+so every figure that includes the macros is an estimate. Glitch power is left
+out in all three modes, and the capture cycles of scan, the test access
+port's setup before a BIST run and the other corners were not measured.
+Leakage at the slow corner is several times that at TT.
+
+5.2 Static IR drop
+------------------
+
+The specification allows 3% of the supply on any rail at 1.25 times
+power-virus power, shared out as 0.6% inside a partition and 1.8% from the
+bumps to the partitions' supply pins at 1 times that power (specification
+section 10). The drops of the two levels add. The worst drops are given
+below.
+
+=============== ====== ================= ====== ======================================== ======
+Level           Rail   Drop at 1x power  Limit  Worst point                              Run
+=============== ====== ================= ====== ======================================== ======
+partition       VDD    0.538% (3.76 mV)  0.6%   centre of SRAM A                         r08
+partition       VSS    0.378% (2.64 mV)  0.6%   centre of SRAM A                         r08
+top             VDD    1.115% (7.80 mV)  1.8%   a window register of the estimator       r08
+top             VSS    1.002% (7.02 mV)  1.8%   root buffer of the partitions' clock     r08
+both, added     VDD    1.65%             2.4%   \                                        r08
+=============== ====== ================= ====== ======================================== ======
+
+Drops are in percent of the 0.7 V of the typical corner at which sign-off
+computes power. The sum of 1.65% on VDD is 2.07% at 1.25 times power-virus
+power, against the specification's 3%. The partition meets its share only
+with the widened M5 straps over its SRAMs. Without them it dropped 0.924% on
+VDD and 0.784% on VSS (run r09). The drop of a partition peaks at its SRAMs,
+not in its angle units, and rests on the SRAM's typical-only view, so it is
+an estimate. The figures run from the bumps to the cells, so the drop of the
+chip's bumps and package comes on top of them.
+
+``build/handoff/ir`` holds, for each level and rail, the node voltages, a map
+of the drop and the feed points, with ``summary.rst`` naming the report that
+each comes from.
+
+6. Test
+=======
+
+6.1 Modes
+---------
+
+The block has three modes, each timed with its own constraint set. The
+static inputs of each are given below.
+
+========= =============================================== ============= ===========
+Mode      Clocks                                          ``test_mode`` ``scan_en``
+========= =============================================== ============= ===========
+``func``  ``clk`` 1 ns, ``rp_clk`` 10 ns, ``tck`` 20 ns   0             0
+``shift`` every clock 20 ns                               1             1
+``mbist`` as ``func``, a BIST run owning the SRAMs        0             0
+========= =============================================== ============= ===========
+
+6.2 Scan
+--------
+
+The top has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``.
+Chains 0 to 31 run through the partitions, four in each in order (chain 4k + j
+is chain j of ``u_sc<k>``), and chains 32 to 37 hold the top's own flops,
+each on one clock. No chain mixes clocks, so no lockup latch is needed. The
+chains are summarized below, read from the final layouts by ``make
+handoff-test`` (``build/handoff/test/scan_chains.csv``).
+
+=============== ========== ============ =================== ====================
+Chains          Clock      Flops each   Inverting           Through
+=============== ========== ============ =================== ====================
+0 to 31         ``clk``    662 or 663   all but 4k          the partitions
+32 to 35        ``clk``    900 or 901   33 and 35           \
+36              ``rp_clk`` 77           yes                 \
+37              ``tck``    74           no                  \
+=============== ========== ============ =================== ====================
+
+Every SDFHx1 flop returns QN, so a chain returns the complement of the bit
+shifted in when its length is odd. The longest chain holds 901 flops, so a
+load takes 901 shift cycles (18.02 us at 50 MHz). The fourteen flops of the
+reset synchronizers and the test access port clear asynchronously and stay
+out of the chains. ``scan_order_slioch_cpr.txt`` lists the flops of every
+chain from scan input to scan output.
+
+6.3 Test access port
+--------------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register
+that captures 0001. Data shifts least significant bit first, and ``tdo``
+changes on the falling edge of ``tck``. The instructions are listed below.
+Every other code selects BYPASS.
+
+=========== ======= ================ ==================================================
+Instruction Code    Data register    Contents
+=========== ======= ================ ==================================================
+IDCODE      0001    32 bits          0x1000_1001 (version 1, part 0x0001), selected in
+                                     Test-Logic-Reset
+MBIST       1000    18 bits          captures [0] done, [1] busy and [17:2] fail flags,
+                                     starts a run at update when [0] is 1
+BYPASS      1111    1 bit            0
+=========== ======= ================ ==================================================
+
+6.4 Memory BIST
+---------------
+
+One BIST run tests all sixteen SRAM macros at once with March C- at the
+``clk`` rate, started and read through the test access port. The sequence
+below starts from Test-Logic-Reset, with ``clk`` and ``tck`` running, every
+reset released and ``test_mode`` and ``scan_en`` at 0. The cycle counts hold
+for ``clk`` at 1 GHz and ``tck`` at 50 MHz.
+
+==== ====================================================== ==============
+Step Action                                                 ``tck`` cycles
+==== ====================================================== ==============
+1    to Run-Test/Idle (``tms`` = 0)                         1
+2    instruction scan of MBIST (1000)                       10
+3    18-bit data scan with bit 0 at 1, which starts the     23
+     run at Update-DR
+4    stay in Run-Test/Idle                                  33 or more
+5    18-bit data scan of zeros, which shifts out done       23
+     first, then busy and the fail flags
+==== ====================================================== ==============
+
+A passing run reads done 1, busy 0 and all sixteen fail flags 0. Flag 2k + m
+(data register bit 2k + m + 2) belongs to partition k, with m = 0 for SRAM A
+(deskew line) and m = 1 for SRAM B (re-skew line). A scan of zeros leaves a
+run alone, so step 5 may repeat until done reads 1.
+
+The run makes 10 operations on each of the 64 words, one a cycle, 640 in all.
+Busy rises two ``clk`` cycles after the first edge that samples the start
+request (E), the operations fill cycles E + 2 to E + 641, and done rises at
+E + 658 after the compare pipeline drains (doc/interface.rst section 6). With
+one more cycle for the start to reach the synchronizer and one for it to
+resolve, the run ends within 660 ns of the Update-DR edge. Done then passes
+two ``tck`` synchronizer stages, so the Capture-DR of step 5 must come at
+least 36 ``tck`` edges after that Update-DR, which step 4 ensures. At other
+clock rates step 4 lasts at least 660 ``clk`` periods, rounded up to whole
+``tck`` cycles.
+
+``make handoff-test`` ran this sequence on the final netlists of both levels
+with the SRAM model and counted the operations at the BIST pins of all eight
+partitions. It counted 640 operations (320 reads and 320 writes) on all
+partitions alike, 656 cycles with the BIST active, done at E + 658, and done
+readable 35 ``tck`` edges after the start, each as the arithmetic gives.
+``build/handoff/test/test_view.rst`` records the figures with the digests of
+the netlists that they come from. The netlist BIST check of run r08 passed
+on the same netlists with no fail flag, and flagged exactly the macro that
+carried a planted fault.
+
+7. Timing exceptions
+====================
+
+Every timing exception of both levels is listed in the specification
+(section 11.1) with its reason, the endpoints that it covers in each mode and
+the check that shows it safe. None is a multicycle path, and none drops a
+setup check. They fall in the groups below (run r08).
+
+* Crossings between ``clk`` and ``rp_clk`` and between ``clk`` and ``tck``,
+  both ways, are bounded by one ``clk`` period of data path delay without
+  clock latency, and hold is not timed between the asynchronous clocks.
+  Every such path ends at a two-flop synchronizer or is qualified by one.
+  In ``func`` the bounds cover 121 endpoints from ``rp_clk``, 33 to it, 1
+  from ``tck`` and 19 to it.
+* ``rst_n``, ``rp_rst_n`` and ``trst_n`` are bounded by one period of their
+  own clock from the pin, and hold is not timed on them. In ``shift`` the
+  bypass of the reset synchronizers lets ``rst_n`` and ``rp_rst_n`` reach
+  the synchronous reset logic of scan flops, whose scan input is selected
+  while shifting.
+* ``test_mode`` and ``scan_en`` are held by case analysis in each mode, and
+  in ``mbist`` the BIST controller's busy register and the broadcast
+  registers that select the SRAMs are held busy, at the top and at each
+  partition's ``bist_active`` port.
+
+The sign-off command counts 17 exceptions at the top (three case analysis
+commands and seven bounds, each with its hold false path) and four case
+analysis commands at the partition. A chip analysis that reads the hand-off
+SDC files carries them over as they are.
+
+8. Open items and estimates
+===========================
+
+The items below are open or rest on estimates. A chip integrator should
+treat the figures that they affect as such.
+
+* The SRAM macro has a typical-only timing view, derated at the other
+  corners, and no layout. Its timing, power and IR figures are estimates,
+  the GDS holds an empty cell for it, and DRC and LVS see it as a black box.
+* The DRC deck ran on a sample of windows, 36 of 60 at the partition and 121
+  of 605 at the top, and markers in rules that stock blocks also break were
+  not judged (run r08).
+* The statement of work estimated about 223,000 placed instances. The block
+  places 142,689 cells at ``N_ANGLES`` = 20, the largest accepted value, as
+  the specification derives (section 9.2, runs r01 and r08).
+* Four mutants of the RTL survive the sign-off's mutant check (run r05).
+  The derotator's saturation bound is proved equal to the RTL, and the phase
+  delay's index sign bit is proved never set, with the four-state testbench
+  catching the mutant that sets it. The deskew read pointer's reset value
+  and the reset synchronizer's ``test_mode`` input at its inverter are shown
+  equivalent by reasoning only.
+* The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
+* The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
+  release run r11.

@@ -27,9 +27,18 @@ r07_top_signoff, 1st        9c6ab03  slioch_cpr        sign-off   +68.5  0.0    
 r07_top_signoff, 3rd        9c6ab03  slioch_cpr        sign-off   +68.7  0.0    +5.7    0     3,228
 r08_signoff_pass            2ea4c2d  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
 r08_signoff_pass            742f332  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
+r09_sram_straps_ir, plain   b48efa9  cpr_subcarrier    sign-off*  +40.7  0.0    +9.3    \-    2,271
+r10_handoff_constraints     cc7678f  cpr_subcarrier    hand-off   +45.5  0.0    +9.2    \-    \-
+r10_handoff_constraints     cc7678f  slioch_cpr        hand-off   +68.9  0.0    +5.9    \-    \-
+r11_release                 970636c  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
+r11_release                 970636c  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
-Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded.
+Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
+and r09 on the one that commit b48efa9 recorded. The r09 row is the partition
+built with plain M5 straps over the SRAMs, judged by the power, ir and slack
+checks only. The r10 rows give the slack that the hand-off constraints gave in
+a clean timing session on the layouts of r08.
 Area is the cell area without taps, fill and macros. DRC counts the router's
 violations and the DRC deck's findings in the rules it judges. Global-route
 overflow was 0 at the end of every routed run.
@@ -50,3 +59,12 @@ the top in r03 (target 0.10).
 * r06_partition_signoff.rst: the partition's first whole sign-off runs
 * r07_top_signoff.rst: the top's first whole sign-off runs and the IR fixes
 * r08_signoff_pass.rst: both levels signed off, and the project's own checks
+* r09_sram_straps_ir.rst: the partition's IR drop with plain straps over the
+  SRAMs against the signed-off grid, and where the drop peaks
+* r09b_mode_power.rst: power of the scan shift and memory BIST modes of both
+  levels
+* r10_handoff_constraints.rst: self-contained hand-off constraints checked
+  against the sign-off slack, the hand-off parasitics, and the reach of the
+  reset bounds
+* r11_release.rst: release 1.0, the clean sign-off of both levels with the
+  release bars, the own checks and the hand-off views
