@@ -406,8 +406,9 @@ synthesized cells over the hierarchy, so no accepted value reaches the
 estimate. No logic is added to reach it.
 
 The synthesized cells of each unit are given in the next table. They are
-counted in the flat netlists ``build/<level>/synth.v`` of run r08 (rebuilt at
-commit 6a38295 with the RTL frozen at 742f332). Each combinational cell counts
+counted by ``make size-report``, which also writes the table after it, in the
+flat netlists ``build/<level>/synth.v`` of run r08 (rebuilt at commit 6a38295
+with the RTL frozen at 742f332). Each combinational cell counts
 with the registers that its fan-out reaches, in proportion where it reaches
 several units. A statistics pass of Yosys on the same netlists gives the same
 totals with the macros and partitions added (13,401 and 9,732).

@@ -75,7 +75,7 @@ $(TL_BUILD)/bumps.toml $(TL_BUILD)/channel_tracks.rpt: $(TL_BUILD)/pdn.odb ;
 $(TL_BUILD)/place_timing.rpt: $(TL_BUILD)/detail_place.odb ;
 
 # ----------------------------------------------------------------------------
-# Check and picture
+# Check, pictures and size report
 # ----------------------------------------------------------------------------
 $(TL)-check: $(TL_BUILD)/detail_place.odb flow/common/scan.tcl $(TL_FLOW)/check_floorplan.tcl
 	@$(call tl_run,check,$(TL_FLOW)/check_floorplan.tcl,CHECK_DB=$(TL_BUILD)/detail_place.odb)
@@ -97,6 +97,20 @@ $(TL_BUILD)/layout.png: $(TL_BUILD)/final.def build/cpr_subcarrier/final.def $(w
 $(TL_BUILD)/place.png: $(TL_BUILD)/detail_place.def $(TL_FLOW)/picture.tcl
 	STAGE=detail_place PICTURE=place $(GUI_RUN) $(TL_FLOW)/picture.tcl > $(TL_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TL_BUILD)/picture.log; exit 1; }
+
+# Cells of both levels by unit and by origin. The cell models are the
+# checks' own CHECK_CELLS, named by path because checks/checks.mk is read
+# after this file.
+SIZE_REPORT = build/size/size_report.txt
+SIZE_CELLS  = build/checks/liberty_cells.v rtl/macros/fakeregfile_64x64.v
+
+$(SIZE_REPORT): $(SC_BUILD)/synth.v $(SC_BUILD)/final.def $(TL_BUILD)/synth.v $(TL_BUILD)/final.def $(SIZE_CELLS) \
+  flow/common/size_report.py checks/scan_chains.py
+	python3 flow/common/size_report.py --partition-netlist $(SC_BUILD)/synth.v --partition-def $(SC_BUILD)/final.def \
+	  --top-netlist $(TL_BUILD)/synth.v --top-def $(TL_BUILD)/final.def $(addprefix --cells ,$(SIZE_CELLS)) --report $@
+
+size-report: $(SIZE_REPORT)
+	@cat $<
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -135,4 +149,4 @@ $(TL)-bumps:     $(TL_BUILD)/bumps.toml signoff/$(TL).toml
 	fi
 
 .PHONY: $(TL)-views $(TL)-floorplan $(TL)-gpl $(TL)-place $(TL)-check $(TL)-picture $(TL)-cts $(TL)-route $(TL)-final \
-  $(TL)-bumps
+  $(TL)-bumps size-report

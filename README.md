@@ -110,6 +110,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make signoff` | both levels to GDS and views, the whole sign-off of each, the own checks, the hand-off and its constraint check; `RELEASE=1` adds the release bars |
 | `make check-mutant-proof` | proofs for two surviving mutants (also in CI) |
 | `make mode-power` | power of the shift and BIST modes from the netlist benches |
+| `make size-report` | synthesized cells by unit and what the layout adds, as in the specification's section 9.2 |
 | `make hierarchy-checks`, `make own-checks` | flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks |
 
 `build/` holds every result and is never committed. Each stage is redone when
