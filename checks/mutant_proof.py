@@ -24,13 +24,9 @@ TIMEOUT = 300
 # ============================================================================
 
 # Each proof edits one expression of a copy of one RTL file. "miter" proves
-# the copy equal to the RTL at every output, from flops at zero. "assert"
-# adds the assertion to the copy and proves it. A bad proof must fail.
-#
-# The miter shares the logic that the two copies hold alike (opt_merge), so
-# that only the edited saturation and what follows it are left to the
-# solver. Without it the induction step has to match two copies of every
-# multiplier and did not end within the time-out.
+# the copy equal to the RTL at the outputs of a miter written for its module
+# (MITERS). "assert" adds the assertion to the copy and proves it. A bad
+# proof must fail.
 PROOFS = [
     {
         "name":     "derotator_saturate",
@@ -48,6 +44,24 @@ PROOFS = [
         "module":   "cpr_phase_delay",
         "original": "endmodule",
         "edited":   "    always @* assert (tap * PHASE_W < 512);\n\nendmodule",
+        "bad":      False,
+    },
+    {
+        "name":     "reset_sync_test_mode",
+        "kind":     "miter",
+        "file":     "rtl/cpr_reset_sync.v",
+        "module":   "cpr_reset_sync",
+        "original": ".A (test_mode)",
+        "edited":   ".A (1'b0)",
+        "bad":      False,
+    },
+    {
+        "name":     "deskew_reset_pointer",
+        "kind":     "miter",
+        "file":     "rtl/cpr_deskew.v",
+        "module":   "cpr_deskew",
+        "original": "6'd63 - deskew",
+        "edited":   "6'd59 - deskew",
         "bad":      False,
     },
 
@@ -70,6 +84,29 @@ PROOFS = [
         "module":   "cpr_phase_delay",
         "original": "endmodule",
         "edited":   "    always @* assert (tap * PHASE_W < 441);\n\nendmodule",
+        "bad":      True,
+    },
+
+    # the same net stuck at 0 at the AND-OR gate holds the core in reset
+    # throughout scan
+    {
+        "name":     "reset_sync_test_mode_bad",
+        "kind":     "miter",
+        "file":     "rtl/cpr_reset_sync.v",
+        "module":   "cpr_reset_sync",
+        "original": ".B2 (test_mode)",
+        "edited":   ".B2 (1'b0)",
+        "bad":      True,
+    },
+
+    # bit 2 of the read address inverted in every cycle moves valid words
+    {
+        "name":     "deskew_reset_pointer_bad",
+        "kind":     "miter",
+        "file":     "rtl/cpr_deskew.v",
+        "module":   "cpr_deskew",
+        "original": ".read_address  (read_pointer)",
+        "edited":   ".read_address  (read_pointer ^ 6'd4)",
         "bad":      True,
     },
 ]
@@ -115,7 +152,57 @@ def edited_copy(proof, folder):
     return path, name
 
 
-def derotator_miter(folder, mutant, angles):
+def write(folder, name, text):
+    path = os.path.join(folder, name)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+# The kit has Verilog models of its RVT cells only. An LVT cell has the same
+# function as the RVT cell of the same name, so each model is taken without
+# its timing block and renamed.
+def kit_cells(folder, rtl_file):
+    with open(os.path.join(REPOSITORY, rtl_file)) as handle:
+        cells = sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t)_L\s+u_", handle.read(), re.M)))
+    models = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog", "stdcell")
+    if not os.path.isdir(models):
+        raise SystemExit(f"kit cell models not found in '{models}' (FLOW_HOME)")
+    found = {}
+    for library in sorted(os.listdir(models)):
+        with open(os.path.join(models, library)) as handle:
+            source = handle.read()
+        for cell in cells:
+            match = re.search(rf"^module {cell}_R\b.*?^endmodule", source, re.M | re.S)
+            if match and cell not in found:
+                body = re.sub(r"\s*// Timing\s*specify.*?endspecify", "", match.group(0), flags=re.S)
+                found[cell] = body.replace(f"{cell}_R", f"{cell}_L")
+    missing = [cell for cell in cells if cell not in found]
+    if missing:
+        raise SystemExit(f"no kit model for {', '.join(missing)}")
+    return write(folder, "kit_cells.v", "\n\n".join(found[cell] for cell in cells) + "\n")
+
+
+# The planted-fault block of the SRAM model reads plusargs, which a proof
+# cannot, so a copy without it is read.
+def sram_model(folder):
+    path = "rtl/macros/fakeregfile_64x64.v"
+    with open(os.path.join(REPOSITORY, path)) as handle:
+        text = handle.read()
+    rule = "    // " + "-" * 72 + "\n"
+    begin = text.find(rule + "    // Planted fault")
+    end = text.find(rule + "    // Write port")
+    if begin < 0 or end < begin:
+        raise SystemExit(f"{path}: planted-fault block not found")
+    text = text[:begin] + "    wire faulty = 1'b0;\n\n" + text[end:]
+    return write(folder, "fakeregfile_64x64_formal.v", text)
+
+
+# The miter starts from flops at zero and shares the logic that the two
+# copies hold alike (opt_merge), so that only the edited saturation and what
+# follows it are left to the solver. Without it the induction step has to
+# match two copies of every multiplier and did not end within the time-out.
+def derotator_job(folder, mutant, angles):
     phase_width = (angles - 1).bit_length() + 2
     table = coefficient_literal(angles)
     ports = """(
@@ -154,50 +241,216 @@ def derotator_miter(folder, mutant, angles):
 
 endmodule
 """
-    path = os.path.join(folder, "miter.sv")
-    with open(path, "w") as handle:
-        handle.write(text)
-    return path
+    return {
+        "sources":    [write(folder, "miter.sv", text)],
+        "passes":     ["setundef -zero -init", "opt_merge"],
+        "multiclock": False,
+    }
+
+
+# The flops of both copies start in any state, the same in both, because
+# opt_merge shares them. The reset is asynchronous, so the clock and the
+# pins run as free inputs (multiclock): a reset edge can fall at any step,
+# between clock edges as well, and acts in that step.
+def reset_sync_job(folder, mutant, angles):
+    ports = """(
+        .clk       (clk),
+        .arst_n    (arst_n),
+        .test_mode (test_mode),
+        .rst_n     ({0}_rst_n)
+    );"""
+    text = f"""module miter (
+    input clk,
+    input arst_n,
+    input test_mode
+);
+
+    wire rtl_rst_n;
+    wire mutant_rst_n;
+
+    cpr_reset_sync u_rtl {ports.format("rtl")}
+
+    {mutant} u_mutant {ports.format("mutant")}
+
+    always @* assert (rtl_rst_n == mutant_rst_n);
+
+endmodule
+"""
+    return {
+        "sources":    [kit_cells(folder, "rtl/cpr_reset_sync.v"), write(folder, "miter.sv", text)],
+        "passes":     ["opt_merge"],
+        "multiclock": True,
+    }
+
+
+# Pointers, valid line and SRAM words of each copy are tied to probe wires of
+# the miter after flattening, and asserted equal, except that the read
+# pointers may part while the line is empty. Without those assertions the
+# induction step starts from copies that hold different words. The SRAM
+# returns X for a word read at the edge that writes it, and each copy takes
+# its own free value there, so the miter assumes the two input rules under
+# which the RTL never reads a word at the edge that writes it.
+def deskew_job(folder, mutant, angles):
+    ports = """(
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .clear        (clear),
+        .deskew       (deskew),
+        .in_data      (in_data),
+        .in_valid     (in_valid),
+        .out_data     ({0}_data),
+        .out_valid    ({0}_valid),
+        .bist_active  (bist_active),
+        .bist_write   (bist_write),
+        .bist_read    (bist_read),
+        .bist_addr    (bist_addr),
+        .bist_data    (bist_data),
+        .bist_compare (bist_compare),
+        .bist_expect  (bist_expect),
+        .bist_fail    ({0}_fail)
+    );"""
+    text = f"""module miter (
+    input        clk,
+    input        rst_n,
+    input        clear,
+    input  [5:0] deskew,
+    input [63:0] in_data,
+    input        in_valid,
+    input        bist_active,
+    input        bist_write,
+    input        bist_read,
+    input  [5:0] bist_addr,
+    input        bist_data,
+    input        bist_compare,
+    input        bist_expect
+);
+
+    wire [63:0] rtl_data;
+    wire        rtl_valid;
+    wire        rtl_fail;
+    wire [63:0] mutant_data;
+    wire        mutant_valid;
+    wire        mutant_fail;
+
+    cpr_deskew u_rtl {ports.format("rtl")}
+
+    {mutant} u_mutant {ports.format("mutant")}
+
+    // Probes
+    wire [5:0]    rtl_write_pointer;
+    wire [5:0]    mutant_write_pointer;
+    wire [5:0]    rtl_read_pointer;
+    wire [5:0]    mutant_read_pointer;
+    wire [63:0]   rtl_valid_line;
+    wire [63:0]   mutant_valid_line;
+    wire [4095:0] rtl_memory;
+    wire [4095:0] mutant_memory;
+
+    // DESKEW is stored as 40 at most, and the BIST controller reads or
+    // writes in a cycle, never both
+    always @* begin
+        assume (deskew <= 6'd40);
+        assume (!(bist_write && bist_read));
+    end
+
+    // Outputs
+    always @* begin
+        assert (rtl_valid == mutant_valid);
+        assert (!rtl_valid || rtl_data == mutant_data);
+        assert (rtl_fail == mutant_fail);
+    end
+
+    // State
+    always @* begin
+        assert (rtl_write_pointer == mutant_write_pointer);
+        assert (rtl_valid_line == mutant_valid_line);
+        assert (rtl_memory == mutant_memory);
+        assert (rtl_read_pointer == mutant_read_pointer || rtl_valid_line == 64'd0);
+    end
+
+endmodule
+"""
+    probes = []
+    for copy in ("rtl", "mutant"):
+        probes.append(f"connect -set {copy}_write_pointer u_{copy}.write_pointer")
+        probes.append(f"connect -set {copy}_read_pointer u_{copy}.read_pointer")
+        probes.append(f"connect -set {copy}_valid_line u_{copy}.u_line.valid_line")
+        for word in range(64):
+            probes.append(f"connect -set {copy}_memory[{64 * word + 63}:{64 * word}] "
+                          f"\\u_{copy}.u_line.u_sram.memory[{word}]")
+    return {
+        "sources":    [os.path.join(REPOSITORY, "rtl/cpr_line_ram.v"), sram_model(folder),
+                       write(folder, "miter.sv", text)],
+        "passes":     ["memory_map", "opt_clean"] + probes
+                      + ["opt_merge", "setundef -anyseq", "setundef -zero -init"],
+        "multiclock": False,
+    }
+
+
+MITERS = {
+    "cpr_derotator":  derotator_job,
+    "cpr_reset_sync": reset_sync_job,
+    "cpr_deskew":     deskew_job,
+}
 
 
 def sby_file(proof, folder, angles):
     copy, name = edited_copy(proof, folder)
     if proof["kind"] == "miter":
-        sources = [os.path.join(REPOSITORY, proof["file"]), copy, derotator_miter(folder, name, angles)]
+        job = MITERS[proof["module"]](folder, name, angles)
+        sources = [os.path.join(REPOSITORY, proof["file"]), copy] + job["sources"]
         top = "miter"
         setup = ""
+        passes = job["passes"]
+        multiclock = job["multiclock"]
     else:
         sources = [copy]
         top = name
         setup = f"chparam -set PHASE_W {(angles - 1).bit_length() + 2} {name}\n"
+        passes = ["setundef -zero -init", "opt_merge"]
+        multiclock = False
     files = "\n".join(os.path.abspath(source) for source in sources)
     reads = "\n".join(f"read -formal {os.path.basename(source)}" for source in sources)
+    options = "multiclock on\n" if multiclock else ""
+    steps = "\n".join(passes)
     text = f"""[options]
 mode prove
 depth {DEPTH}
 timeout {TIMEOUT}
-
+{options}
 [engines]
 {ENGINE}
 
 [script]
 {reads}
 {setup}prep -flatten -top {top}
-setundef -zero -init
-opt_merge
+{steps}
 
 [files]
 {files}
 """
-    path = os.path.join(folder, proof["name"] + ".sby")
-    with open(path, "w") as handle:
-        handle.write(text)
-    return path
+    return write(folder, proof["name"] + ".sby", text)
 
 
 # ============================================================================
 # Run
 # ============================================================================
+
+# Condition of each failed assertion, read from its line in the proof folder
+def failed_assertions(log, folder):
+    conditions = []
+    for name, line in re.findall(r"failed assertion \S+ at ([\w.]+):(\d+)\.", log):
+        path = os.path.join(folder, name)
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            source = handle.read().splitlines()[int(line) - 1]
+        match = re.search(r"assert \((.*)\);", source)
+        condition = match.group(1) if match else source.strip()
+        if condition not in conditions:
+            conditions.append(condition)
+    return conditions
+
 
 def run(proof, output, angles):
     folder = os.path.join(output, proof["name"])
@@ -220,6 +473,8 @@ def run(proof, output, angles):
     if status == "FAIL" and failing:
         detail += f", counterexample at step {failing[-1]}"
     print(f"proof {proof['name']}: {status} ({detail})")
+    for condition in failed_assertions(result.stdout, folder):
+        print(f"    fails {condition}")
     if status not in ("PASS", "FAIL"):
         print("\n".join(result.stdout.splitlines()[-10:]))
     return status

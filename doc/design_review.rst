@@ -105,7 +105,7 @@ the signed-off design and its records.
      - Two survivors of the mutant check had no verdict: the derotator's bound ``< -128`` moved to ``< -127``, whose proof on the whole top did not end, and the sign bit of the phase delay's tap index, which the two-state simulator drops.
      - low
      - No design change. The derotator is proved equal to the mutant on its own, and the tap index is proved below 512, so the sign bit is never set. A copy with the bit set fails the four-state testbench.
-     - ``make check-mutant-proof`` and ``check-mutant-proof-bad`` in CI (k-induction on z3, 5.2 s and 0.4 s), run r05.
+     - ``make check-mutant-proof`` and ``check-mutant-proof-bad`` in CI (k-induction on z3), which also prove the two survivors that had been shown equivalent by reasoning (the deskew read pointer's reset value and the reset synchronizer's ``test_mode`` input), run r05.
    * - S7
      - The timing exceptions were listed only in comments. In ``shift`` the bounds on ``rst_n`` and ``rp_rst_n`` reach 595 and 34 scan flip-flops through the reset bypass, which their reason did not name, and their hold false paths leave those paths without a hold check.
      - low

@@ -443,11 +443,12 @@ treat the figures that they affect as such.
   places 142,689 cells at ``N_ANGLES`` = 20, the largest accepted value, as
   the specification derives (section 9.2, runs r01 and r08).
 * Four mutants of the RTL survive the sign-off's mutant check (run r05).
-  The derotator's saturation bound is proved equal to the RTL, and the phase
-  delay's index sign bit is proved never set, with the four-state testbench
-  catching the mutant that sets it. The deskew read pointer's reset value
-  and the reset synchronizer's ``test_mode`` input at its inverter are shown
-  equivalent by reasoning only.
+  The derotator's saturation bound, the deskew read pointer's reset value
+  and the reset synchronizer's ``test_mode`` input at its inverter are each
+  proved equal to the RTL on their own unit, and the phase delay's index
+  sign bit is proved never set, with the four-state testbench catching the
+  mutant that sets it. The deskew proof assumes a deskew of at most 40 and
+  no BIST read and write in one cycle.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
 * The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
   release run r11.

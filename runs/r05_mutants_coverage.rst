@@ -41,7 +41,8 @@ below are given with the reason.
 Survivor                                        Level Reason
 =============================================== ===== ===============================================================
 deskew read pointer reset, 63 - d to 59 - d     top   changes only the address read while the line is empty after
-                                                      reset; that word has valid 0, so its output is forced to 0
+                                                      reset, and that word has valid 0, so its output is forced to
+                                                      0. Proved on one deskew line with its SRAM model
 derotator ``< -128`` to ``< -127``              top   equivalent: both give -128 at -128; proved on the derotator
                                                       alone, while the command's own proof on the whole top stops
                                                       at its time limit without a verdict
@@ -49,11 +50,11 @@ sign bit of the phase delay's tap index         part. the bit is 0 in every stat
                                                       index outside the taps; the two-state simulator of the check
                                                       drops it and runs the RTL, and the bench in four states
                                                       catches it
-reset synchronizer ``test_mode`` stuck at 0 at  top   drawn since the test bypass is built from kit cells; with
+reset synchronizer ``test_mode`` stuck at 0 at  top   drawn since the test bypass is built from kit cells. With
 the mode inverter                                     ``test_mode`` at 1 the second stage is 0 whenever the pin is
-                                                      low, so the select follows the pin either way; the command's
-                                                      proof leaves out the two cells, and this one is reasoned,
-                                                      not proved
+                                                      low, so the select follows the pin either way. The command's
+                                                      proof leaves out the two cells, so this one is proved with
+                                                      the kit's models of them
 =============================================== ===== ===============================================================
 
 A top run takes about 9 minutes and a partition run about 3 minutes on 4
@@ -114,18 +115,7 @@ every multiplier, had not ended at the 300 s time-out, and that attempt
 counts as a failure. A bounded run of the unshared miter to depth 8 passed in
 18.7 s. The phase delay's job proves that ``tap * PHASE_W`` stays below 512 at
 ``PHASE_W`` = 7, so the tenth bit of the index, which the front end adds as a
-sign and which the mutant sets, is 0 in every state. ``make
-check-mutant-proof-bad`` runs the same jobs with a bound that the design
-crosses, and both fail as they must.
-
-============================================= ====== ===== ======== ===================================
-Job                                           Result Depth Wall     Counterexample
-============================================= ====== ===== ======== ===================================
-derotator, ``< -127`` against ``< -128``      pass   6     5.1 s    \
-phase delay, ``tap * PHASE_W < 512``          pass   6     0.4 s    \
-derotator, ``< -126`` against ``< -128``      fail   6     4.3 s    step 3, 0x81 against 0x80
-phase delay, ``tap * PHASE_W < 441``          fail   6     0.4 s    step 2, ``tap`` = 63
-============================================= ====== ===== ======== ===================================
+sign and which the mutant sets, is 0 in every state.
 
 With the sign bit set, the index of the phase delay lies below 0, outside the
 448 bits of taps, and the phase is unknown in every cycle. Verilator reads
@@ -141,6 +131,79 @@ with ``$signed({1'b1, tap_offset})`` passes ``workload``, ``model_case`` and
 
    ERROR at 891000 ns, cycle 790: subcarrier 0: unknown tx_valid 1 or tx_data xxxxxxxxxxxxxxxx
    BENCH FAIL: 46400 errors in test workload
+
+The two survivors at the top that had been shown equivalent by reasoning
+only are proved by two more jobs of the same target, with the same solver and
+depth. The reset synchronizer's job compares ``rst_n`` of the RTL with that
+of a copy whose mode inverter takes 0 at pin A. The kit ships Verilog models
+of its RVT cells only, so the job reads the models of INVx1 and AO22x1 from
+the kit at run time, without their timing blocks, under the LVT names that
+the RTL instantiates. The stages have an asynchronous reset, so the job runs
+with ``multiclock on`` rather than async2sync. The clock, ``arst_n`` and
+``test_mode`` are then free at every solver step, a reset can fall and rise
+between two clock edges, and the stages read 0 in every step in which
+``arst_n`` is low. Every order of reset and clock edges is covered in this
+way. The two copies share their stages, which start in any state, and the
+induction closes at depth 1. A copy of the synchronizer and of its mutant
+with the stages reset synchronously, run once outside the target, fails at
+step 0 with ``arst_n`` low and the second stage still at 1, so the proof
+rests on the asynchronous clear.
+
+The deskew line's job puts one ``cpr_deskew`` and its copy with the reset
+value 59 - ``deskew``, each with its own ``cpr_line_ram`` and SRAM model, in
+a miter. The SRAM model is read without its planted-fault block, and both
+SRAMs are mapped to flops. The miter compares ``out_valid``, ``out_data``
+where ``out_valid`` is 1, and ``bist_fail``. Data with valid 0 reaches no
+port of the partition, because the angle units give a distance of 0 for an
+invalid word, the re-skew line carries the valid bit with the word, and the
+derotator puts out 0 for an invalid word. The job also asserts that the
+write pointers, valid lines and SRAM words of the two copies are equal, and
+that the read pointers are equal or the valid line is empty, which is the
+reasoning of the survivor table in a form the solver can check. With these
+the induction closes at depth 2. At depth 1 the step fails on ``bist_fail``,
+whose read register starts unconstrained there. The SRAM model returns X for
+a word read at the edge that writes it, and each copy takes its own free
+value there. The miter therefore assumes that ``deskew`` is at most 40, the
+largest value that ``DESKEW`` stores (doc/interface.rst section 3.2), and
+that ``bist_write`` and ``bist_read`` are never 1 together, as
+``cpr_mbist`` decodes them. Under both the RTL never reads a word at the edge
+that writes it. Most of the job's 22 s goes to the base case.
+
+``make check-mutant-proof-bad`` runs each job on a change that the design
+shows, and all four fail as they must. The derotator's bound moves to -126
+and the index bound to 441. The synchronizer's negative ties ``test_mode`` to
+0 at pin B2 of the AND-OR cell, the same fault on the other pin, which holds
+the core in reset throughout scan. The deskew line's negative inverts bit 2
+of the read address in every cycle rather than in the reset value only. The
+figures below come from one run of each target after the two jobs were
+added. A counterexample gives the RTL's value first.
+
+==================================================== ====== ===== ======== ===================================
+Job                                                  Result Depth Wall     Counterexample
+==================================================== ====== ===== ======== ===================================
+derotator, ``< -127`` against ``< -128``             pass   6     4.8 s    \
+phase delay, ``tap * PHASE_W < 512``                 pass   6     0.3 s    \
+reset synchronizer, pin A of the inverter at 0       pass   6     0.4 s    \
+deskew line, read pointer reset to 59 - ``deskew``   pass   6     21.6 s   \
+derotator, ``< -126`` against ``< -128``             fail   6     3.9 s    step 3, 0x81 against 0x80
+phase delay, ``tap * PHASE_W < 441``                 fail   6     0.4 s    step 2, ``tap`` = 63
+reset synchronizer, pin B2 of the AND-OR cell at 0   fail   6     0.4 s    step 0, ``rst_n`` 1 against 0
+deskew line, bit 2 of the read address inverted      fail   6     2.6 s    step 2, ``out_valid`` 1 against 0
+==================================================== ====== ===== ======== ===================================
+
+.. code-block:: text
+
+   proof reset_sync_test_mode: PASS (smtbmc z3, depth 6, 0.4 s)
+   proof deskew_reset_pointer: PASS (smtbmc z3, depth 6, 21.6 s)
+   CHECK PASS check-mutant-proof
+   proof deskew_reset_pointer_bad: FAIL (smtbmc z3, depth 6, 2.6 s, counterexample at step 2)
+       fails rtl_valid == mutant_valid
+       fails !rtl_valid || rtl_data == mutant_data
+
+The sign-off command's figures are not changed by these proofs, and its
+mutant check still counts the four as survivors. The two assumptions of the
+deskew line's job are not proved there. The first rests on the register's
+limit, which the bench tests, and the second on the decode in ``cpr_mbist``.
 
 The mutant and coverage checks ran again on the new bench, with the same
 command and 4 cores, into build/signoff_mut_part_r05b and

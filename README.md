@@ -72,11 +72,12 @@ read. doc/integration.rst is the datasheet for chip integration.
 
 Closed in this release: every target above but the size estimate, the outline
 goals, the words at an enable change (specified, modelled and tested), proofs
-for two mutant survivors, the table of timing exceptions, the corrected
+for the four mutant survivors, the table of timing exceptions, the corrected
 planned size, the IR figure before the SRAM straps, and the hand-off views.
 
 Open: the size estimate, the SRAM's typical-only view and missing layout, the
-DRC windows that the deck samples, and four mutant survivors (listed below).
+DRC windows that the deck samples, and four mutant survivors that the
+sign-off still counts, each proved harmless on its own unit (listed below).
 
 ## RTL freeze
 
@@ -108,7 +109,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of both levels in build/handoff (doc/integration.rst) |
 | `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps |
 | `make signoff` | both levels to GDS and views, the whole sign-off of each, the own checks, the hand-off and its constraint check; `RELEASE=1` adds the release bars |
-| `make check-mutant-proof` | proofs for two surviving mutants (also in CI) |
+| `make check-mutant-proof` | proofs for the four surviving mutants (also in CI) |
 | `make mode-power` | power of the shift and BIST modes from the netlist benches |
 | `make size-report` | synthesized cells by unit and what the layout adds, as in the specification's section 9.2 |
 | `make hierarchy-checks`, `make own-checks` | flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks |
@@ -142,9 +143,12 @@ the content of its inputs changes.
   power and IR figures are estimates, and DRC and LVS see it as a black box.
 * The DRC deck runs on a sample of windows, and markers in rules that stock
   blocks also break are not judged.
-* Four mutants survive the sign-off's mutant check (run r05). Two are
-  proved harmless (the derotator's saturation bound, and the phase delay's
-  index sign bit, which the four-state testbench catches), and two are
-  equivalent by reasoning only (the deskew read pointer's reset value, and
-  the reset synchronizer's `test_mode` input at its inverter).
+* Four mutants survive the sign-off's mutant check (run r05). Each is
+  proved equivalent on its own unit by `make check-mutant-proof` (the
+  derotator's saturation bound, the deskew read pointer's reset value and the
+  reset synchronizer's `test_mode` input at its inverter) or proved
+  unreachable (the phase delay's index sign bit, which the four-state
+  testbench catches). The deskew proof assumes a deskew of at most 40 and
+  no BIST read and write in one cycle, which the register file and the BIST
+  controller give but the proof does not.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
