@@ -149,6 +149,11 @@ include handoff/handoff.mk
 include handoff/ir.mk
 include handoff/test.mk
 
+# ----------------------------------------------------------------------------
+# Unwrap monitor ECO on the routed top
+# ----------------------------------------------------------------------------
+include eco/eco.mk
+
 handoff: $(PARTITION)-views $(TOP)-final $(TOP)-views
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
 	@for level in $(LEVELS); do \
