@@ -29,8 +29,13 @@ proc master_of {name} {
   return $master
 }
 
+# Bus brackets in a name are escaped, as reading the netlist stores them.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -82,7 +87,7 @@ foreach entry $eco_cells {
 }
 foreach entry $eco_new_registers {
   lassign $entry name master_name clock outputs
-  set inst [odb::dbInst_create $block [master_of $scan_flop] $name]
+  set inst [odb::dbInst_create $block [master_of $scan_flop] [db_name $name]]
   lappend new_insts $inst
   foreach {pin net_name} $outputs {
     attach $inst $pin [net_named $net_name]
@@ -231,7 +236,7 @@ set added_sinks {}
 foreach entry $eco_new_registers {
   lassign $entry name master_name clock outputs
   set inst [find_inst $name]
-  lassign $position($name) x y
+  lassign $position([db_name $name]) x y
   set best ""
   set best_distance 1e12
   foreach leaf [dict get $eco_clock_leaves $clock] {
@@ -282,7 +287,7 @@ set new_names {}
 set sum_x 0.0
 set sum_y 0.0
 foreach entry $eco_new_registers {
-  set name [lindex $entry 0]
+  set name [db_name [lindex $entry 0]]
   lappend new_names $name
   lassign $position($name) x y
   set sum_x [expr {$sum_x + $x}]
@@ -301,7 +306,7 @@ set ordered [lsort -command {apply {{a b} {
 set previous_net $scan_in_net
 set index 0
 foreach name $ordered {
-  set inst [find_inst $name]
+  set inst [$block findInst $name]
   attach $inst SI $previous_net
   attach $inst SE $scan_enable_net
   set previous_net [[$inst findITerm QN] getNet]

@@ -5,6 +5,7 @@
 source flow/common/platform.tcl
 source flow/slioch_cpr/settings.tcl
 source flow/slioch_cpr/clock_balance.tcl
+source flow/common/scan.tcl
 thread_setting
 
 set eco_dir [env_or ECO_DIR build/eco/slioch_cpr]
@@ -24,6 +25,28 @@ check_placement -verbose
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }
+
+# ----------------------------------------------------------------------------
+# Scan record
+# ----------------------------------------------------------------------------
+# The top's chains traced from each scan output back to its input, in the
+# flow's record format, with the monitor's registers in their chain
+set record [open $eco_dir/scan_chains.txt w]
+puts $record "# scan_chains.txt : written by flow/eco/eco_final.tcl"
+set port $scan_first_port
+foreach clock $scan_chain_clocks {
+  lassign [trace_chain SDF* scan_in scan_out $port] state names
+  if {$state ne "ok"} {
+    error "eco: chain on scan_out\[$port\] is broken after [llength $names] flops"
+  }
+  puts "scan chain $port ($clock): [llength $names] flops"
+  puts $record "chain $port $clock [llength $names]"
+  foreach name $names {
+    puts $record "  $name"
+  }
+  incr port
+}
+close $record
 
 # ----------------------------------------------------------------------------
 # Database, netlist and parasitics
