@@ -140,7 +140,9 @@ signoff:
 # Layout, abstracts, timing views, netlists and the parasitics of each
 # corner as the sign-off extracted them, then the self-contained
 # constraints, the IR results and the test views, and last the manifest,
-# which holds each file against the file that the sign-off read.
+# which holds each file against the file that the sign-off read. The
+# partition's timing views come from its sign-off extraction, and the top
+# level is chosen in handoff/handoff.mk.
 HANDOFF      = build/handoff
 HANDOFF_RUN ?=
 HANDOFF_COPY = gds lef lib netlist spef
@@ -154,23 +156,22 @@ include handoff/test.mk
 # ----------------------------------------------------------------------------
 include eco/eco.mk
 
-handoff: $(PARTITION)-views $(TOP)-final $(TOP)-views
+handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
-	@for level in $(LEVELS); do \
-	  cp build/$$level/final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp build/$$level/$$level.lef $(HANDOFF)/lef/; \
-	  cp build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib build/$$level/$${level}_ff.lib $(HANDOFF)/lib/; \
-	  for corner in SS TT FF; do \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level.$$corner.spef || exit 1; \
-	  done; \
-	done
-	@$(MAKE) --no-print-directory handoff-sdc handoff-ir handoff-test
+	@set -e; $(foreach level,$(LEVELS), \
+	  cp $(call handoff_build,$(level))/final.gds $(HANDOFF)/gds/$(level).gds; \
+	  cp $(call handoff_build,$(level))/final.v $(HANDOFF)/netlist/$(level).v; \
+	  cp $(call handoff_build,$(level))/$(level).lef $(HANDOFF)/lef/; \
+	  $(foreach corner,SS TT FF, \
+	    cp $(call handoff_signoff,$(level))/parasitics/$(corner).spef $(HANDOFF)/spef/$(level).$(corner).spef;))
+	@cp $(foreach corner,ss tt ff,$(HANDOFF_TOP_BUILD)/$(TOP)_$(corner).lib) $(HANDOFF_VIEW_FILES) $(HANDOFF)/lib/
+	@$(MAKE) --no-print-directory handoff-views handoff-sdc handoff-ir handoff-test
 	@python3 handoff/manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" \
-	  $(foreach level,$(LEVELS),--level $(level)=build/signoff/$(level)/report.json \
-	    --source gds/$(level).gds=build/$(level)/final.gds --source netlist/$(level).v=build/$(level)/final.v \
-	    --source lef/$(level).lef=build/$(level)/$(level).lef \
-	    $(foreach corner,ss tt ff,--source lib/$(level)_$(corner).lib=build/$(level)/$(level)_$(corner).lib))
+	  $(foreach level,$(LEVELS),--level $(level)=$(call handoff_signoff,$(level))/report.json \
+	    --source gds/$(level).gds=$(call handoff_build,$(level))/final.gds \
+	    --source netlist/$(level).v=$(call handoff_build,$(level))/final.v \
+	    --source lef/$(level).lef=$(call handoff_build,$(level))/$(level).lef) \
+	  $(foreach corner,ss tt ff,--source lib/$(TOP)_$(corner).lib=$(HANDOFF_TOP_BUILD)/$(TOP)_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

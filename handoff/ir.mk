@@ -2,8 +2,9 @@
 # ir.mk : IR drop maps, IR results and test-mode power
 # ============================================================================
 
-IR_HANDOFF   = build/handoff/ir
-IR_REPORTS   = $(foreach level,$(LEVELS),build/signoff/$(level)/report.json)
+IR_HANDOFF   = $(HANDOFF)/ir
+IR_REPORTS   = $(foreach level,$(LEVELS),$(call handoff_signoff,$(level))/report.json)
+IR_CONFIGS   = signoff/$(PARTITION).toml $(HANDOFF_TOP_CONFIG)
 IR_SCRIPTS   = handoff/drop_map.py handoff/ir_results.py
 IR_IMAGES    = $(foreach level,$(LEVELS),doc/images/$(level)_ir_vdd.png)
 
@@ -29,9 +30,11 @@ ir-pictures: $(IR_IMAGES)
 # ----------------------------------------------------------------------------
 # IR results for chip integration
 # ----------------------------------------------------------------------------
-$(IR_HANDOFF)/summary.rst: $(IR_REPORTS) $(IR_SCRIPTS) signoff/$(TOP).toml
+$(IR_HANDOFF)/summary.rst: $(IR_REPORTS) $(IR_SCRIPTS) $(IR_CONFIGS)
 	python3 handoff/ir_results.py --out $(IR_HANDOFF) --levels $(LEVELS) \
-	  $(addprefix --macro-lef ,$(IR_MACRO_LEFS)) $(foreach level,$(LEVELS),--pixel $(level)=$(IR_PIXEL_$(level)))
+	  $(addprefix --macro-lef ,$(IR_MACRO_LEFS)) $(foreach level,$(LEVELS),--pixel $(level)=$(IR_PIXEL_$(level))) \
+	  --source $(PARTITION)=build/$(PARTITION),build/signoff/$(PARTITION),signoff/$(PARTITION).toml \
+	  --source $(TOP)=$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_CONFIG)
 
 handoff-ir: $(IR_HANDOFF)/summary.rst
 

@@ -159,9 +159,12 @@ def rail_results(csv_path, rail, supply, nominal, masters):
 # ----------------------------------------------------------------------------
 def level_results(level, arguments, out):
     signoff_dir = Path(arguments.signoff_dir) / level
-    report = json.load(open(signoff_dir / "report.json"))
-    config = tomllib.load(open(Path(arguments.config_dir) / f"{level}.toml", "rb"))
+    config_path = Path(arguments.config_dir) / f"{level}.toml"
     build = Path(arguments.build_dir) / level
+    if level in arguments.sources:
+        build, signoff_dir, config_path = (Path(path) for path in arguments.sources[level])
+    report = json.load(open(signoff_dir / "report.json"))
+    config = tomllib.load(open(config_path, "rb"))
     def_path = build / "final.def"
 
     # The maps must be drawn on the layout that was signed off.
@@ -330,6 +333,8 @@ def main():
     parser.add_argument("--signoff-dir", default="build/signoff")
     parser.add_argument("--build-dir", default="build")
     parser.add_argument("--config-dir", default="signoff")
+    parser.add_argument("--source", action="append", default=[], metavar="LEVEL=BUILD,SIGNOFF,CONFIG",
+                        help="layout folder, sign-off run and configuration of a level")
     parser.add_argument("--macro-lef", action="append", required=True, help="LEF of each macro master")
     parser.add_argument("--pixel", action="append", default=[], metavar="LEVEL=UM",
                         help="map resolution of a level in um per pixel")
@@ -338,6 +343,9 @@ def main():
     parser.add_argument("--units", type=int, default=8, help="units listed per level")
     arguments = parser.parse_args()
     arguments.um_per_pixel = {item.split("=")[0]: float(item.split("=")[1]) for item in arguments.pixel}
+    arguments.sources = {item.split("=", 1)[0]: item.split("=", 1)[1].split(",") for item in arguments.source}
+    if any(len(paths) != 3 for paths in arguments.sources.values()):
+        parser.error("--source takes LEVEL=BUILD,SIGNOFF,CONFIG")
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)

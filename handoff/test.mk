@@ -2,12 +2,12 @@
 # test.mk : scan, test port and BIST views of the hand-off
 # ============================================================================
 
-HANDOFF_TEST     ?= build/handoff/test
+HANDOFF_TEST     ?= $(HANDOFF)/test
 HANDOFF_TEST_SIM  = $(CHECKS_BUILD)/mbist_timing
 HANDOFF_TEST_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) build/cpr_subcarrier/cpr_subcarrier.lef
-HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),build/$(level)/final.def build/$(level)/final.v \
-  build/$(level)/scan_chains.txt)
+HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/final.def \
+  $(call handoff_build,$(level))/final.v $(call handoff_build,$(level))/scan_chains.txt)
 
 .PHONY: handoff-test
 
@@ -18,10 +18,11 @@ handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv che
 	  [ -f $$file ] || { echo "handoff-test: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_TEST_SIM); \
-	printf '%s\n' $(CHECK_MODELS) build/cpr_subcarrier/final.v build/slioch_cpr/final.v \
+	printf '%s\n' $(CHECK_MODELS) build/cpr_subcarrier/final.v $(HANDOFF_TOP_BUILD)/final.v \
 	  checks/mbist_netlist_tb.sv handoff/mbist_timing_tb.sv > $(HANDOFF_TEST_SIM)/files.f; \
 	$(CHECK_SIM) -f $(HANDOFF_TEST_SIM)/files.f --top mbist_timing_tb > $(HANDOFF_TEST_SIM)/sim.log 2>&1 \
 	  || { tail -20 $(HANDOFF_TEST_SIM)/sim.log; exit 1; }; \
 	grep '^memory BIST\|^mbist timing' $(HANDOFF_TEST_SIM)/sim.log
 	@python3 handoff/test_view.py --out $(HANDOFF_TEST) $(addprefix --lef ,$(HANDOFF_TEST_LEFS)) \
-	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log
+	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log \
+	  $(foreach level,$(LEVELS),--folder $(level)=$(call handoff_build,$(level)))

@@ -659,11 +659,15 @@ def main():
     parser.add_argument("--mbist-log", required=True, help="log of handoff/mbist_timing_tb.sv")
     parser.add_argument("--clk-period", type=float, default=1.0, help="ns")
     parser.add_argument("--tck-period", type=float, default=20.0, help="ns")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
+                        help="layout folder of a level, build/LEVEL by default")
     arguments = parser.parse_args()
 
-    defs = {level: "build/%s/final.def" % level for level in LEVELS}
-    netlists = {level: "build/%s/final.v" % level for level in LEVELS}
-    records = {level: "build/%s/scan_chains.txt" % level for level in LEVELS}
+    folders = {level: "build/%s" % level for level in LEVELS}
+    folders.update(item.split("=", 1) for item in arguments.folder)
+    defs = {level: "%s/final.def" % folders[level] for level in LEVELS}
+    netlists = {level: "%s/final.v" % folders[level] for level in LEVELS}
+    records = {level: "%s/scan_chains.txt" % folders[level] for level in LEVELS}
     sources = ["rtl/cpr_tap.v", "rtl/cpr_mbist.v", "rtl/cpr_sync.v", "doc/interface.rst"]
     inputs = list(defs.values()) + list(netlists.values()) + list(records.values()) + sources + \
         arguments.lef + [arguments.cells, arguments.mbist_log]

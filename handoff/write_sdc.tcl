@@ -31,6 +31,9 @@ if {[info exists ::env(SIGNOFF_RUN)] && $::env(SIGNOFF_RUN) ne ""} {
   set handoff_run $::env(SIGNOFF_RUN)
 }
 set handoff_layout build/$handoff_design/final.def
+if {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
+  set handoff_layout $::env(LAYOUT)
+}
 set handoff_stream [open $handoff_run/report.json r]
 set handoff_inputs [dict get [::json::json2dict [read $handoff_stream]] inputs]
 close $handoff_stream
@@ -56,6 +59,48 @@ unset -nocomplain ::env(SDC_NO_DRIVERS)
 set ::clock_tree_built 1
 read_sdc constraints/$handoff_design.$handoff_mode.sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock gates held open
+# ----------------------------------------------------------------------------
+# The kit's clock gate has one unconditional arc from CLK to GCLK for both
+# edges and a falling arc under the condition ENA + SE. OpenSTA drops the
+# unconditional arc wherever a condition on the same pins holds, so a gate
+# whose ENA or SE is held at 1 passes no rising edge, and the registers
+# behind it go untimed. The held input is therefore set to 0 in the file
+# while the other stays free. No condition then holds, and the gate passes
+# both edges with the same delays.
+set handoff_gate_pins {}
+foreach handoff_gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+  set handoff_held {}
+  set handoff_free 0
+  foreach handoff_pin [get_pins -of_objects $handoff_gate] {
+    if {[get_property $handoff_pin lib_pin_name] ni {ENA SE}} {
+      continue
+    }
+    switch -- [sta::pin_sim_logic_value $handoff_pin] {
+      1       { lappend handoff_held $handoff_pin }
+      0       { }
+      default { incr handoff_free }
+    }
+  }
+  if {![llength $handoff_held]} {
+    continue
+  }
+  if {[llength $handoff_held] != 1 || $handoff_free != 1} {
+    error "clock gate [get_full_name $handoff_gate] is held open with no free enable"
+  }
+  set_case_analysis 0 $handoff_held
+  lappend handoff_gate_pins [get_full_name $handoff_held]
+
+  set handoff_output [get_pins -of_objects $handoff_gate -filter "direction == output"]
+  sta::redirect_string_begin
+  report_arrival -digits 6 $handoff_output
+  set handoff_report [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:[-0-9.]+} $handoff_report]} {
+    error "no rising clock edge at [get_full_name $handoff_output]: $handoff_report"
+  }
+}
 
 file mkdir $handoff_dir
 write_sdc -no_timestamp -digits 6 $handoff_file.written
@@ -117,8 +162,19 @@ if {$handoff_mode eq "func"} {
 # later, so the arrival is added to input delays and taken from output
 # delays. A delay written for both sides becomes one line per side.
 set handoff_lines {}
+set handoff_gates_written 0
 foreach handoff_line [split [string trimright $handoff_body \n] \n] {
   if {[regexp {^# (generated-by|libraries):} $handoff_line]} {
+    continue
+  }
+  if {[regexp {^set_case_analysis 0 \[get_pins \{([^\}]+)\}\]$} $handoff_line -> handoff_pin]
+      && $handoff_pin in $handoff_gate_pins} {
+    lappend handoff_lines \
+      "# The clock gate input below is held at 1 in this mode but stated as 0," \
+      "# so that OpenSTA passes the rising clock edge through the gate. A" \
+      "# timer may warn that the propagated value differs." \
+      $handoff_line
+    incr handoff_gates_written
     continue
   }
   if {![regexp {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{[^\}]+\}\] (.*)$} \
@@ -174,8 +230,12 @@ if {[regexp {(^|\n)\s*source\s} $handoff_text] || [string match */opt* $handoff_
     || [string match {*-reference_pin*} $handoff_text]} {
   error "$handoff_file would not stand alone"
 }
+if {$handoff_gates_written != [llength $handoff_gate_pins]} {
+  error "$handoff_file lacks the case analysis of a clock gate: $handoff_gate_pins"
+}
 
 set handoff_stream [open $handoff_file w]
 puts $handoff_stream $handoff_text
 close $handoff_stream
-puts "handoff sdc: $handoff_file, [dict size $handoff_references] clock references"
+puts "handoff sdc: $handoff_file, [dict size $handoff_references] clock references,\
+  [llength $handoff_gate_pins] clock gates held open"
