@@ -113,9 +113,66 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(TL_PARTITION_GDS) flow/common/gds_m
 	  > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }; \
 	echo "eco gds: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_TOP)/run_times.txt
 
+# Hand-off views, one corner a session, and the bump map, which the change
+# order leaves as release 1.0 has it
+$(ECO_TOP)/$(TOP)_tt.lib $(ECO_TOP)/$(TOP)_ff.lib: $(ECO_TOP)/$(TOP)_ss.lib
+$(ECO_TOP)/$(TOP)_%.lib: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(ECO_FLOW)/eco_views.tcl
+	@CORNER=$* SDC_NO_DRIVERS=1 $(PNR_RUN) $(ECO_FLOW)/eco_views.tcl > $(ECO_TOP)/views_$*.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/views_$*.log; exit 1; }
+$(ECO_TOP)/$(TOP).lef: $(ECO_TOP)/$(TOP)_ss.lib ;
+
+$(ECO_TOP)/bumps.rpt $(ECO_TOP)/bumps.toml: $(ECO_TOP)/%: $(TL_BUILD)/%
+	@cp $< $@
+
+eco-views: $(addprefix $(ECO_TOP)/$(TOP),_ss.lib _tt.lib _ff.lib .lef) $(ECO_TOP)/bumps.rpt $(ECO_TOP)/bumps.toml
+
 eco-patch: $(ECO_TOP)/patch.tcl
 	@cat $(ECO_TOP)/patch_summary.txt
 eco-route: $(ECO_TOP)/eco_route.odb
 eco-final: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v
 
-.PHONY: eco-patch eco-route eco-final
+.PHONY: eco-patch eco-route eco-final eco-views
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO'd top
+# ----------------------------------------------------------------------------
+# The function checks need only the patched sources; the whole run reads the
+# ECO's layout, release 1.0's routed top as the frozen start and the
+# partition's whole run.
+eco-function: $(ECO_BUILD)/design.json
+	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff_$(ECO)_function
+
+eco-signoff: eco-final $(PARTITION)-views $(TL_BUILD)/final.def
+	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+.PHONY: eco-function eco-signoff
+
+# ----------------------------------------------------------------------------
+# Before and after
+# ----------------------------------------------------------------------------
+# Slack of the unwrap, read multiplexer, register port and monitor paths at
+# SS (setup) and FF (hold), flat across the hierarchy, and the worst drop per
+# rail over the top and the center region, from the whole sign-off runs of
+# release 1.0's top and of the ECO'd top.
+ECO_REPORT      = $(ECO_BUILD)/report
+ECO_BEFORE_RUN ?= build/signoff/$(TOP)
+ECO_AFTER_RUN  ?= build/signoff/$(ECO)
+ECO_PARTITION_RUN ?= build/signoff/$(PARTITION)
+
+eco-report:
+	@mkdir -p $(ECO_REPORT); set -e; \
+	for corner in SS FF; do \
+	  for side in before after; do \
+	    run=$$([ $$side = before ] && echo $(ECO_BEFORE_RUN) || echo $(ECO_AFTER_RUN)); \
+	    CORNER=$$corner REPORT=$(ECO_REPORT)/path_slack_$${side}_$$corner.txt TOP_RUN=$$run \
+	      PARTITION_RUN=$(ECO_PARTITION_RUN) $(HIERARCHY_STA) $(ECO_FLOW)/path_slack.tcl \
+	      > $(ECO_REPORT)/path_slack_$${side}_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_REPORT)/path_slack_$${side}_$$corner.log; exit 1; }; \
+	    sed "s/^/$$side /" $(ECO_REPORT)/path_slack_$${side}_$$corner.txt | grep -v '^[a-z]* #'; \
+	  done; \
+	done
+	@python3 eco/ir_compare.py --before $(ECO_BEFORE_RUN) --after $(ECO_AFTER_RUN) \
+	  --def $(ECO_TOP)/final.def --report $(ECO_REPORT)/ir_compare.txt
+
+.PHONY: eco-report
