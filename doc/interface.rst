@@ -107,18 +107,21 @@ acknowledged like any other.
 ======= ============ ==== ================ ===============================================================
 Address Name         Type Reset            Contents
 ======= ============ ==== ================ ===============================================================
-0x00    ``ID``       RO   0x4350_5201      block identifier
+0x00    ``ID``       RO   0x4350_5202      block identifier, [7:0] revision (0x01 in release 1.0)
 0x01    ``CONFIG``   RO   0x0000_1406      [15:8] N_ANGLES, [7:0] DIST_W
 0x02    ``ENABLE``   RW   0x0000_00FF      [7:0] subcarrier enable, bit k for subcarrier k
 0x03    ``STATUS``   RO   0x0000_0000      [0] BIST busy, [1] BIST done, [31:16] BIST fail flags
 0x04    ``PHASE``    RO   0x0000_000A      [6:0] current phase word {q, b}, [31] phase valid
 0x05    ``SCRATCH``  RW   0x0000_0000      [31:0] free for software
+0x06    ``UNWRAP``   RO   0x0000_0000      [15:0] windows in which the unwrap stepped q up, [31:16] down (1.1)
+0x07    ``SLIPS``    RO   0x0000_0000      [15:0] windows whose resolved step was at least N/4 angles (1.1)
 0x08+k  ``DESKEW``   RW   0x0000_0000      [5:0] deskew of subcarrier k in cycles, 0 to 40
 ======= ============ ==== ================ ===============================================================
 
 A value of bits [5:0] above 40 written to ``DESKEW`` is stored as 40. Bits
 [31:6] are ignored, so 0x41 stores 1. Bits that the table
-does not name read as 0 and ignore writes. Fail flag 16 + 2k + m belongs to
+does not name read as 0 and ignore writes. The rows marked 1.1 were added in
+release 1.1 (section 3.4). Fail flag 16 + 2k + m belongs to
 partition k, with m = 0 for SRAM A (deskew line) and m = 1 for SRAM B (re-skew
 line).
 
@@ -143,7 +146,46 @@ Write of ``DESKEW`` or ``ENABLE`` in traffic          section 4.3
 ``rp_rst_n`` asserted during an access                ``rp_ack`` falls at once; an access that the core already
                                                       carried out stays done, even if ``rp_ack`` never rose
 Access in the first ``rp_clk`` cycle after a reset    carried out normally
+Read of ``UNWRAP`` or ``SLIPS`` at the edge that       the read returns the count before the increment
+increments the count
 ===================================================== =============================================================
+
+3.4 Unwrap monitor
+------------------
+
+``UNWRAP`` and ``SLIPS`` were added in release 1.1. They count what the unwrap
+of doc/specification.rst section 3.3 does, so that firmware can count possible
+cycle slips and see a residual frequency offset. For a valid window with
+estimate b* and the previous valid estimate b_last, the step delta = b* -
+b_last is resolved as the unwrap resolves it: delta + N after a step up of q
+(delta < -N/2), delta - N after a step down (delta >= N/2), and delta
+otherwise, so that the resolved step lies in [-N/2, N/2).
+
+``UNWRAP`` counts the valid windows with a step up in bits [15:0] and with a
+step down in bits [31:16]. ``SLIPS`` counts the valid windows whose resolved
+step is at least N/4 angles in either direction, 5 angles or 22.5 degrees at
+N = 20. Tracking moves the estimate by 0 to 2 angles a window, so such a step
+marks a possible cycle slip. A jump of more than N/2 angles is resolved the
+wrong way by the unwrap, and is counted in ``SLIPS`` and in ``UNWRAP``.
+
+The counts run free modulo 2^16, so that firmware takes the difference of two
+reads. They are cleared only by ``rst_n``. Writes to both addresses are
+ignored. The first valid window after ``rst_n`` has no earlier estimate and
+counts nothing, and an invalid window counts nothing.
+
+=========================================== ===========================================================
+Event                                       Effect on the counts
+=========================================== ===========================================================
+Window whose estimate ``PHASE`` shows from  counted in cycle c + 2: a read whose core access takes place
+cycle c                                     in cycle c + 2 or later returns it
+Read whose core access takes place at the   returns the count before the increment
+edge that increments the count
+``rst_n`` asserted                          counts cleared; the next valid window counts nothing
+``rp_rst_n`` asserted alone                 counts kept
+Memory BIST run                             the estimate is held and no window is valid, so the counts
+                                            hold; the first valid window after the run steps from the
+                                            last estimate before it
+=========================================== ===========================================================
 
 4. Partition interface
 ======================

@@ -1,7 +1,10 @@
 # ============================================================================
 # design_file.py : design file of the patched copy
 # ============================================================================
-"""Print the design file of a patched copy with every path led to the copy.
+"""Print the design file of a patched copy with its sources led to the copy.
+
+The specification stays the project's own, which describes the patched
+design.
 
     design_file.py DESIGN_JSON COPY_FOLDER    the design file for the sign-off
     design_file.py --files DESIGN_JSON        the RTL list, as written
@@ -14,7 +17,7 @@ import sys
 # Paths of the design file
 # ----------------------------------------------------------------------------
 PATH_LISTS = [("files",), ("inc",), ("bench", "files"), ("bench", "inc"), ("bench", "data")]
-PATH_KEYS = ["spec", "model"]
+PATH_KEYS = ["model"]
 
 
 def lead(design, folder):

@@ -176,3 +176,8 @@ eco-report:
 	  --def $(ECO_TOP)/final.def --report $(ECO_REPORT)/ir_compare.txt
 
 .PHONY: eco-report
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO
+# ----------------------------------------------------------------------------
+include eco/checks.mk
