@@ -28,3 +28,18 @@ slioch_cpr,setup_slack_ns,0.068911
 slioch_cpr,synth_cells,9724
 slioch_cpr,timed_endpoints,26651
 slioch_cpr,wire_length_um,266360
+slioch_cpr_eco,bench_cycles,6864
+slioch_cpr_eco,bench_symbols_per_cycle,32
+slioch_cpr_eco,cell_area_um2,3348.47
+slioch_cpr_eco,core_area_um2,58880.9
+slioch_cpr_eco,die_area_um2,59198.1
+slioch_cpr_eco,excepted_endpoints,2496
+slioch_cpr_eco,exceptions,17
+slioch_cpr_eco,hold_slack_ns,0.005974
+slioch_cpr_eco,max_delays_ns,31
+slioch_cpr_eco,period_ns,1
+slioch_cpr_eco,power_mw,190.166
+slioch_cpr_eco,setup_slack_ns,0.068912
+slioch_cpr_eco,synth_cells,9988
+slioch_cpr_eco,timed_endpoints,27005
+slioch_cpr_eco,wire_length_um,271197
