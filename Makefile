@@ -99,7 +99,11 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Sources only: lock, design files and the testbench
+# Sources only: lock, design files and the testbench; -bench leaves out
+# mutants and coverage
+$(addsuffix -bench,$(LEVELS)): %-bench:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff_$*_bench
+
 $(addsuffix -function,$(LEVELS)): %-function:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_$*_function
 
@@ -126,11 +130,17 @@ $(addsuffix -signoff,$(LEVELS)): %-signoff:
 $(PARTITION)-signoff: $(PARTITION)-final $(PARTITION)-views
 $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 
+# Release 1.1: both release 1.0 levels, the ECO'd top, the own checks on
+# either top, the ECO's before-and-after report and the hand-off of the
+# ECO'd top with the partition.
 signoff:
 	$(MAKE) $(PARTITION)-signoff
 	$(MAKE) $(TOP)-signoff
+	$(MAKE) eco-signoff
 	$(MAKE) hierarchy-checks
 	$(MAKE) own-checks
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-report
 	$(MAKE) handoff
 	$(MAKE) handoff-sdc-check
 
@@ -178,8 +188,10 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # ----------------------------------------------------------------------------
 # Each step runs even where an earlier one failed; a step whose input is
 # missing fails in its turn.
+# Mutants and coverage of the top run on the ECO's patched sources, which
+# hold release 1.0's; release 1.0's top keeps its lock, design and bench.
 CI_STEPS = \
-  $(PARTITION)-function $(TOP)-function \
+  $(PARTITION)-function $(TOP)-bench eco-config-check eco-function eco-check-wrap eco-check-wrap-bad \
   $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
@@ -204,5 +216,5 @@ ci:
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/signoff_*
 
-.PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -function,$(LEVELS)) $(addsuffix -early,$(LEVELS)) \
+.PHONY: $(addsuffix -synth,$(LEVELS)) $(addsuffix -function,$(LEVELS)) $(addsuffix -bench,$(LEVELS)) $(addsuffix -early,$(LEVELS)) \
   $(addsuffix -signoff,$(LEVELS))

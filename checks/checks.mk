@@ -2,20 +2,28 @@
 # checks.mk : the project's own sign-off checks
 # ============================================================================
 
+# Top under check: its RTL, its build folder (final.v, final.def and
+# scan_chains.txt) and the value of its ID register. They hold release 1.0
+# by default, and eco/own_checks.mk sets them for the ECO'd top.
+CHECK_TOP_RTL   = $(TOP_RTL)
+CHECK_TOP_BUILD = build/$(TOP)
+CHECK_TOP_ID    = 43505201
+
 CHECKS_BUILD = build/checks
 CHECK_CELLS  = $(CHECKS_BUILD)/liberty_cells.v
 CHECK_LIBS   = $(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))
 CHECK_MODELS = $(CHECK_CELLS) checks/cell_models.v rtl/macros/fakeregfile_64x64.v
-CHECK_RTL    = $(TOP_RTL) rtl/macros/fakeregfile_64x64.v checks/cell_models.v $(CHECK_CELLS)
+CHECK_RTL    = $(CHECK_TOP_RTL) rtl/macros/fakeregfile_64x64.v checks/cell_models.v $(CHECK_CELLS)
 SC_RECORD    = build/cpr_subcarrier/scan_chains.txt
-TL_RECORD    = build/slioch_cpr/scan_chains.txt
+TL_RECORD    = $(CHECK_TOP_BUILD)/scan_chains.txt
 
-# Planted SRAM fault of the netlist run (partition 5, SRAM B), the partition
-# chain bypassed in the broken-chain run and the subcarrier whose rx_valid is
-# driven unknown
-MBIST_FAULT  ?= 11
-SCAN_BREAK   ?= 1
-XPROP_INJECT ?= 3
+# Planted SRAM fault of the netlist run (partition 5, SRAM B), the level
+# and chain bypassed in the broken-chain run and the subcarrier whose
+# rx_valid is driven unknown
+MBIST_FAULT      ?= 11
+SCAN_BREAK_LEVEL ?= $(PARTITION)
+SCAN_BREAK       ?= 1
+XPROP_INJECT     ?= 3
 
 OWN_CHECKS = check-scan check-xprop check-mbist-netlist check-slvt check-loop
 
@@ -40,11 +48,11 @@ for stage in final detail_place; do \
   [ -z "$$partition_netlist" ] && [ -f $$candidate ] && partition_netlist=$$candidate; \
 done; \
 top_netlist=; \
-if [ -f build/slioch_cpr/final.v ]; then \
-  top_netlist=build/slioch_cpr/final.v; \
-elif [ -f build/slioch_cpr/detail_place.odb ]; then \
+if [ -f $(CHECK_TOP_BUILD)/final.v ]; then \
+  top_netlist=$(CHECK_TOP_BUILD)/final.v; \
+elif [ -f $(CHECK_TOP_BUILD)/detail_place.odb ]; then \
   top_netlist=$(CHECKS_BUILD)/slioch_cpr_placed.v; \
-  NETLIST_ODB=build/slioch_cpr/detail_place.odb NETLIST_OUT=$$top_netlist $(PNR_RUN) checks/placed_netlist.tcl \
+  NETLIST_ODB=$(CHECK_TOP_BUILD)/detail_place.odb NETLIST_OUT=$$top_netlist $(PNR_RUN) checks/placed_netlist.tcl \
     > $(CHECKS_BUILD)/placed_netlist.log 2>&1 || { tail -20 $(CHECKS_BUILD)/placed_netlist.log; top_netlist=; }; \
 fi; \
 echo "netlists: $${partition_netlist:-none} and $${top_netlist:-none}"
@@ -102,18 +110,24 @@ check-scan: $(CHECK_CELLS)
 	  cpr_subcarrier=$(SC_RECORD) slioch_cpr=$(TL_RECORD),+define+SCAN_TOP); \
 	$(call verdict,check-scan)
 
-# One flop of a partition chain bypassed: the trace and the shift must fail.
+# One flop of a chain of SCAN_BREAK_LEVEL bypassed: the trace and the shift
+# must fail. The top's copy runs with the partition netlist beside it.
+break_top      = $(filter $(TOP),$(SCAN_BREAK_LEVEL))
+break_source   = $(if $(break_top),$$top_netlist,$$partition_netlist)
+break_netlists = $$dir/$(SCAN_BREAK_LEVEL).v $(if $(break_top),$$partition_netlist)
+break_records  = $(addprefix --record ,$(PARTITION)=$(SC_RECORD) $(if $(break_top),$(TOP)=$(TL_RECORD)))
+
 check-scan-bad: $(CHECK_CELLS)
 	@$(pick_netlists); dir=$(CHECKS_BUILD)/scan_broken; mkdir -p $$dir; \
-	python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top cpr_subcarrier --netlist $$partition_netlist \
-	  --record cpr_subcarrier=$(SC_RECORD) --break-chain $(SCAN_BREAK) --broken $$dir/cpr_subcarrier.v || exit 1; \
+	python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top $(SCAN_BREAK_LEVEL) --netlist $(break_source) \
+	  $(break_records) --break-chain $(SCAN_BREAK) --broken $$dir/$(SCAN_BREAK_LEVEL).v || exit 1; \
 	caught=0; expected=2; \
-	python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top cpr_subcarrier --netlist $$dir/cpr_subcarrier.v \
-	  --record cpr_subcarrier=$(SC_RECORD) --expect $$dir/scan_expect.svh > $$dir/structure.log 2>&1 \
+	python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top $(SCAN_BREAK_LEVEL) $(addprefix --netlist ,$(break_netlists)) \
+	  $(break_records) --expect $$dir/scan_expect.svh > $$dir/structure.log 2>&1 \
 	  || caught=$$((caught + 1)); \
 	grep -v ': ok$$' $$dir/structure.log; \
-	$(call check_sim_fails,$$dir,scan_shift_tb,$(CHECK_MODELS) $$dir/cpr_subcarrier.v checks/scan_shift_tb.sv,\
-	  +incdir+$$dir) && caught=$$((caught + 1)); \
+	$(call check_sim_fails,$$dir,scan_shift_tb,$(CHECK_MODELS) $(break_netlists) checks/scan_shift_tb.sv,\
+	  +incdir+$$dir $(if $(break_top),+define+SCAN_TOP)) && caught=$$((caught + 1)); \
 	grep '^scan chain.*FAIL\|^CHECK' $$dir/sim.log; \
 	$(call verdict_bad,check-scan,a broken chain)
 
@@ -122,14 +136,14 @@ check-scan-bad: $(CHECK_CELLS)
 # ----------------------------------------------------------------------------
 check-xprop: $(CHECK_RTL) checks/xprop_tb.sv
 	@failed=0; \
-	$(call check_sim,$(CHECKS_BUILD)/xprop,xprop_tb,$(CHECK_RTL) checks/xprop_tb.sv,) || failed=1; \
+	$(call check_sim,$(CHECKS_BUILD)/xprop,xprop_tb,$(CHECK_RTL) checks/xprop_tb.sv,+id_value=$(CHECK_TOP_ID)) || failed=1; \
 	grep '^unknown\|^stimulus\|^CHECK' $(CHECKS_BUILD)/xprop/sim.log || tail -5 $(CHECKS_BUILD)/xprop/sim.log; \
 	$(call verdict,check-xprop)
 
 check-xprop-bad: $(CHECK_RTL) checks/xprop_tb.sv
 	@caught=0; expected=1; \
 	$(call check_sim_fails,$(CHECKS_BUILD)/xprop_bad,xprop_tb,$(CHECK_RTL) checks/xprop_tb.sv,\
-	  +inject_x=$(XPROP_INJECT)) && caught=1; \
+	  +inject_x=$(XPROP_INJECT) +id_value=$(CHECK_TOP_ID)) && caught=1; \
 	grep '^unknown\|^CHECK' $(CHECKS_BUILD)/xprop_bad/sim.log | head -8; \
 	$(call verdict_bad,check-xprop,an unknown rx_valid)
 
@@ -175,11 +189,11 @@ check-mbist-netlist-bad: $(CHECK_CELLS)
 # SLVT share
 # ----------------------------------------------------------------------------
 check-slvt:
-	@python3 checks/slvt_share.py
+	@python3 checks/slvt_share.py --build $(TOP)=$(CHECK_TOP_BUILD)
 
 check-slvt-bad: tests/cases/negative/slvt_high.def
 	@caught=0; expected=1; \
-	python3 checks/slvt_share.py --def cpr_subcarrier=$< || caught=1; \
+	python3 checks/slvt_share.py --build $(TOP)=$(CHECK_TOP_BUILD) --def cpr_subcarrier=$< || caught=1; \
 	$(call verdict_bad,check-slvt,a partition at 40% SLVT)
 
 # ----------------------------------------------------------------------------
@@ -192,11 +206,13 @@ check-loop: $(CHECK_RTL) checks/loop_length_tb.sv
 	$(call verdict,check-loop)
 
 # The estimator with three more phase registers, patched into a copy
+LOOP_ESTIMATOR = $(filter %cpr_estimator.v,$(CHECK_TOP_RTL))
+
 check-loop-bad: $(CHECK_RTL) checks/loop_length_tb.sv tests/cases/negative/loop_long.patch
 	@dir=$(CHECKS_BUILD)/loop_bad; mkdir -p $$dir; caught=0; expected=1; \
-	patch -s -o - rtl/cpr_estimator.v tests/cases/negative/loop_long.patch > $$dir/cpr_estimator.v || exit 1; \
+	patch -s -o - $(LOOP_ESTIMATOR) tests/cases/negative/loop_long.patch > $$dir/cpr_estimator.v || exit 1; \
 	$(call check_sim_fails,$$dir,loop_length_tb,\
-	  $(filter-out rtl/cpr_estimator.v,$(CHECK_RTL)) $$dir/cpr_estimator.v checks/loop_length_tb.sv,) && caught=1; \
+	  $(filter-out $(LOOP_ESTIMATOR),$(CHECK_RTL)) $$dir/cpr_estimator.v checks/loop_length_tb.sv,) && caught=1; \
 	grep '^partition 0\|^CHECK' $$dir/sim.log; \
 	$(call verdict_bad,check-loop,three more registers in the loop)
 

@@ -25,17 +25,16 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-# The newest whole sign-off run of a design (no check left out) whose inputs
-# hold the layout that build/DESIGN/final.def has now; its netlist and
-# parasitics then belong to that layout.
-proc latest_run {design} {
-  set layout build/$design/final.def
+# The newest whole sign-off run named NAME (no check left out) whose inputs
+# hold LAYOUT as it is now; its netlist and parasitics then belong to that
+# layout.
+proc latest_run {name layout} {
   if {![file exists $layout]} {
     fail "$layout does not exist"
   }
   set digest [lindex [exec sha256sum $layout] 0]
   set found {}
-  foreach folder [concat [glob -nocomplain -type d build/signoff/$design] [glob -nocomplain -type d build/signoff_*]] {
+  foreach folder [concat [glob -nocomplain -type d build/signoff/$name] [glob -nocomplain -type d build/signoff_*]] {
     set report $folder/report.json
     if {![file exists $report]} {
       continue
@@ -46,7 +45,7 @@ proc latest_run {design} {
     if {[catch {::json::json2dict $text} data]} {
       continue
     }
-    if {[dict get $data name] ne $design || [llength [dict get $data not_run]] > 0} {
+    if {[dict get $data name] ne $name || [llength [dict get $data not_run]] > 0} {
       continue
     }
     if {![dict exists $data inputs $layout] || [dict get $data inputs $layout] ne $digest} {
@@ -55,7 +54,7 @@ proc latest_run {design} {
     lappend found [list [file mtime $report] $folder]
   }
   if {![llength $found]} {
-    fail "no whole sign-off run of $design on the present $layout"
+    fail "no whole sign-off run of $name on the present $layout"
   }
   return [lindex [lsort -integer -index 0 $found] end 1]
 }
@@ -72,14 +71,17 @@ proc open_flat {corner} {
   }
   set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $tag]
 
-  # TOP_RUN and PARTITION_RUN name other runs.
+  # TOP_RUN and PARTITION_RUN name other runs. TOP_SIGNOFF and TOP_LAYOUT
+  # lead to a top that the sign-off runs under another name, such as the
+  # ECO'd top.
   set top_run [env_or TOP_RUN ""]
   if {$top_run eq ""} {
-    set top_run [latest_run $::top_design]
+    set top_run [latest_run [env_or TOP_SIGNOFF $::top_design] \
+      [env_or TOP_LAYOUT build/$::top_design/final.def]]
   }
   set partition_run [env_or PARTITION_RUN ""]
   if {$partition_run eq ""} {
-    set partition_run [latest_run $::partition_design]
+    set partition_run [latest_run $::partition_design build/$::partition_design/final.def]
   }
   puts "flat: $::top_design from $top_run, $::partition_design from $partition_run"
 

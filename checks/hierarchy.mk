@@ -4,11 +4,14 @@
 
 # Both checks read the newest whole sign-off run of each level on its
 # present layout (TOP_RUN and PARTITION_RUN name others) and run in sta,
-# one corner a session.
-HIERARCHY_BUILD   = build/slioch_cpr/checks
-HIERARCHY_CORNERS = SS FF
-HIERARCHY_STA     = $(PIN_CMD) sta -no_splash -exit
-HIERARCHY_FILES   = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
+# one corner a session. The top's run is found by its sign-off name and
+# the final DEF in CHECK_TOP_BUILD.
+HIERARCHY_BUILD       = build/slioch_cpr/checks
+HIERARCHY_TOP_SIGNOFF = $(TOP)
+HIERARCHY_CORNERS     = SS FF
+HIERARCHY_STA         = TOP_SIGNOFF=$(HIERARCHY_TOP_SIGNOFF) TOP_LAYOUT=$(CHECK_TOP_BUILD)/final.def \
+  $(PIN_CMD) sta -no_splash -exit
+HIERARCHY_FILES       = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
   constraints/derates.sdc constraints/drivers.sdc
 
 # $(call hierarchy_run,SCRIPT,NAME): each corner in turn; the check fails

@@ -16,9 +16,9 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_S?L$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
-def pick_layout(level):
+def pick_layout(folder):
     for stage in ("final", "detail_place"):
-        path = os.path.join("build", level, stage + ".def")
+        path = os.path.join(folder, stage + ".def")
         if os.path.exists(path):
             return path
     return None
@@ -66,11 +66,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", default="cpr_subcarrier")
     parser.add_argument("--top", default="slioch_cpr")
+    parser.add_argument("--build", dest="folders", action="append", default=[],
+                        help="LEVEL=FOLDER in place of build/LEVEL")
     parser.add_argument("--def", dest="layouts", action="append", default=[],
                         help="LEVEL=FILE in place of the level's own layout")
     arguments = parser.parse_args()
 
-    layouts = {level: pick_layout(level) for level in (arguments.partition, arguments.top)}
+    folders = {level: os.path.join("build", level) for level in (arguments.partition, arguments.top)}
+    for item in arguments.folders:
+        level, path = item.split("=", 1)
+        folders[level] = path
+    layouts = {level: pick_layout(folder) for level, folder in folders.items()}
     for item in arguments.layouts:
         level, path = item.split("=", 1)
         layouts[level] = path

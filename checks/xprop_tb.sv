@@ -150,6 +150,9 @@ module xprop_tb;
 
     logic [31:0] read_data;
 
+    // Expected ID register, replaced by +id_value=HEX on the ECO'd top
+    logic [31:0] id_value = 32'h4350_5201;
+
     task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data);
         int waited;
         @(negedge rp_clk);
@@ -238,6 +241,7 @@ module xprop_tb;
 
     initial begin
         inject = $value$plusargs("inject_x=%d", inject_index);
+        void'($value$plusargs("id_value=%h", id_value));
 
         // Each reset alone from an unknown start
         core_cycles(20);
@@ -253,7 +257,7 @@ module xprop_tb;
         if (read_data !== 32'h1234_5678)
             stimulus_fault($sformatf("SCRATCH register read %h", read_data));
         register_access(1'b0, 8'h00, 32'h0);
-        if (read_data !== 32'h4350_5201)
+        if (read_data !== id_value)
             stimulus_fault($sformatf("ID register read %h", read_data));
         tap_step(1'b0, 1'b0);
         tap_data(32, 32'h0);

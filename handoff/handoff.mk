@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # release is the flow's routed top of release 1.0, eco the ECO'd top with
 # its own sign-off run. Both hand off the partition of release 1.0.
-HANDOFF_TOP_SOURCE ?= release
+HANDOFF_TOP_SOURCE ?= eco
 
 HANDOFF_TOP_BUILD_release   = build/$(TOP)
 HANDOFF_TOP_SIGNOFF_release = build/signoff/$(TOP)
