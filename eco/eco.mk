@@ -134,6 +134,29 @@ eco-final: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v
 .PHONY: eco-patch eco-route eco-final eco-views
 
 # ----------------------------------------------------------------------------
+# Picture of the change order
+# ----------------------------------------------------------------------------
+# The whole top with the change order's cells in magenta, and the center
+# region enlarged
+ECO_PICTURE       = $(ECO_BUILD)/picture
+ECO_PICTURE_CELLS = ^(eco_[0-9]+|u_regfile\.u_monitor\.)
+ECO_PICTURE_DEFS  = $(ECO_TOP)/final.def $(SC_BUILD)/final.def
+eco_picture = python3 flow/common/layout_picture.py --top-def $(ECO_TOP)/final.def --partition-def $(SC_BUILD)/final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --highlight '$(ECO_PICTURE_CELLS)' --highlight-label 'unwrap monitor ECO'
+
+$(ECO_PICTURE)/$(TOP)_eco_layout.png: $(ECO_PICTURE_DEFS) flow/common/layout_picture.py
+	@mkdir -p $(@D)
+	$(eco_picture) --png $@
+
+$(ECO_PICTURE)/$(TOP)_eco_center.png: $(ECO_PICTURE_DEFS) flow/common/layout_picture.py
+	@mkdir -p $(@D)
+	$(eco_picture) --crop-region center --width 450 --png $@
+
+eco-picture: $(ECO_PICTURE)/$(TOP)_eco_layout.png $(ECO_PICTURE)/$(TOP)_eco_center.png
+
+.PHONY: eco-picture
+
+# ----------------------------------------------------------------------------
 # Sign-off of the ECO'd top
 # ----------------------------------------------------------------------------
 # The function checks need only the patched sources; the whole run reads the
@@ -181,3 +204,4 @@ eco-report:
 # Own checks of the ECO
 # ----------------------------------------------------------------------------
 include eco/checks.mk
+include eco/own_checks.mk

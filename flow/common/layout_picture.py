@@ -35,6 +35,61 @@ BACKGROUND       = (12, 12, 20)
 PARTITION_COLOUR = (220, 220, 220)
 REGION_COLOUR    = (255, 80, 80)
 SKIPPED_MASTERS  = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+HIGHLIGHT_COLOUR = (255, 0, 255)
+TEXT_COLOUR      = (240, 240, 240)
+
+# A cropped picture keeps this much around the region (um), so that the
+# channels and the edges of the neighbouring partitions show.
+CROP_MARGIN = 12.0
+
+# 5 x 7 glyphs for the legend, upper case, one row of five bits per word
+GLYPHS = {
+    "A": "01110 10001 10001 11111 10001 10001 10001",
+    "B": "11110 10001 10001 11110 10001 10001 11110",
+    "C": "01110 10001 10000 10000 10000 10001 01110",
+    "D": "11100 10010 10001 10001 10001 10010 11100",
+    "E": "11111 10000 10000 11110 10000 10000 11111",
+    "F": "11111 10000 10000 11110 10000 10000 10000",
+    "G": "01110 10001 10000 10111 10001 10001 01111",
+    "H": "10001 10001 10001 11111 10001 10001 10001",
+    "I": "01110 00100 00100 00100 00100 00100 01110",
+    "J": "00111 00010 00010 00010 00010 10010 01100",
+    "K": "10001 10010 10100 11000 10100 10010 10001",
+    "L": "10000 10000 10000 10000 10000 10000 11111",
+    "M": "10001 11011 10101 10101 10001 10001 10001",
+    "N": "10001 10001 11001 10101 10011 10001 10001",
+    "O": "01110 10001 10001 10001 10001 10001 01110",
+    "P": "11110 10001 10001 11110 10000 10000 10000",
+    "Q": "01110 10001 10001 10001 10101 10010 01101",
+    "R": "11110 10001 10001 11110 10100 10010 10001",
+    "S": "01111 10000 10000 01110 00001 00001 11110",
+    "T": "11111 00100 00100 00100 00100 00100 00100",
+    "U": "10001 10001 10001 10001 10001 10001 01110",
+    "V": "10001 10001 10001 10001 10001 01010 00100",
+    "W": "10001 10001 10001 10101 10101 10101 01010",
+    "X": "10001 10001 01010 00100 01010 10001 10001",
+    "Y": "10001 10001 10001 01010 00100 00100 00100",
+    "Z": "11111 00001 00010 00100 01000 10000 11111",
+    "0": "01110 10001 10011 10101 11001 10001 01110",
+    "1": "00100 01100 00100 00100 00100 00100 01110",
+    "2": "01110 10001 00001 00010 00100 01000 11111",
+    "3": "11111 00010 00100 00010 00001 10001 01110",
+    "4": "00010 00110 01010 10010 11111 00010 00010",
+    "5": "11111 10000 11110 00001 00001 10001 01110",
+    "6": "00110 01000 10000 11110 10001 10001 01110",
+    "7": "11111 00001 00010 00100 01000 01000 01000",
+    "8": "01110 10001 10001 01110 10001 10001 01110",
+    "9": "01110 10001 10001 01111 00001 00010 01100",
+    " ": "00000 00000 00000 00000 00000 00000 00000",
+    "(": "00010 00100 01000 01000 01000 00100 00010",
+    ")": "01000 00100 00010 00010 00010 00100 01000",
+    "-": "00000 00000 00000 11111 00000 00000 00000",
+    ".": "00000 00000 00000 00000 00000 01100 01100",
+    ",": "00000 00000 00000 00000 01100 00100 01000",
+    "/": "00000 00001 00010 00100 01000 10000 00000",
+    "_": "00000 00000 00000 00000 00000 00000 11111",
+    "'": "01100 00100 01000 00000 00000 00000 00000",
+}
 
 
 # ----------------------------------------------------------------------------
@@ -87,6 +142,15 @@ def read_def(path):
     return design
 
 
+def contains(box, x, y):
+    return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+
+def clip(box, view):
+    clipped = [max(box[0], view[0]), max(box[1], view[1]), min(box[2], view[2]), min(box[3], view[3])]
+    return clipped if clipped[0] < clipped[2] and clipped[1] < clipped[3] else None
+
+
 def unit_of(name):
     for index, (_, _, pattern) in enumerate(UNITS):
         if re.match(pattern, name):
@@ -108,6 +172,7 @@ class Canvas:
         self.image[:] = BACKGROUND
         self.blocks = []
         self.outlines = []
+        self.marks = []
 
     def pixel(self, x, y):
         column = int((x - self.x0) * self.scale)
@@ -142,6 +207,42 @@ class Canvas:
             self.image[bottom, left:right + 1] = colour
             self.image[top:bottom + 1, left] = colour
             self.image[top:bottom + 1, right] = colour
+
+        # Marked cells are at least 3 px square with a dark rim, so that a
+        # single cell still shows at the scale of the whole strip.
+        spans = []
+        for box in self.marks:
+            top, left = self.pixel(box[0], box[3])
+            bottom, right = self.pixel(box[2], box[1])
+            row, column = (top + bottom) // 2, (left + right) // 2
+            spans.append((min(top, row - 1), max(bottom, row + 1), min(left, column - 1), max(right, column + 1)))
+        for rim, colour in ((1, BACKGROUND), (0, HIGHLIGHT_COLOUR)):
+            for top, bottom, left, right in spans:
+                top, left = max(top - rim, 0), max(left - rim, 0)
+                bottom, right = min(bottom + rim, self.height - 1), min(right + rim, self.width - 1)
+                self.image[top:bottom + 1, left:right + 1] = colour
+
+
+def add_legend(image, text, colour):
+    text = text.upper()
+    missing = sorted(set(text) - set(GLYPHS))
+    if missing:
+        raise SystemExit(f"layout_picture: no glyph for {''.join(missing)!r} in the legend")
+    width = image.shape[1]
+    scale = 2 if (len(text) * 6 + 14) * 2 <= width else 1
+    padding = 4 * scale
+    band = np.zeros((7 * scale + 2 * padding, width, 3))
+    band[:] = BACKGROUND
+    band[padding:padding + 7 * scale, padding:padding + 7 * scale] = colour
+    left = 2 * padding + 7 * scale
+    for index, character in enumerate(text):
+        for row, bits in enumerate(GLYPHS[character].split()):
+            for column, bit in enumerate(bits):
+                x = left + (index * 6 + column) * scale
+                if bit == "1" and x + scale <= width:
+                    y = padding + row * scale
+                    band[y:y + scale, x:x + scale] = TEXT_COLOUR
+    return np.concatenate([image, band])
 
 
 def write_png(path, image):
@@ -185,14 +286,25 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--highlight", metavar="REGEX")
+    parser.add_argument("--highlight-label", default="highlighted cells")
+    parser.add_argument("--crop-region", metavar="REGION")
     args = parser.parse_args()
+    highlight = re.compile(args.highlight) if args.highlight else None
 
     sizes = read_macro_sizes(args.lef)
     top = read_def(args.top_def)
     child = read_def(args.partition_def)
     child_width = child["die"][2] - child["die"][0]
     child_height = child["die"][3] - child["die"][1]
-    canvas = Canvas(top["die"], args.width)
+    view = top["die"]
+    if args.crop_region:
+        regions = dict(top["regions"])
+        if args.crop_region not in regions:
+            raise SystemExit(f"layout_picture: no region {args.crop_region} in {args.top_def}")
+        box = regions[args.crop_region]
+        view = clip([box[0] - CROP_MARGIN, box[1] - CROP_MARGIN, box[2] + CROP_MARGIN, box[3] + CROP_MARGIN], top["die"])
+    canvas = Canvas(view, args.width)
 
     def draw(components, origin, orient):
         for name, master, x, y, cell_orient in components:
@@ -208,7 +320,11 @@ def main():
                 canvas.blocks.append(([x, y, x + width, y + height], SRAM_COLOUR))
                 canvas.outlines.append(([x, y, x + width, y + height], PARTITION_COLOUR))
                 continue
+            if args.crop_region and not contains(view, x + width / 2.0, y + height / 2.0):
+                continue
             canvas.add_cell(unit_of(name), x, y, width, height)
+            if highlight and highlight.match(name):
+                canvas.marks.append([x, y, x + width, y + height])
 
     draw(top["components"], (0.0, 0.0), None)
     partitions = [c for c in top["components"] if c[1] == args.partition]
@@ -219,9 +335,22 @@ def main():
         canvas.outlines.append((box, REGION_COLOUR))
     canvas.outlines.append((top["die"], PARTITION_COLOUR))
 
+    # Boxes are cut at the border of the crop, which the die outline then frames
+    if args.crop_region:
+        canvas.blocks = [(clip(box, view), colour) for box, colour in canvas.blocks if clip(box, view)]
+        canvas.outlines = [(clip(box, view), colour) for box, colour in canvas.outlines if clip(box, view)]
+
     canvas.render()
-    write_png(args.png, canvas.image)
-    print(f"picture: {len(partitions)} partitions, {canvas.width} x {canvas.height} px, {args.png}")
+    image = canvas.image
+    if highlight:
+        if not canvas.marks:
+            raise SystemExit(f"layout_picture: no cell matches {args.highlight}")
+        marks = np.array(canvas.marks)
+        print(f"highlight: {len(marks)} cells, x {marks[:, 0].min():.2f} to {marks[:, 2].max():.2f} um, "
+              f"y {marks[:, 1].min():.2f} to {marks[:, 3].max():.2f} um")
+        image = add_legend(image, f"{args.highlight_label} ({len(marks)} cells)", HIGHLIGHT_COLOUR)
+    write_png(args.png, image)
+    print(f"picture: {len(partitions)} partitions, {image.shape[1]} x {image.shape[0]} px, {args.png}")
     for name, colour, _ in UNITS:
         print(f"unit: {name} rgb{colour}")
 
