@@ -15,7 +15,11 @@ requirements. Each finding below was shown with a failing case. The table gives
 the case, its severity, the fix and the test or run that covers it. Bench runs
 are named by their plusargs in tb/slioch_cpr_tb.sv, flow runs by their make
 target and their record in runs/. Findings S5 to S9 came from a reading of
-the signed-off design and its records.
+the signed-off design and its records, and S10 to S12 from a reading of
+release 1.0. Findings E1 to E5 came from the review of the plan for the
+unwrap monitor of release 1.1, which adds the ``UNWRAP`` and ``SLIPS``
+registers. The bench runs of E1 to E5 belong to the ECO's testbench
+(``eco/tb.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +125,43 @@ the signed-off design and its records.
      - low
      - A grid setting builds the partition once with plain straps over the SRAMs. The drop is 0.92% VDD and 0.78% VSS with them, against 0.54% and 0.38% with the widened straps, timing met in both, and it peaks at the SRAMs, not in the angle-unit band.
      - Run r09 (power, ir and slack checks of both grids).
+   * - S10
+     - In ``shift`` the partition's clock gate (``u_angle_array.u_clock_gate.u_icg``) has its SE pin held at 1 by ``scan_en``, and OpenSTA then drops the gate's only rising arc. The hand-off shift files left 2,972 of the partition's 5,651 endpoints untimed, while their worst figures still matched the sign-off.
+     - medium
+     - Each shift file states that SE pin as 0, with a comment, and the writer checks that a rising edge reaches GCLK. The check compares the timed endpoints and checks of every file with the sign-off's own records, not only the worst slack.
+     - ``make handoff-sdc-check``, 5,651 partition endpoints timed and none unconstrained, and ``make handoff-sdc-check-bad``, which plants release 1.0's shift file (run r12).
+   * - S11
+     - The partition's hand-off timing views were written from the router's extraction, which holds 10.7% more net capacitance than the sign-off's.
+     - low
+     - The views are written from the sign-off's parasitics, one corner a session, and the largest arc differences from the views that the top's sign-off read are reported (-4.94 ps delay at SS). The top's sign-off keeps reading the flow's views.
+     - ``make handoff-views`` (run r12).
+   * - S12
+     - The testbench, the check benches and the hand-off BIST bench each held their own copy of the DUT hookup and of the register port and TAP tasks, so a fix to one copy left the others as they were.
+     - low
+     - ``tb/cpr_bench_tasks.svh`` holds the DUT hookup and the register port and TAP hosts, and the ECO's testbench uses it. The check benches and the frozen bench of release 1.0 keep their own copies, which stays open.
+     - The ECO testbench's 12 runs in ``make eco-function`` (run r12).
+   * - E1
+     - A slip count of only the steps of exactly N/2 angles misses real slips, because the unwrap resolves a jump of more than N/2 angles the wrong way as an ordinary step. From b_last = 5 a jump of +50.6 degrees gives b* = 16 and delta = +11, which the unwrap takes as a step of -9 angles, and nothing counted it.
+     - high
+     - ``SLIPS`` counts every valid window whose resolved step is at least N/4 angles in either direction.
+     - Jumps of 45 degrees + i x pi/64 (i = 0 to 5) from six start indices in bench run ``test=regport,monitor,seed=5``.
+   * - E2
+     - A second top-sized function step, the ECO configuration's mutants and coverage beside the 1.0 top's, would add 9 to 11 minutes to CI's 15, over its 20-minute aim.
+     - medium
+     - CI runs the ECO configuration's function checks in place of the 1.0 top's mutants and coverage. The 1.0 top keeps its lock, design and bench check (``make slioch_cpr-bench``).
+     - CI's time on a clean clone, in run r13.
+   * - E3
+     - Clearing the counts on a write broke the rule that the new registers are read-only, and the 1.0 testbench expected 0x06 and 0x07, then unmapped, to read 0.
+     - medium
+     - The counts run free and writes to both addresses are ignored. The ECO's testbench changes its unmapped-address check to the new map.
+     - Bench run ``test=regport,monitor,seed=5`` (writes to 0x06 and 0x07 ignored).
+   * - E4
+     - After ``rst_n``, b_last = N/2, so a first window at b* = 0 gives delta = -N/2 and would count a slip of N/2 angles that never happened.
+     - low
+     - The first valid window after ``rst_n`` counts nothing.
+     - First-window part of bench run ``test=regport,monitor,seed=5`` (first window at index 0).
+   * - E5
+     - With clear-on-write, ``rp_rst_n`` asserted during the write that clears the counts lost them, because the core carried out the clear while the host saw no acknowledge.
+     - low
+     - The counts are cleared only by ``rst_n``, and ``rp_rst_n`` alone keeps them.
+     - ``rp_rst_n`` in mid-count, with an access in the first cycle after it, in bench run ``test=regport,monitor,seed=5``.

@@ -15,23 +15,30 @@ asynchronous clocks (``clk`` at 1.0 GHz, ``rp_clk`` at 100 MHz and ``tck`` at
 50 MHz) and one supply pair, VDD and VSS. Both levels were signed off in run
 r08 (runs/r08_signoff_pass.rst), and release 1.0 rebuilt the same layouts
 from a clean checkout and signed them off again with the release bars (run
-r11, runs/r11_release.rst), with every figure equal to r08's. Every figure
-below names the run that made it.
+r11, runs/r11_release.rst), with every figure equal to r08's. Release 1.1
+adds two read-only registers to the top by a change order on release 1.0's
+routed top, and keeps release 1.0's partition (run r12, runs/r12_eco.rst).
+Sections 2 to 7 give the figures of release 1.0, and section 9 gives what
+release 1.1 changes. Every figure names the run that made it.
 
 1. Views and manifest
 =====================
 
 ``make handoff`` builds both levels and collects their views in
-``build/handoff``. The partition's views are included for flat analysis and
-for the GDS merge, because the top's layout instantiates them. The folders are
-listed below.
+``build/handoff``. It hands off release 1.1, the top after the change order
+with the partition of release 1.0, and ``make handoff-release`` writes the
+hand-off of release 1.0 into ``build/handoff_1.0``. The partition's views are
+included for flat analysis and for the GDS merge, because the top's layout
+instantiates them. The folders are listed below.
 
 =============== ================================================= ==============================================
 Folder          Files                                             Contents
 =============== ================================================= ==============================================
 ``gds/``        ``slioch_cpr.gds``, ``cpr_subcarrier.gds``        layout, SRAMs as empty cells
 ``lef/``        ``slioch_cpr.lef``, ``cpr_subcarrier.lef``        abstracts
-``lib/``        ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing models, one per corner
+``lib/``        ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``      timing models, one per corner, the
+                                                                  partition's written from the sign-off's
+                                                                  parasitics (section 9.5)
 ``netlist/``    ``slioch_cpr.v``, ``cpr_subcarrier.v``            routed netlists
 ``spef/``       ``<level>.SS.spef``, ``.TT.spef``, ``.FF.spef``   parasitics of one copy each, as the sign-off
                                                                   extracted them at each corner
@@ -53,11 +60,13 @@ reference register at that corner. The header names the reference register
 of each clock and its arrivals. Read in OpenSTA with the routed netlist, the
 SPEF of its corner and the kit's Liberty (the partition's own view at the
 top), each file gives the signed-off worst setup and hold slack of its mode
-and corner within 1 ps (run r10, and ``make handoff-sdc-check`` at every
-sign-off). In ``shift`` a stock OpenSTA session passes only the falling edge
-of ``clk`` through the partitions' clock gate, whose enable ``scan_en``
-holds, and so leaves about half of a partition's registers untimed. The
-sign-off times them, and its worst figures agree with the hand-off files.
+and corner within 1 ps, and times exactly the endpoints and checks that the
+sign-off timed (runs r10 and r12, and ``make handoff-sdc-check`` at every
+sign-off). In ``shift`` the partition's clock gate
+(``u_angle_array.u_clock_gate.u_icg``) has its SE pin held at 1 by
+``scan_en``, and OpenSTA then passes no rising edge through it. The
+partition's shift files therefore state that pin as 0, with a comment, so
+that the registers behind the gate are timed (section 9.5).
 
 ``MANIFEST`` gives each file's path, size in bytes and SHA-256, the commit it
 was built from, the run record and the verdict of each level's sign-off. A
@@ -328,7 +337,8 @@ Chains          Clock      Flops each   Inverting           Through
 
 Every SDFHx1 flop returns QN, so a chain returns the complement of the bit
 shifted in when its length is odd. The longest chain holds 901 flops, so a
-load takes 901 shift cycles (18.02 us at 50 MHz). The fourteen flops of the
+load takes 901 shift cycles (18.02 us at 50 MHz), and 959 in release 1.1
+(section 9.2). The fourteen flops of the
 reset synchronizers and the test access port clear asynchronously and stay
 out of the chains. ``scan_order_slioch_cpr.txt`` lists the flops of every
 chain from scan input to scan output.
@@ -433,22 +443,226 @@ SDC files carries them over as they are.
 The items below are open or rest on estimates. A chip integrator should
 treat the figures that they affect as such.
 
+* The statement of work estimated about 223,000 placed instances. The block
+  places 142,689 cells at ``N_ANGLES`` = 20, the largest accepted value, as
+  the specification derives (section 9.2, runs r01 and r08), and 143,018
+  in release 1.1 (run r12).
 * The SRAM macro has a typical-only timing view, derated at the other
   corners, and no layout. Its timing, power and IR figures are estimates,
   the GDS holds an empty cell for it, and DRC and LVS see it as a black box.
 * The DRC deck ran on a sample of windows, 36 of 60 at the partition and 121
   of 605 at the top, and markers in rules that stock blocks also break were
-  not judged (run r08).
-* The statement of work estimated about 223,000 placed instances. The block
-  places 142,689 cells at ``N_ANGLES`` = 20, the largest accepted value, as
-  the specification derives (section 9.2, runs r01 and r08).
-* Four mutants of the RTL survive the sign-off's mutant check (run r05).
-  The derotator's saturation bound, the deskew read pointer's reset value
-  and the reset synchronizer's ``test_mode`` input at its inverter are each
-  proved equal to the RTL on their own unit, and the phase delay's index
-  sign bit is proved never set, with the four-state testbench catching the
-  mutant that sets it. The deskew proof assumes a deskew of at most 40 and
-  no BIST read and write in one cycle.
+  not judged (runs r08 and r12).
+* Four mutants of the RTL survive the sign-off's mutant check and are still
+  counted by it: three at the top, the same in releases 1.0 and 1.1, and one
+  at the partition (runs r05 and r12). ``make check-mutant-proof`` proves the
+  derotator's saturation bound, the deskew read pointer's reset value and the
+  reset synchronizer's ``test_mode`` input at its inverter equal to the RTL
+  on their own units, and the phase delay's index sign bit never set, with
+  the four-state testbench catching the mutant that sets it. The deskew
+  proof assumes a deskew of at most 40 and no BIST read and write in one
+  cycle, which the register file and the BIST controller give but the proof
+  does not.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
+* The sign-off's frozen check of release 1.1 reads release 1.0's top from
+  its DEF, because the sign-off cannot read the router's database (run r12).
+* The GDS merge writes its time into the GDS. A GDS merged again from the
+  same layout, for example after a fresh checkout makes every source newer
+  than the build, therefore differs from the signed-off file, and the
+  manifest rejects it until that level's sign-off has run again (run r12).
+* The top's sign-off reads the partition's views written from the router's
+  extraction. The handed-off views come from the sign-off's extraction, and
+  with them the top's setup slack at FF in ``func`` and ``mbist`` is
+  416.748 ps against 415.691 ps (section 9.5). Every other figure is
+  unchanged.
+* The hand-off constraint files were read in OpenSTA 3.1.0 and OpenROAD only.
+  Pulse-width checks through the partition's clock gate were not compared
+  with the sign-off's. OpenROAD warns (STA-1521) that the clock gate input
+  stated as 0 in the shift files differs from its propagated value.
+* The check benches (``checks/*_tb.sv``, ``handoff/mbist_timing_tb.sv``) and
+  the frozen testbench of release 1.0 still hold their own copies of the
+  register port and TAP tasks. Only the ECO's testbench uses the common
+  ``tb/cpr_bench_tasks.svh``.
+* The insertion delays of section 3 are release 1.0's. The change order
+  adds 59 sinks to ten leaves of the ``clk`` tree, and the sign-off's clock
+  checks and the skew check across the hierarchy pass (section 9.3), but the
+  insertion delays of release 1.1 were not tabled.
 * The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
   release run r11.
+
+9. Changes in release 1.1
+=========================
+
+9.1 Registers
+-------------
+
+Release 1.1 adds two read-only registers to the top, ``UNWRAP`` (0x06) and
+``SLIPS`` (0x07). They count the windows in which the unwrap stepped its
+quadrant up or down and those whose step marks a possible cycle slip. The
+revision byte of ``ID`` becomes 0x02 (0x4350_5202). doc/interface.rst gives
+their contents, latency and reset behaviour (sections 3.2 and 3.4). Both
+addresses read 0 in release 1.0 and now read counts, and writes to them are
+still ignored. The ports, pins, IDCODE and every other register are
+unchanged, and so is the partition.
+
+9.2 Layout and scan
+-------------------
+
+The change order runs on the routed top of release 1.0. It adds the
+monitor's 59 registers, directly as SDFHx1 scan flops, and 376 logic cells,
+removes 106 cells of the old read multiplexer, places the new cells between
+their neighbours without moving any cell of release 1.0, and routes the
+touched nets again. The sign-off's frozen check compares the result with
+release 1.0's top. Pins, outline, placement and clock tree hold, apart from
+the 106 removed cells and the 59 new sinks of the ``clk`` tree. Its figures
+are given below against the goals of the change order (run r12).
+
+=================== =================== =============
+Figure              Release 1.1         Goal, at most
+=================== =================== =============
+cells added         435                 520
+cells removed       106                 128
+cells moved         0                   0
+cells resized       0                   0
+nets rerouted       863                 1,110
+=================== =================== =============
+
+The new registers join top chain 32 ahead of
+``u_estimator.u_adder_tree.lower_q[59]``, so chain 32 grows from 900 to 959
+flops and is now the longest chain. A load takes 959 shift cycles (19.18 us
+at 50 MHz). Each new flop adds one QN stage, so chain 32 now returns the
+complement of the bit shifted in. Chains 33 to 37 keep 901, 900, 901, 77 and
+74 flops.
+
+9.3 Timing
+----------
+
+The timing figures of the two releases are given below, worst over the
+three modes (runs r11 and r12, and the own checks of r13).
+
+================================ ============== ==============
+Figure                           Release 1.0    Release 1.1
+================================ ============== ==============
+setup slack, SS                  +68.9 ps       +68.9 ps
+hold slack, FF                   +5.9 ps        +6.0 ps
+timed endpoints                  26,651         27,005
+exceptions                       17             17
+excepted endpoints               2,392          2,496
+flat setup slack, SS, func       +45.5 ps       +45.5 ps
+flat hold slack, FF, func        +5.9 ps        +6.0 ps
+skew across the hierarchy, SS    27.6 ps        39.5 ps
+skew across the hierarchy, FF    23.4 ps        23.4 ps
+================================ ============== ==============
+
+The flat and skew figures come from ``make hierarchy-checks`` and ``make
+eco-own-checks``. The skew at SS rises because ``cfg_enable_q[2]`` hangs on
+``clknet_leaf_25_clk``, which the change order gave 12 of the monitor's
+registers, and is now the latest port register at 435.6 ps against 423.2 ps
+before. The limit is 100 ps.
+
+The exceptions are those of section 7. The 104 more excepted endpoints equal
+two for each of the 52 monitor registers that ``rst_n`` clears, which the
+bound on ``rst_n`` and its hold false path reach in ``shift`` through the
+reset bypass. They were not listed one by one.
+
+The slack of the paths near the change is given below, flat across the
+hierarchy with the sign-off's parasitics (``make eco-report``, run r12).
+
+========================== ====================================== ================== ==================
+Paths                      Endpoints                              Setup at SS (ps)   Hold at FF (ps)
+                                                                  1.0 / 1.1          1.0 / 1.1
+========================== ====================================== ================== ==================
+unwrap                     ``u_estimator.u_unwrap`` quadrant and  383.2 / 330.8      23.3 / 23.3
+                           last index
+read multiplexer           ``u_regfile.hold_q``                   516.4 / 323.1      25.9 / 26.3
+register port read         ``u_regport.rp_rdata_q``, ``rp_rdata`` 855.8 / 845.7      38.6 / 38.6
+monitor                    ``u_regfile.u_monitor``                none / 215.7       none / 33.5
+========================== ====================================== ================== ==================
+
+The unwrap loses 52.4 ps to the added load and wire on its output registers
+and still closes in one cycle. The estimate loop stays at 9 cycles, because
+the monitor lies outside it.
+
+9.4 Power and IR drop
+---------------------
+
+The power and the top's worst static drop of the two releases are given
+below (runs r11 and r12). Both come from the power-virus run of each
+release's testbench (``test=workload,seed=1``).
+
+================================ ============== ============== ===============================
+Figure                           Release 1.0    Release 1.1    Worst point in release 1.1
+================================ ============== ============== ===============================
+block power                      190.26 mW      190.17 mW      \
+top, VDD                         1.115%         1.106%         estimator window (277.9, 27.0)
+center region, VDD               1.115%         1.106%         the same point
+top, VSS                         1.002%         1.000%         ``clkbuf_0_clk_partitions``
+center region, VSS               0.978%         0.972%         ``clkbuf_3_9__f_clk``
+================================ ============== ============== ===============================
+
+The testbench of release 1.1 reads the counts at the end of the run, which
+takes 6,864 cycles against 6,698, so its average power is 0.1 mW lower
+although the top has more cells, and the drop falls with it. The top's limit
+is 1.8%. The partition's drop is unchanged, so the sum on VDD is 1.64%, or
+2.06% at 1.25 times power-virus power, against the specification's 3%.
+
+9.5 Hand-off constraints and views
+----------------------------------
+
+The kit's clock gate has three arcs from CLK to GCLK: two conditional ones
+for the falling edge, under ENA + !ENA SE and under !ENA !SE, and one
+unconditional arc, the only one for the rising edge. OpenSTA drops an
+unconditional arc where a conditional arc on the same pins evaluates to 1.
+With ``scan_en`` holding SE at 1 in ``shift``, no rising edge passed the
+partition's clock gate, and the registers behind it went untimed in the
+hand-off shift files of release 1.0. The sign-off times them. In release 1.1
+``handoff/write_sdc.tcl`` states that SE pin as 0 in the shift files, with a
+comment, and checks that a rising edge reaches GCLK. The partition's shift
+files time the endpoints given below.
+
+============================== ============== ==============
+Endpoints, partition shift     Release 1.0    Release 1.1
+============================== ============== ==============
+timed                          2,679          5,651
+unconstrained                  2,806          0
+============================== ============== ==============
+
+``make handoff-sdc-check`` now also compares the timed endpoint checks of
+every file with the sign-off's own records, and the unconstrained count. On
+the layouts of release 1.0 every file times the endpoints that the sign-off
+timed, in every mode and corner at both levels, as the next table gives.
+Every endpoint's slack lies within 0.018 ps of the sign-off's, and the 36
+worst figures within 0.001 ps (run r12).
+
+============== ======= ============== ==============
+Level          Mode    Setup          Hold
+============== ======= ============== ==============
+slioch_cpr     func    8,893          8,855
+slioch_cpr     shift   8,891          8,854
+slioch_cpr     mbist   8,867          8,830
+cpr_subcarrier func    5,651          5,651
+cpr_subcarrier shift   5,651          5,651
+cpr_subcarrier mbist   5,520          5,520
+============== ======= ============== ==============
+
+The partition's Liberty views in ``lib/`` are written from the sign-off's
+parasitics, one corner a session. The flow's views, which the top's layout
+and sign-off read, come from the router's extraction, and the same script
+on that extraction reproduces them byte for byte. The largest difference of
+the handed-off views from the ones that the top's sign-off read is given
+below for each kind of table (handed off minus read).
+
+======= ============ ================ ============== ==============
+Corner  Delay        Setup and hold   Pulse and      Transition
+                                      period
+======= ============ ================ ============== ==============
+SS      -4.94 ps     +3.62 ps         -4.87 ps       +0.74 ps
+TT      -3.21 ps     +2.53 ps         -3.02 ps       +0.78 ps
+FF      -2.13 ps     +1.92 ps         -2.78 ps       +0.80 ps
+======= ============ ================ ============== ==============
+
+The largest delay difference is the early arc from ``clk`` to
+``tx_data[42]``, and the largest constraint difference the setup of
+``rx_data[62]``. Timed with the handed-off views, the top's figures change
+only at FF setup in ``func`` and ``mbist``, 416.748 ps against 415.691 ps.
+The top's sign-off keeps reading the flow's views.

@@ -120,6 +120,17 @@ integer:
 An invalid window holds q and b_last. The phase word is {q, b_last}, and
 phase_valid is the window's valid bit. The unwrap closes in one cycle.
 
+Release 1.1 adds an unwrap monitor (``cpr_unwrap_monitor``, instance
+``u_regfile.u_monitor``) that counts the windows in which the unwrap stepped q
+up or down and those whose step was large enough to be a cycle slip. Firmware
+reads the counts as ``UNWRAP`` and ``SLIPS``, and doc/interface.rst section 3.4
+gives their rules and latency. The monitor reads only the unwrap's output
+registers, the phase word and its valid bit. It keeps the last valid estimate
+and a flag for the first window after reset, takes the direction of a step
+from the change of q, classifies the step into three event registers in one
+cycle and counts the events in the next. Its 59 flip-flops lie outside the
+estimate loop, and the unwrap's one-cycle path gains a load but no logic.
+
 3.4 Derotation
 --------------
 
@@ -467,6 +478,23 @@ fill, not counted                   64,401         396,143        911,351
 
 The hierarchy column counts eight partitions and the top's own cells.
 
+Release 1.1 adds the unwrap monitor to the top by a change order on the
+routed top of release 1.0 (run r12), and the partition is unchanged. The
+patched top is synthesized again, but only the cones that the new netlist
+changes are copied into the layout, so the placed cells are release 1.0's with
+the 435 cells that the change order adds and the 106 that it removes. The
+top's cells in both releases are given in the next table.
+
+=================================== ============== ============== ==============
+Cells                               top 1.0        top 1.1        hierarchy 1.1
+=================================== ============== ============== ==============
+synthesized                         9,724          9,988          117,180
+synthesized flip-flops              3,767          3,826          25,034
+added by the change order           \              +435           +435
+removed by the change order         \              -106           -106
+placed cells                        23,729         24,058         143,018
+=================================== ============== ============== ==============
+
 10. Power grid and IR budget
 ============================
 
@@ -501,6 +529,24 @@ The top adds M6 and M7 straps, denser over the partitions' middle band, and
 wide M8 and M9 straps, fed from the bumps of a 50 um array over the block. The
 strip holds three bump rows, with VDD and VSS alternating along each row and
 from row to row.
+
+The unwrap monitor of release 1.1 adds 59 flip-flops and 376 logic cells to
+the top's 23,729 placed cells, well under 1% of the block's power, so the
+budget above stands unchanged. The sign-off's power-virus figure is given in
+the next table, with the top's worst drop (runs r11 and r12).
+
+=================================== ============== ==============
+Figure                              release 1.0    release 1.1
+=================================== ============== ==============
+power, power-virus workload         190.26 mW      190.17 mW
+power-virus run, clk cycles         6,698          6,864
+top, worst VDD drop                 1.115%         1.106%
+top, worst VSS drop                 1.002%         1.000%
+=================================== ============== ==============
+
+The testbench of release 1.1 reads the monitor's counts at the end of the
+run. Those 166 cycles switch less than the workload, so the average power
+falls slightly. The SRAMs count a fixed 175.2 mW of either figure.
 
 11. Timing budgets
 ==================

@@ -156,3 +156,8 @@ those endpoints in shift mode. The files were read in sta only, and no other
 timer was tried. The partition's timing views that the top reads were
 written from the router's extraction, and were not compared with sign-off's
 parasitics here.
+
+Both findings are fixed in run r12 (runs/r12_eco.rst, section 5). The shift
+files now state the clock gate's held SE input as 0 and time all 5,651
+endpoints, and the check compares the timed endpoints with the sign-off's.
+The handed-off partition views are written from the sign-off's parasitics.
