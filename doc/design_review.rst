@@ -149,7 +149,7 @@ registers. The bench runs of E1 to E5 belong to the ECO's testbench
      - A second top-sized function step, the ECO configuration's mutants and coverage beside the 1.0 top's, would add 9 to 11 minutes to CI's 15, over its 20-minute aim.
      - medium
      - CI runs the ECO configuration's function checks in place of the 1.0 top's mutants and coverage. The 1.0 top keeps its lock, design and bench check (``make slioch_cpr-bench``).
-     - CI's time on a clean clone, in run r13.
+     - CI's time on a clean clone, given in the README.
    * - E3
      - Clearing the counts on a write broke the rule that the new registers are read-only, and the 1.0 testbench expected 0x06 and 0x07, then unmapped, to read 0.
      - medium

@@ -487,6 +487,11 @@ treat the figures that they affect as such.
   adds 59 sinks to ten leaves of the ``clk`` tree, and the sign-off's clock
   checks and the skew check across the hierarchy pass (section 9.3), but the
   insertion delays of release 1.1 were not tabled.
+* CI takes 29 minutes on a clean clone, against an aim of about 20, since the
+  function checks of release 1.1's top take 13 minutes.
+* Release 1.1 was rebuilt and signed off by ``make signoff RELEASE=1`` from
+  an empty build folder in the working folder (run r13), not yet from a clean
+  clone in an empty environment.
 * The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
   release run r11.
 

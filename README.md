@@ -22,62 +22,99 @@ holds the estimator (red), the register port (cyan) and the BIST and TAP
 (white). Cells without a unit in their names (logic and buffers) are grey. The
 partitions east of the center are mirrored.
 
-Both levels are **signed off** and released: `make signoff RELEASE=1` from a
-clean checkout of commit 970636c rebuilt both levels to GDS, the machine's
-`signoff` command gave SIGNOFF PASS with the release bars on the routed
-partition and on the routed top, the project's own checks passed, and the
-hand-off views were written and checked (run r11 in runs/). The SRAM macro
-has a typical-only timing view and no layout, so every figure that rests on it
-is an estimate. The size estimate of 223,000 instances is not reached.
+Release 1.1 is **signed off**. It adds the read-only `UNWRAP` and `SLIPS`
+registers, which count the unwrap's quadrant steps and possible cycle slips,
+to the top by a scripted change order on release 1.0's routed top, and keeps
+release 1.0's partition. `make signoff RELEASE=1 THREADS=8` from an empty
+build folder, on the build inputs of commit 61e33ac, rebuilt both levels of
+release 1.0 to the same layouts, applied the change order, and the machine's
+`signoff` command gave SIGNOFF PASS with the release bars on the partition,
+on release 1.0's top and on the top after the change order. The project's
+own checks passed on both tops, and the hand-off of release 1.1 was written
+and checked (run r13 in runs/). That run was made in the working folder, not
+from a clean clone in an empty environment, which is still open. The SRAM
+macro has a typical-only timing view and no layout, so every figure that rests
+on it is an estimate. The size estimate of 223,000 instances is not reached.
 
 ## Targets and results
 
-The figures come from run r11 (commit 970636c) unless the row names another
-run. Timing is at the slow corner (SS, 0.63 V, 100 C) and hold also at the
-fast corner, with 5% derate, 30 ps setup and 10 ps hold uncertainty, on
-extracted parasitics, worst over the modes func, shift and mbist.
+The figures are those of release 1.1, from run r13 (build inputs of commit 61e33ac), unless the
+row names another run, and release 1.0's are given where they differ. Timing
+is at the slow corner (SS, 0.63 V, 100 C) and hold also at the fast corner,
+with 5% derate, 30 ps setup and 10 ps hold uncertainty, on extracted
+parasitics, worst over the modes func, shift and mbist.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | r11 | met |
-| Hold | SS and FF | +9.2 ps (partition), +5.9 ps (top), +5.9 ps flat at FF | r11 | met |
-| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | r11 | met |
-| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | r11 | met |
-| Skew across the hierarchy | 100 ps | 27.6 ps at SS, 23.4 ps at FF | r11 | met |
-| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | r11 | met |
-| SLVT share | at most 32% | 2.6% of the hierarchy | r11 | met |
-| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um (59,198.08 um2), partitions 52.164 x 98.550 um (5,140.76 um2), channels 9.85 to 9.90 um | r03, r11 | met, both outline goals pass |
-| Pins | symbols north and south over their partition, register port and test west | floorplan check passes | r03 | met |
-| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | r11 | met |
-| Static IR drop | 3% at 1.25 x power-virus power, 0.6% partition and 1.8% top at 1 x | 0.538% and 1.115% (VDD), 2.07% at 1.25 x; partition 0.924% before the SRAM straps (r09) | r11 | met (estimate) |
-| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | r11 | met |
-| Estimate loop | at most 11 cycles | 9 | r11 | met |
-| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro; 658 clk cycles from start to done | r11 | met |
-| Size | about 223,000 placed instances (26,000 a partition, 15,000 top) | corrected to 142,689 placed cells at N_ANGLES = 20, the largest accepted value: 8 x 14,870 + 23,729 (157,990 with taps), derived per unit in the specification, section 9.2 | r01, r08, r11 | estimate not reached, planned size corrected |
+| Core clock | 1.0 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | r13 | met |
+| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top; 1.0: +5.9 ps), +6.0 ps flat at FF | r13 | met |
+| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | r13 | met |
+| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | r13 | met |
+| Skew across the hierarchy | 100 ps | 39.5 ps at SS (1.0: 27.6 ps), 23.4 ps at FF, over 3,440 port registers | r13 | met |
+| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | r13 | met |
+| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | r13 | met |
+| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um (59,198.08 um2), partitions 52.164 x 98.550 um (5,140.76 um2), channels 9.85 to 9.90 um | r03, r13 | met, both outline goals pass |
+| Pins | symbols north and south over their partition, register port and test west | floorplan check passes; the change order keeps every pin | r03, r13 | met |
+| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | r13 | met |
+| Static IR drop | 3% at 1.25 x power-virus power, 0.6% partition and 1.8% top at 1 x | 0.538% and 1.106% VDD (1.0: 1.115%), 1.000% VSS (1.0: 1.002%); 2.06% at 1.25 x | r13 | met (estimate) |
+| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | r13 | met |
+| Estimate loop | at most 11 cycles | 9 | r13 | met |
+| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps (1.0: +383.2 ps), monitor +215.7 ps at SS | r13 | met |
+| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro; 658 clk cycles from start to done | r13 | met |
+| Size | about 223,000 placed instances (26,000 a partition, 15,000 top) | corrected to 143,018 placed cells at N_ANGLES = 20, the largest accepted value: 8 x 14,870 + 24,058 (1.0: 142,689), derived per unit in the specification, section 9.2 | r01, r08, r13 | estimate not reached, planned size corrected |
+
+## Release 1.1
+
+Release 1.1 maps two counters of the unwrap at the free register addresses
+0x06 (`UNWRAP`, steps up and down) and 0x07 (`SLIPS`, resolved steps of at
+least N/4 angles), as doc/interface.rst section 3.4 gives, and raises the ID
+register to 0x4350_5202. The frozen sources of release 1.0 stay as they were,
+so `make` still rebuilds both release 1.0 databases. The change lives in
+eco/ as patches to the RTL, the testbench and the reference model, which
+make applies to a copy in build/eco/src, and the change order
+flow/eco/eco.tcl copies the changed cones of the resynthesized top into
+release 1.0's routed top with every start cell held, then routes, fills,
+extracts and writes DEF, GDS and views. The monitor's 59 registers join top
+chain 32, which grows from 900 to 959 flops.
+
+![Routed top of release 1.1: the 435 cells of the change order in magenta, all in the center region](doc/images/slioch_cpr_eco_layout.png)
+
+The change order placed its 435 cells (the monitor's 59 registers and 376
+copied logic cells, drawn in magenta by `make eco-picture`) in the center
+region, most beside the register port and file and 65 among the estimator's
+cells, so the partitions are release 1.0's. doc/images/slioch_cpr_eco_center.png
+enlarges the center region.
+
+The sign-off configuration signoff/slioch_cpr_eco.toml is written by
+`make eco-config` from the top's configuration and eco/frozen.toml, and
+includes the top's locked limits unchanged. Its `[frozen]` table starts from
+release 1.0's routed top and keeps pins, outline, placement and clock tree,
+with the removed cells and the monitor's new clock sinks listed. The goals
+come from the change order's estimate, written before its first run.
+
+| Frozen figure | Estimate | Sign-off | Goal, at most |
+|---|---|---|---|
+| cells added | 435 | 435 | 520 |
+| cells removed | 106 | 106 | 128 |
+| cells moved | | 0 | 0 |
+| cells resized | | 0 | 0 |
+| nets rerouted | 926 | 863 | 1,110 |
+
+The hand-off now times every endpoint that the sign-off times in the shift
+mode too, and its partition views come from the sign-off's extraction
+(doc/integration.rst section 9.5). `make handoff` writes release 1.1 and
+`make handoff-release` release 1.0. runs/r12_eco.rst records the change order,
+its failures and the figures before and after, and runs/r13_release.rst the
+clean release run.
 
 ## Release 1.0
 
-Release 1.0 is commit 970636c. One `make signoff RELEASE=1 THREADS=8` from a
-clean checkout of it, in an empty environment, rebuilt both levels from RTL to
-GDS, ran the whole sign-off of each with the release bars (nothing pending),
-the project's own checks, the hand-off views and their constraint check in
-43 minutes (run r11). Both levels gave SIGNOFF PASS, all five own checks
-passed, and the 18 hand-off SDC files gave the signed-off slack within 1 ps.
-CI (`bash .ci/run`) on a clean clone of the same commit passed all 15 steps in
-15 minutes. `make handoff` writes build/handoff with GDS, LEF, Liberty per corner,
-netlists, the sign-off's parasitics per corner, one self-contained SDC per
-level, mode and corner, the IR results and the test views, and a MANIFEST
-that holds each file's size and SHA-256 against the file that the sign-off
-read. doc/integration.rst is the datasheet for chip integration.
-
-Closed in this release: every target above but the size estimate, the outline
-goals, the words at an enable change (specified, modelled and tested), proofs
-for the four mutant survivors, the table of timing exceptions, the corrected
-planned size, the IR figure before the SRAM straps, and the hand-off views.
-
-Open: the size estimate, the SRAM's typical-only view and missing layout, the
-DRC windows that the deck samples, and four mutant survivors that the
-sign-off still counts, each proved harmless on its own unit (listed below).
+Release 1.0 is commit 970636c (run r11). One `make signoff RELEASE=1
+THREADS=8` from a clean checkout of it rebuilt both levels from RTL to GDS
+and gave SIGNOFF PASS at both levels in 43 minutes, with the own checks and
+the hand-off. Its final DEF digests begin with 848d38925174b3ff (partition)
+and 6f1d7c41ebfcb8ad (top), and release 1.1's build rebuilds the same files
+before the change order.
 
 ## RTL freeze
 
@@ -104,15 +141,36 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make synth` | synthesis of both levels |
 | `make cpr_subcarrier-place`, `make slioch_cpr-place` | the flow through detailed placement |
 | `make cpr_subcarrier-check`, `make slioch_cpr-check` | floorplan and scan targets |
-| `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels of release 1.0 |
+| `make slioch_cpr-bench` | lock, design and bench of release 1.0's top |
 | `make early` | `signoff run --early` at both levels |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of both levels in build/handoff (doc/integration.rst) |
-| `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps |
-| `make signoff` | both levels to GDS and views, the whole sign-off of each, the own checks, the hand-off and its constraint check; `RELEASE=1` adds the release bars |
-| `make check-mutant-proof` | proofs for the four surviving mutants (also in CI) |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources in build/eco/src, and its synthesis |
+| `make eco-patch`, `make eco-route`, `make eco-final`, `make eco-views` | the change order's estimate, the change order on release 1.0's routed top, fill, extraction, GDS and views |
+| `make eco-config`, `make eco-config-check` | writes signoff/slioch_cpr_eco.toml, or checks that it is up to date |
+| `make eco-function`, `make eco-signoff` | the function checks and the whole sign-off of the top after the change order |
+| `make eco-check-wrap` | the monitor's counters past 0xFFFF (`-bad`: fails on saturating counters) |
+| `make eco-own-checks`, `make eco-report` | the own checks on the top of release 1.1, and its path slack and IR before and after |
+| `make eco-picture` | the layout picture with the change order's cells marked |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of release 1.1 in build/handoff (doc/integration.rst) |
+| `make handoff-release` | the same for release 1.0, in build/handoff_1.0 |
+| `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps, and its timed endpoints against the sign-off's |
+| `make signoff` | both levels of release 1.0 to GDS and views, the change order, the whole sign-off of the partition and of both tops, the own checks on both tops, the before-and-after report, the hand-off and its constraint check; `RELEASE=1` adds the release bars |
+| `make check-mutant-proof` | proofs for the surviving mutants (also in CI) |
 | `make mode-power` | power of the shift and BIST modes from the netlist benches |
 | `make size-report` | synthesized cells by unit and what the layout adds, as in the specification's section 9.2 |
-| `make hierarchy-checks`, `make own-checks` | flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks |
+| `make hierarchy-checks`, `make own-checks` | flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks on release 1.0's top |
+
+CI runs the partition's function checks (lock, design, bench, mutants,
+coverage), release 1.0's top lock, design and bench, the function checks of
+the top of release 1.1 (lock, design, bench, mutants and coverage on the
+patched sources), the monitor's wrap check, synthesis, the partition through
+global placement with its equivalence check, `--early` at both levels, the
+floorplan checks and the quick own checks. The mutants and coverage of
+release 1.0's top, the layouts and every whole sign-off run only in
+`make signoff`. CI passed all 19 steps in 28 minutes 49 seconds on a clean
+clone of commit 2bed5bd, in an empty environment, over its aim of about 20
+minutes: the ECO's function checks took 13 minutes of it (781 s) and the
+partition's 5 minutes.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -131,24 +189,51 @@ the content of its inputs changes.
 | doc/ | specification, interfaces, design review, integration notes |
 | checks/ | the project's own checks beside the sign-off command |
 | handoff/ | writers of the hand-off constraints, IR results, test views and manifest |
+| eco/ | release 1.1: the patches to RTL, testbench and model, the frozen table and goals, the ECO's make targets and checks (its layout scripts are in flow/eco/) |
 | runs/ | table and records of the runs |
 | tools/ | the tool layer |
 
 ## Open items
 
-* The size estimate of 223,000 instances is not reached (runs r01 and r08):
-  the block places 142,689 cells at the largest accepted number of test
+* Release 1.1 has not yet been rebuilt and signed off from a clean clone in an
+  empty environment. Run r13 made the whole `make signoff RELEASE=1` from an
+  empty build folder in the working folder, on the build inputs of commit
+  61e33ac, and took 2 hours 25 minutes.
+* CI takes 29 minutes, against an aim of about 20, because the function
+  checks of the top of release 1.1 (mutants and coverage on the patched
+  sources) take 13 minutes at four threads.
+* The size estimate of 223,000 instances is not reached (runs r01, r08 and
+  r13): the block places 143,018 cells at the largest accepted number of test
   angles, and the specification gives that as the corrected planned size.
 * The SRAM view is typical only and the macro has no GDS, so its timing,
   power and IR figures are estimates, and DRC and LVS see it as a black box.
-* The DRC deck runs on a sample of windows, and markers in rules that stock
-  blocks also break are not judged.
-* Four mutants survive the sign-off's mutant check (run r05). Each is
-  proved equivalent on its own unit by `make check-mutant-proof` (the
-  derotator's saturation bound, the deskew read pointer's reset value and the
-  reset synchronizer's `test_mode` input at its inverter) or proved
-  unreachable (the phase delay's index sign bit, which the four-state
-  testbench catches). The deskew proof assumes a deskew of at most 40 and
-  no BIST read and write in one cycle, which the register file and the BIST
-  controller give but the proof does not.
+* The DRC deck runs on a sample of windows (36 of 60 at the partition, 121 of
+  605 at the top), and markers in rules that stock blocks also break are not
+  judged.
+* Four mutants survive the sign-off's mutant check, three at the top (27 of
+  30, in both releases) and one at the partition (29 of 30). Each is proved
+  equivalent on its own unit by `make check-mutant-proof` (the derotator's
+  saturation bound, the deskew read pointer's reset value and the reset
+  synchronizer's `test_mode` input at its inverter) or proved unreachable (the
+  phase delay's index sign bit, which the four-state testbench catches). The
+  deskew proof assumes a deskew of at most 40 and no BIST read and write in
+  one cycle, which the register file and the BIST controller give but the
+  proof does not.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
+* The frozen check of release 1.1 starts from release 1.0's routed DEF,
+  because the sign-off cannot read the router's database.
+* The GDS merge writes its time into the GDS, so a GDS merged again from the
+  same layout no longer matches its sign-off run until that run is repeated.
+* The top's sign-off reads the partition views written from the router's
+  extraction, and the handed-off views come from the sign-off's (FF setup
+  416.748 ps against 415.691 ps, every other figure the same).
+* The hand-off constraints were read in OpenSTA and OpenROAD only. OpenROAD
+  warns (STA-1521) on the clock gate input that the shift files state as 0,
+  and pulse-width checks through that gate were not compared.
+* Only the ECO's testbench uses the shared tb/cpr_bench_tasks.svh. The check
+  benches, the hand-off BIST bench and release 1.0's frozen testbench keep
+  their own copies of the DUT hookup and the register port and TAP tasks,
+  which `duplicates` lists, and flow/eco/eco_final.tcl repeats part of the
+  frozen top's final stage.
+
+doc/integration.rst section 8 lists the same items for chip integration.
