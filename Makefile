@@ -190,27 +190,44 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # missing fails in its turn.
 # Mutants and coverage of the top run on the ECO's patched sources, which
 # hold release 1.0's; release 1.0's top keeps its lock, design and bench.
-CI_STEPS = \
-  $(PARTITION)-function $(TOP)-bench eco-config-check eco-function eco-check-wrap eco-check-wrap-bad \
-  $(PARTITION)-synth $(TOP)-synth \
+# The steps run in three lanes side by side, THREADS each: the lanes share
+# no build folder, and a lane runs its steps in order, each in a make of
+# its own without parallel jobs. The lanes together use 3 x THREADS cores.
+CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad
+CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
+  check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad
+CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
-  $(PARTITION)-check $(TOP)-check \
-  check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad
+  $(PARTITION)-check $(TOP)-check
+CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+CI_LOGS  = build/ci
 
+# Each step's output goes to CI_LOGS/STEP.log and its verdict line to
+# CI_LOGS/STEP.verdict; the logs are printed in step order once every lane
+# has ended. A step without a verdict line counts as failed.
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) -j1 --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	      verdict=PASS; else verdict=FAIL; fi; \
+	    echo "ci: $$verdict $$step ($$(( $$(date +%s) - start )) s)" | tee $(CI_LOGS)/$$step.verdict; \
+	  done; \
+	}; \
+	start=$$(date +%s); \
+	lane $(CI_LANE_1) & lane $(CI_LANE_2) & lane $(CI_LANE_3) & wait; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
-	  fi; \
-	  echo "ci: $$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  echo "===== $$step"; cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "ci: no log of $$step"; \
+	  if grep -q '^ci: PASS ' $(CI_LOGS)/$$step.verdict 2>/dev/null; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "===== verdicts"; cat $(foreach step,$(CI_STEPS),$(CI_LOGS)/$(step).verdict) 2>/dev/null; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$elapsed s"; \
 	[ $$failed -eq 0 ]
 
 clean:
