@@ -17,7 +17,9 @@ r08 (runs/r08_signoff_pass.rst), and release 1.0 rebuilt the same layouts
 from a clean checkout and signed them off again with the release bars (run
 r11, runs/r11_release.rst), with every figure equal to r08's. Release 1.1
 adds two read-only registers to the top by a change order on release 1.0's
-routed top, and keeps release 1.0's partition (run r12, runs/r12_eco.rst).
+routed top, and keeps release 1.0's partition (run r12, runs/r12_eco.rst);
+a clean clone of commit 033dd29 rebuilt and signed off release 1.1 with the
+release bars (run r14, runs/r14_release.rst).
 Sections 2 to 7 give the figures of release 1.0, and section 9 gives what
 release 1.1 changes. Every figure names the run that made it.
 
@@ -487,11 +489,6 @@ treat the figures that they affect as such.
   adds 59 sinks to ten leaves of the ``clk`` tree, and the sign-off's clock
   checks and the skew check across the hierarchy pass (section 9.3), but the
   insertion delays of release 1.1 were not tabled.
-* CI takes 29 minutes on a clean clone, against an aim of about 20, since the
-  function checks of release 1.1's top take 13 minutes.
-* Release 1.1 was rebuilt and signed off by ``make signoff RELEASE=1`` from
-  an empty build folder in the working folder (run r13), not yet from a clean
-  clone in an empty environment.
 * The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
   release run r11.
 

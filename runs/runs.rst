@@ -38,6 +38,9 @@ r12_eco, partition again    bf13e01  cpr_subcarrier    sign-off   +45.5  0.0    
 r13_release                 61e33ac  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
 r13_release                 61e33ac  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
 r13_release                 61e33ac  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
+r14_release                 033dd29  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
+r14_release                 033dd29  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
+r14_release                 033dd29  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
@@ -48,7 +51,8 @@ a clean timing session on the layouts of r08. The first r12 row is the
 flow's report after the first change order, whose TNS and hold were not
 kept. The partition's r12 row is its sign-off repeated after the GDS was
 merged again. Run r13 ran in the working folder on the build inputs of
-commit 61e33ac, not from a clean clone.
+commit 61e33ac, not from a clean clone; run r14 ran from a clean clone of
+commit 033dd29 in an empty environment and gave the same layouts.
 Area is the cell area without taps, fill and macros. DRC counts the router's
 violations and the DRC deck's findings in the rules it judges. Global-route
 overflow was 0 at the end of every routed run.
@@ -82,4 +86,7 @@ the top in r03 (target 0.10).
   its sign-off figures before and after, and the hand-off fixes of the shift
   constraints and the partition's views
 * r13_release.rst: release 1.1, the full rebuild and sign-off of the
-  partition, both tops, their own checks and the hand-off
+  partition, both tops, their own checks and the hand-off, in the working
+  folder
+* r14_release.rst: release 1.1, the same from a clean clone in an empty
+  environment, and CI's time with its steps in three lanes

@@ -25,43 +25,43 @@ partitions east of the center are mirrored.
 Release 1.1 is **signed off**. It adds the read-only `UNWRAP` and `SLIPS`
 registers, which count the unwrap's quadrant steps and possible cycle slips,
 to the top by a scripted change order on release 1.0's routed top, and keeps
-release 1.0's partition. `make signoff RELEASE=1 THREADS=8` from an empty
-build folder, on the build inputs of commit 61e33ac, rebuilt both levels of
+release 1.0's partition. One `make signoff RELEASE=1 THREADS=8` from a clean
+clone of commit 033dd29, in an empty environment, rebuilt both levels of
 release 1.0 to the same layouts, applied the change order, and the machine's
 `signoff` command gave SIGNOFF PASS with the release bars on the partition,
-on release 1.0's top and on the top after the change order. The project's
-own checks passed on both tops, and the hand-off of release 1.1 was written
-and checked (run r13 in runs/). That run was made in the working folder, not
-from a clean clone in an empty environment, which is still open. The SRAM
-macro has a typical-only timing view and no layout, so every figure that rests
-on it is an estimate. The size estimate of 223,000 instances is not reached.
+on release 1.0's top and on the top after the change order, in 2 hours 34
+minutes. The project's own checks passed on both tops, and the hand-off of
+release 1.1 was written and checked (run r14 in runs/). The SRAM macro has a
+typical-only timing view and no layout, so every figure that rests on it is
+an estimate. The size estimate of 223,000 instances is not reached.
 
 ## Targets and results
 
-The figures are those of release 1.1, from run r13 (build inputs of commit 61e33ac), unless the
-row names another run, and release 1.0's are given where they differ. Timing
+The figures are those of release 1.1, from run r14 (clean clone of commit
+033dd29), which gave the same layouts and figures as run r13, unless the row
+names another run, and release 1.0's are given where they differ. Timing
 is at the slow corner (SS, 0.63 V, 100 C) and hold also at the fast corner,
 with 5% derate, 30 ps setup and 10 ps hold uncertainty, on extracted
 parasitics, worst over the modes func, shift and mbist.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | r13 | met |
-| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top; 1.0: +5.9 ps), +6.0 ps flat at FF | r13 | met |
-| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | r13 | met |
-| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | r13 | met |
-| Skew across the hierarchy | 100 ps | 39.5 ps at SS (1.0: 27.6 ps), 23.4 ps at FF, over 3,440 port registers | r13 | met |
-| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | r13 | met |
-| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | r13 | met |
-| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um (59,198.08 um2), partitions 52.164 x 98.550 um (5,140.76 um2), channels 9.85 to 9.90 um | r03, r13 | met, both outline goals pass |
-| Pins | symbols north and south over their partition, register port and test west | floorplan check passes; the change order keeps every pin | r03, r13 | met |
-| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | r13 | met |
-| Static IR drop | 3% at 1.25 x power-virus power, 0.6% partition and 1.8% top at 1 x | 0.538% and 1.106% VDD (1.0: 1.115%), 1.000% VSS (1.0: 1.002%); 2.06% at 1.25 x | r13 | met (estimate) |
-| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | r13 | met |
-| Estimate loop | at most 11 cycles | 9 | r13 | met |
-| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps (1.0: +383.2 ps), monitor +215.7 ps at SS | r13 | met |
-| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro; 658 clk cycles from start to done | r13 | met |
-| Size | about 223,000 placed instances (26,000 a partition, 15,000 top) | corrected to 143,018 placed cells at N_ANGLES = 20, the largest accepted value: 8 x 14,870 + 24,058 (1.0: 142,689), derived per unit in the specification, section 9.2 | r01, r08, r13 | estimate not reached, planned size corrected |
+| Core clock | 1.0 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | r14 | met |
+| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top; 1.0: +5.9 ps), +6.0 ps flat at FF | r14 | met |
+| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | r14 | met |
+| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | r14 | met |
+| Skew across the hierarchy | 100 ps | 39.5 ps at SS (1.0: 27.6 ps), 23.4 ps at FF, over 3,440 port registers | r14 | met |
+| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | r14 | met |
+| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | r14 | met |
+| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um (59,198.08 um2), partitions 52.164 x 98.550 um (5,140.76 um2), channels 9.85 to 9.90 um | r03, r14 | met, both outline goals pass |
+| Pins | symbols north and south over their partition, register port and test west | floorplan check passes; the change order keeps every pin | r03, r14 | met |
+| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | r14 | met |
+| Static IR drop | 3% at 1.25 x power-virus power, 0.6% partition and 1.8% top at 1 x | 0.538% and 1.106% VDD (1.0: 1.115%), 1.000% VSS (1.0: 1.002%); 2.06% at 1.25 x | r14 | met (estimate) |
+| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | r14 | met |
+| Estimate loop | at most 11 cycles | 9 | r14 | met |
+| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps (1.0: +383.2 ps), monitor +215.7 ps at SS | r14 | met |
+| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro; 658 clk cycles from start to done | r14 | met |
+| Size | about 223,000 placed instances (26,000 a partition, 15,000 top) | corrected to 143,018 placed cells at N_ANGLES = 20, the largest accepted value: 8 x 14,870 + 24,058 (1.0: 142,689), derived per unit in the specification, section 9.2 | r01, r08, r14 | estimate not reached, planned size corrected |
 
 ## Release 1.1
 
@@ -104,8 +104,9 @@ The hand-off now times every endpoint that the sign-off times in the shift
 mode too, and its partition views come from the sign-off's extraction
 (doc/integration.rst section 9.5). `make handoff` writes release 1.1 and
 `make handoff-release` release 1.0. runs/r12_eco.rst records the change order,
-its failures and the figures before and after, and runs/r13_release.rst the
-clean release run.
+its failures and the figures before and after, runs/r13_release.rst the
+full rebuild in the working folder and runs/r14_release.rst the release run
+from a clean clone.
 
 ## Release 1.0
 
@@ -167,10 +168,13 @@ patched sources), the monitor's wrap check, synthesis, the partition through
 global placement with its equivalence check, `--early` at both levels, the
 floorplan checks and the quick own checks. The mutants and coverage of
 release 1.0's top, the layouts and every whole sign-off run only in
-`make signoff`. CI passed all 19 steps in 28 minutes 49 seconds on a clean
-clone of commit 2bed5bd, in an empty environment, over its aim of about 20
-minutes: the ECO's function checks took 13 minutes of it (781 s) and the
-partition's 5 minutes.
+`make signoff`. The steps run in three lanes side by side at four threads
+each (the ECO's function checks; the partition's function checks, the 1.0
+top's bench and the quick own checks; synthesis, placement and the early
+checks), each lane in order, and the logs are printed in step order at the
+end. CI passed all 19 steps in 12 minutes 41 seconds (761 s for the steps)
+on a clean clone of commit 9012ce2, in an empty environment; the ECO's
+function checks, 759 s, set its time.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -195,15 +199,8 @@ the content of its inputs changes.
 
 ## Open items
 
-* Release 1.1 has not yet been rebuilt and signed off from a clean clone in an
-  empty environment. Run r13 made the whole `make signoff RELEASE=1` from an
-  empty build folder in the working folder, on the build inputs of commit
-  61e33ac, and took 2 hours 25 minutes.
-* CI takes 29 minutes, against an aim of about 20, because the function
-  checks of the top of release 1.1 (mutants and coverage on the patched
-  sources) take 13 minutes at four threads.
 * The size estimate of 223,000 instances is not reached (runs r01, r08 and
-  r13): the block places 143,018 cells at the largest accepted number of test
+  r14): the block places 143,018 cells at the largest accepted number of test
   angles, and the specification gives that as the corrected planned size.
 * The SRAM view is typical only and the macro has no GDS, so its timing,
   power and IR figures are estimates, and DRC and LVS see it as a black box.
