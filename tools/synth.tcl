@@ -2,10 +2,21 @@
 # synth.tcl : gatesyn synthesis of one level
 # ============================================================================
 # Environment: LEVEL (top module), RTL_FILES, BLACK_BOXES, LIBERTY_FILES,
-# THREADS.
+# THREADS, and GRADE and OUT_DIR as below.
 
 set level   $::env(LEVEL)
-set out_dir build/$level
+
+# GRADE names a speed grade other than the 1.0 GHz one (1100 for 1.1 GHz):
+# its constraints are constraints/LEVEL_GRADE.func.sdc and its netlist goes
+# to build/LEVEL_GRADE, or to OUT_DIR where that is set.
+set grade ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade _$::env(GRADE)
+}
+set out_dir build/$level$grade
+if {[info exists ::env(OUT_DIR)] && $::env(OUT_DIR) ne ""} {
+    set out_dir $::env(OUT_DIR)
+}
 file mkdir $out_dir
 
 set threads 4
@@ -70,7 +81,7 @@ set_flatten_separator .
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+read_sdc -read_dir /opt/signoff constraints/$level$grade.func.sdc
 
 # Instantiated clock gates stay, including those that are always enabled.
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
