@@ -20,6 +20,14 @@ LEVELS    = cpr_subcarrier slioch_cpr
 PARTITION = cpr_subcarrier
 TOP       = slioch_cpr
 
+# Speed grade: empty for the 1.0 GHz grade (releases 1.0 and 1.1), 1100 for
+# the 1.1 GHz grade. The grade's targets in grade/grade.mk run this make
+# again with GRADE set, which picks the grade's constraints, build folders
+# and sign-off configurations; the stage scripts read it too.
+GRADE ?=
+G      = $(if $(GRADE),_$(GRADE))
+export GRADE
+
 .PHONY: FORCE all synth function early ci signoff handoff clean
 FORCE:
 
@@ -55,25 +63,32 @@ endef
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_SDC    = constraints/derates.sdc constraints/drivers.sdc
 
-$(eval $(call stage_inputs,$(PARTITION),synth,$(PARTITION_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
-  constraints/$(PARTITION).func.sdc constraints/$(PARTITION).sdc,$(SLOW_LIBS)))
+# A grade's netlists go to build/LEVEL_GRADE and read its constraints. The
+# 1.1 GHz grade's top is synthesized from release 1.1's patched sources, by
+# the rule in grade/grade.mk.
+$(eval $(call stage_inputs,$(PARTITION)$(G),synth,$(PARTITION_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
+  constraints/$(PARTITION)$(G).func.sdc constraints/$(PARTITION).sdc,$(SLOW_LIBS)))
+ifeq ($(GRADE),)
 $(eval $(call stage_inputs,$(TOP),synth,$(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
   constraints/$(TOP).func.sdc constraints/$(TOP).sdc,$(SLOW_LIBS) $(PARTITION)))
+endif
 
 # $(call synthesize,LEVEL,RTL,BLACK_BOXES)
 define synthesize
-build/$(1)/synth.v: build/$(1)/synth.inputs.sha
+build/$(1)$(G)/synth.v: build/$(1)$(G)/synth.inputs.sha
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) RTL_FILES="$(2)" BLACK_BOXES="$(3)" LIBERTY_FILES="$(SLOW_LIBS)" THREADS=$(THREADS) \
-	  $(SYNTH_RUN) $(SYNTH_SCRIPT) > build/$(1)/synth.log 2>&1 || { tail -30 build/$(1)/synth.log; exit 1; }; \
-	echo "$(1) synthesis: $$$$(( $$$$(date +%s) - start )) s"
-	@cat build/$(1)/synth_stats.txt
-build/$(1)/synth.sdc build/$(1)/synth_stats.txt: build/$(1)/synth.v ;
-$(1)-synth: build/$(1)/synth.v
+	  $(SYNTH_RUN) $(SYNTH_SCRIPT) > build/$(1)$(G)/synth.log 2>&1 || { tail -30 build/$(1)$(G)/synth.log; exit 1; }; \
+	echo "$(1)$(G) synthesis: $$$$(( $$$$(date +%s) - start )) s"
+	@cat build/$(1)$(G)/synth_stats.txt
+build/$(1)$(G)/synth.sdc build/$(1)$(G)/synth_stats.txt: build/$(1)$(G)/synth.v ;
+$(1)-synth: build/$(1)$(G)/synth.v
 endef
 
 $(eval $(call synthesize,$(PARTITION),$(PARTITION_RTL),))
+ifeq ($(GRADE),)
 $(eval $(call synthesize,$(TOP),$(TOP_RTL),$(PARTITION)))
+endif
 
 synth: $(addsuffix -synth,$(LEVELS))
 
@@ -101,19 +116,20 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 # Sources only: lock, design files and the testbench; -bench leaves out
 # mutants and coverage
+# Each grade has its own sign-off configurations, signoff/LEVEL_GRADE.toml.
 $(addsuffix -bench,$(LEVELS)): %-bench:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff_$*_bench
+	signoff run signoff/$*$(G).toml --only lock,design,bench -j $(THREADS) --out build/signoff_$*$(G)_bench
 
 $(addsuffix -function,$(LEVELS)): %-function:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_$*_function
+	signoff run signoff/$*$(G).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff_$*$(G)_function
 
 # Constraints and taps before routing: the partition on its placed DEF, the
 # top on its synthesized netlist.
-$(PARTITION)-early: build/$(PARTITION)/scan_stitch.def
-	signoff run signoff/$(PARTITION).toml --early $< -j $(THREADS)
+$(PARTITION)-early: build/$(PARTITION)$(G)/scan_stitch.def
+	signoff run signoff/$(PARTITION)$(G).toml --early $< -j $(THREADS) --out build/signoff_$(PARTITION)$(G)_early
 
-$(TOP)-early: build/$(TOP)/synth.v
-	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
+$(TOP)-early: build/$(TOP)$(G)/synth.v
+	signoff run signoff/$(TOP)$(G).toml --early $< -j $(THREADS) --out build/signoff_$(TOP)$(G)_early
 
 function: $(addsuffix -function,$(LEVELS))
 early: $(addsuffix -early,$(LEVELS))
@@ -125,7 +141,7 @@ RELEASE ?=
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 
 $(addsuffix -signoff,$(LEVELS)): %-signoff:
-	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$*$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 $(PARTITION)-signoff: $(PARTITION)-final $(PARTITION)-views
 $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
@@ -166,6 +182,11 @@ include handoff/test.mk
 # ----------------------------------------------------------------------------
 include eco/eco.mk
 
+# ----------------------------------------------------------------------------
+# The 1.1 GHz speed grade
+# ----------------------------------------------------------------------------
+include grade/grade.mk
+
 handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
 	@set -e; $(foreach level,$(LEVELS), \
@@ -190,17 +211,25 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # missing fails in its turn.
 # Mutants and coverage of the top run on the ECO's patched sources, which
 # hold release 1.0's; release 1.0's top keeps its lock, design and bench.
+# The 1.1 GHz grade adds its configuration check, its top's bench at the
+# grade's period, its partition through global placement and --early at
+# both of its levels.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
 CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
-  check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad
+  check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
+  grade-config-check $(TOP)_1100-bench $(TOP)_1100-early
 CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
-  $(PARTITION)-check $(TOP)-check
-CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+  $(PARTITION)-check $(TOP)-check \
+  $(PARTITION)_1100-gpl $(PARTITION)_1100-early
+# The patched copies that several lanes read are written first, so that no
+# two lanes write them at once.
+CI_FIRST = eco-src grade-src
+CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 CI_LOGS  = build/ci
 
 # Each step's output goes to CI_LOGS/STEP.log and its verdict line to
@@ -217,7 +246,7 @@ ci:
 	  done; \
 	}; \
 	start=$$(date +%s); \
-	lane $(CI_LANE_1) & lane $(CI_LANE_2) & lane $(CI_LANE_3) & wait; \
+	lane $(CI_FIRST); lane $(CI_LANE_1) & lane $(CI_LANE_2) & lane $(CI_LANE_3) & wait; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

@@ -14,7 +14,7 @@ CHECK_CELLS  = $(CHECKS_BUILD)/liberty_cells.v
 CHECK_LIBS   = $(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))
 CHECK_MODELS = $(CHECK_CELLS) checks/cell_models.v rtl/macros/fakeregfile_64x64.v
 CHECK_RTL    = $(CHECK_TOP_RTL) rtl/macros/fakeregfile_64x64.v checks/cell_models.v $(CHECK_CELLS)
-SC_RECORD    = build/cpr_subcarrier/scan_chains.txt
+SC_RECORD    = build/cpr_subcarrier$(G)/scan_chains.txt
 TL_RECORD    = $(CHECK_TOP_BUILD)/scan_chains.txt
 
 # Planted SRAM fault of the netlist run (partition 5, SRAM B), the level
@@ -44,7 +44,7 @@ define pick_netlists
 mkdir -p $(CHECKS_BUILD); \
 partition_netlist=; \
 for stage in final detail_place; do \
-  candidate=build/cpr_subcarrier/$$stage.v; \
+  candidate=build/cpr_subcarrier$(G)/$$stage.v; \
   [ -z "$$partition_netlist" ] && [ -f $$candidate ] && partition_netlist=$$candidate; \
 done; \
 top_netlist=; \

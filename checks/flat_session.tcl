@@ -7,8 +7,10 @@ package require json
 set top_design       slioch_cpr
 set partition_design cpr_subcarrier
 set partitions       {u_sc0 u_sc1 u_sc2 u_sc3 u_sc4 u_sc5 u_sc6 u_sc7}
-set check_mode       func
-set sdc_file         constraints/$top_design.$check_mode.sdc
+# A speed grade (GRADE) reads its own constraints.
+set check_grade      [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set check_mode       [expr {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "" ? $::env(CHECK_MODE) : "func"}]
+set sdc_file         constraints/$top_design$check_grade.$check_mode.sdc
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -81,7 +83,7 @@ proc open_flat {corner} {
   }
   set partition_run [env_or PARTITION_RUN ""]
   if {$partition_run eq ""} {
-    set partition_run [latest_run $::partition_design build/$::partition_design/final.def]
+    set partition_run [latest_run $::partition_design$::check_grade build/$::partition_design$::check_grade/final.def]
   }
   puts "flat: $::top_design from $top_run, $::partition_design from $partition_run"
 

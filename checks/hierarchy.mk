@@ -9,33 +9,36 @@
 HIERARCHY_BUILD       = build/slioch_cpr/checks
 HIERARCHY_TOP_SIGNOFF = $(TOP)
 HIERARCHY_CORNERS     = SS FF
+# Modes of the flat timing check; the skew check runs in func
+HIERARCHY_MODES       = func
 HIERARCHY_STA         = TOP_SIGNOFF=$(HIERARCHY_TOP_SIGNOFF) TOP_LAYOUT=$(CHECK_TOP_BUILD)/final.def \
   $(PIN_CMD) sta -no_splash -exit
 HIERARCHY_FILES       = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
   constraints/derates.sdc constraints/drivers.sdc
 
-# $(call hierarchy_run,SCRIPT,NAME): each corner in turn; the check fails
-# if any corner fails, and every corner is still run.
+# $(call hierarchy_run,SCRIPT,NAME,MODES): each mode and corner in turn; the
+# check fails if any fails, and every one is still run.
 hierarchy_run = mkdir -p $(HIERARCHY_BUILD); failed=0; \
-	for corner in $(HIERARCHY_CORNERS); do \
-	  log=$(HIERARCHY_BUILD)/$(2)_$$corner.log; \
-	  CORNER=$$corner REPORT=$(HIERARCHY_BUILD)/$(2)_$$corner.rpt \
+	for mode in $(3); do for corner in $(HIERARCHY_CORNERS); do \
+	  name=$(2)_$$corner; [ $$mode = func ] || name=$(2)_$${mode}_$$corner; \
+	  log=$(HIERARCHY_BUILD)/$$name.log; \
+	  CHECK_MODE=$$mode CORNER=$$corner REPORT=$(HIERARCHY_BUILD)/$$name.rpt \
 	    $(HIERARCHY_STA) $(1) > $$log 2>&1 || failed=1; \
 	  grep -h '^\(PASS\|FAIL\)' $$log || { tail -5 $$log; failed=1; }; \
-	done; exit $$failed
+	done; done; exit $$failed
 
 .PHONY: hierarchy-timing hierarchy-skew hierarchy-checks hierarchy-checks-bad
 
 hierarchy-timing: checks/flat_timing.tcl $(HIERARCHY_FILES)
-	@$(call hierarchy_run,checks/flat_timing.tcl,flat_timing)
+	@$(call hierarchy_run,checks/flat_timing.tcl,flat_timing,$(HIERARCHY_MODES))
 
 hierarchy-skew: checks/hierarchy_skew.tcl $(HIERARCHY_FILES)
-	@$(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew)
+	@$(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew,func)
 
 hierarchy-checks: checks/flat_timing.tcl checks/hierarchy_skew.tcl $(HIERARCHY_FILES)
 	@failed=0; \
-	( $(call hierarchy_run,checks/flat_timing.tcl,flat_timing) ) || failed=1; \
-	( $(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew) ) || failed=1; \
+	( $(call hierarchy_run,checks/flat_timing.tcl,flat_timing,$(HIERARCHY_MODES)) ) || failed=1; \
+	( $(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew,func) ) || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

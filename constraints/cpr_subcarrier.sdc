@@ -1,14 +1,19 @@
 # ============================================================================
 # cpr_subcarrier.sdc : partition constraints shared by every mode
 # ============================================================================
-# Times in ps, loads in fF. The mode file sets sdc_mode before it sources this.
+# Times in ps, loads in fF. The mode file sets sdc_mode and core_period, the
+# period of clk in the functional and BIST modes of its speed grade, before it
+# sources this.
 
 set sdc_dir [file dirname [info script]]
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set clk_period [expr {$sdc_mode eq "shift" ? 20000 : 1000}]
+if {![info exists core_period]} {
+    error "the mode file sets core_period, the period of clk in ps"
+}
+set clk_period [expr {$sdc_mode eq "shift" ? 20000 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]

@@ -1,7 +1,9 @@
 # ============================================================================
 # slioch_cpr.sdc : top constraints shared by every mode
 # ============================================================================
-# Times in ps, loads in fF. The mode file sets sdc_mode before it sources this.
+# Times in ps, loads in fF. The mode file sets sdc_mode and core_period, the
+# period of clk in the functional and BIST modes of its speed grade, before it
+# sources this.
 
 set sdc_dir [file dirname [info script]]
 
@@ -9,12 +11,15 @@ set sdc_dir [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 # The tester drives every clock pin at 50 MHz while shifting.
+if {![info exists core_period]} {
+    error "the mode file sets core_period, the period of clk in ps"
+}
 if {$sdc_mode eq "shift"} {
     set clk_period    20000
     set rp_clk_period 20000
     set tck_period    20000
 } else {
-    set clk_period    1000
+    set clk_period    $core_period
     set rp_clk_period 10000
     set tck_period    20000
 }

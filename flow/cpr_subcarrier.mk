@@ -3,10 +3,10 @@
 # ============================================================================
 
 SC        = cpr_subcarrier
-SC_BUILD  = build/$(SC)
+SC_BUILD  = build/$(SC)$(G)
 SC_FLOW   = flow/$(SC)
 SC_COMMON = flow/common/platform.tcl flow/common/strip.tcl flow/common/timing.tcl $(SC_FLOW)/settings.tcl
-SC_SDC    = constraints/$(SC).func.sdc constraints/$(SC).sdc constraints/derates.sdc constraints/drivers.sdc
+SC_SDC    = constraints/$(SC)$(G).func.sdc constraints/$(SC).sdc constraints/derates.sdc constraints/drivers.sdc
 SC_MODES  = func shift mbist
 
 # $(call sc_run,LOG,SCRIPT,ENV): the log holds the whole run, and a failing
@@ -22,7 +22,7 @@ sc_run = start=$$(date +%s); \
 # checkpoint, and its input hash covers the previous stage's hash, its own
 # script and FILES, so a change anywhere upstream redoes it.
 define sc_stage
-$(eval $(call stage_inputs,$(SC),$(1),$(SC_FLOW)/$(1).tcl $(SC_COMMON) $(3) $(SC_BUILD)/$(2).inputs.sha,))
+$(eval $(call stage_inputs,$(SC)$(G),$(1),$(SC_FLOW)/$(1).tcl $(SC_COMMON) $(3) $(SC_BUILD)/$(2).inputs.sha,))
 $(SC_BUILD)/$(1).inputs.sha: $(SC_BUILD)/$(2).odb
 $(SC_BUILD)/$(1).odb: $(SC_BUILD)/$(1).inputs.sha
 	@$$(call sc_run,$(1),$(SC_FLOW)/$(1).tcl)
@@ -33,8 +33,8 @@ endef
 # for the center area of the strip.
 # The outline shares the strip with the center, whose area comes from the
 # top's synthesis, so that synthesis runs first.
-$(eval $(call stage_inputs,$(SC),floorplan,$(SC_FLOW)/floorplan.tcl $(SC_COMMON) $(SC_BUILD)/synth.v build/slioch_cpr/synth_stats.txt,))
-$(SC_BUILD)/floorplan.inputs.sha: $(SC_BUILD)/synth.v build/slioch_cpr/synth_stats.txt
+$(eval $(call stage_inputs,$(SC)$(G),floorplan,$(SC_FLOW)/floorplan.tcl $(SC_COMMON) $(SC_BUILD)/synth.v build/slioch_cpr$(G)/synth_stats.txt,))
+$(SC_BUILD)/floorplan.inputs.sha: $(SC_BUILD)/synth.v build/slioch_cpr$(G)/synth_stats.txt
 $(SC_BUILD)/floorplan.odb: $(SC_BUILD)/floorplan.inputs.sha
 	@$(call sc_run,floorplan,$(SC_FLOW)/floorplan.tcl)
 $(SC_BUILD)/floorplan.def $(SC_BUILD)/outline.tcl: $(SC_BUILD)/floorplan.odb ;

@@ -3,13 +3,13 @@
 # ============================================================================
 
 TL        = slioch_cpr
-TL_BUILD  = build/$(TL)
+TL_BUILD  = build/$(TL)$(G)
 TL_FLOW   = flow/$(TL)
 TL_COMMON = flow/common/platform.tcl flow/common/strip.tcl $(TL_FLOW)/settings.tcl
-TL_SDC    = constraints/$(TL).func.sdc constraints/$(TL).sdc constraints/derates.sdc constraints/drivers.sdc
-TL_VIEWS  = build/cpr_subcarrier/cpr_subcarrier.lef build/cpr_subcarrier/cpr_subcarrier_ss.lib
-TL_VIEWS_FF      = build/cpr_subcarrier/cpr_subcarrier_ff.lib
-TL_PARTITION_GDS = build/cpr_subcarrier/final.gds
+TL_SDC    = constraints/$(TL)$(G).func.sdc constraints/$(TL).sdc constraints/derates.sdc constraints/drivers.sdc
+TL_VIEWS  = build/cpr_subcarrier$(G)/cpr_subcarrier.lef build/cpr_subcarrier$(G)/cpr_subcarrier_ss.lib
+TL_VIEWS_FF      = build/cpr_subcarrier$(G)/cpr_subcarrier_ff.lib
+TL_PARTITION_GDS = build/cpr_subcarrier$(G)/final.gds
 
 # $(call tl_run,LOG,SCRIPT,ENV): the log holds the whole run, and a failing
 # run shows its tail.
@@ -25,7 +25,7 @@ tl_run = start=$$(date +%s); \
 # script and FILES, so a change anywhere upstream redoes it. ENV sets the
 # session's corner where a stage needs one.
 define tl_stage
-$(eval $(call stage_inputs,$(TL),$(1),$(TL_FLOW)/$(1).tcl $(TL_COMMON) $(3) $(TL_BUILD)/$(2).inputs.sha,$(4)))
+$(eval $(call stage_inputs,$(TL)$(G),$(1),$(TL_FLOW)/$(1).tcl $(TL_COMMON) $(3) $(TL_BUILD)/$(2).inputs.sha,$(4)))
 $(TL_BUILD)/$(1).inputs.sha: $(TL_BUILD)/$(2).odb
 $(TL_BUILD)/$(1).odb: $(TL_BUILD)/$(1).inputs.sha
 	@$$(call tl_run,$(1),$(TL_FLOW)/$(1).tcl,$(4))
@@ -34,14 +34,14 @@ endef
 
 # The floorplan reads the netlist and the partition's abstract and timing
 # view, which size the strip.
-$(eval $(call stage_inputs,$(TL),floorplan,$(TL_FLOW)/floorplan.tcl $(TL_COMMON) $(TL_BUILD)/synth.v $(TL_VIEWS),))
+$(eval $(call stage_inputs,$(TL)$(G),floorplan,$(TL_FLOW)/floorplan.tcl $(TL_COMMON) $(TL_BUILD)/synth.v $(TL_VIEWS),))
 $(TL_BUILD)/floorplan.inputs.sha: $(TL_BUILD)/synth.v $(TL_VIEWS)
 $(TL_BUILD)/floorplan.odb: $(TL_BUILD)/floorplan.inputs.sha
 	@$(call tl_run,floorplan,$(TL_FLOW)/floorplan.tcl)
 $(TL_BUILD)/floorplan.def $(TL_BUILD)/outline.tcl: $(TL_BUILD)/floorplan.odb ;
 
 $(eval $(call tl_stage,macro_place,floorplan,))
-$(eval $(call tl_stage,pins,macro_place,))
+$(eval $(call tl_stage,pins,macro_place,$(if $(G),$(TL_FLOW)/pins$(G).tcl)))
 $(eval $(call tl_stage,pdn,pins,))
 $(eval $(call tl_stage,scan_swap,pdn,flow/common/scan.tcl))
 $(eval $(call tl_stage,global_place,scan_swap,$(TL_SDC)))
@@ -90,8 +90,8 @@ ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS  = $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(word 1,$(TL_VIEWS))
 
-$(TL_BUILD)/layout.png: $(TL_BUILD)/final.def build/cpr_subcarrier/final.def $(word 1,$(TL_VIEWS)) flow/common/layout_picture.py
-	python3 flow/common/layout_picture.py --top-def $(TL_BUILD)/final.def --partition-def build/cpr_subcarrier/final.def \
+$(TL_BUILD)/layout.png: $(TL_BUILD)/final.def build/cpr_subcarrier$(G)/final.def $(word 1,$(TL_VIEWS)) flow/common/layout_picture.py
+	python3 flow/common/layout_picture.py --top-def $(TL_BUILD)/final.def --partition-def build/cpr_subcarrier$(G)/final.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS)) --png $@
 
 $(TL_BUILD)/place.png: $(TL_BUILD)/detail_place.def $(TL_FLOW)/picture.tcl
@@ -139,13 +139,13 @@ $(TL)-final:     $(TL_BUILD)/final.gds $(TL_BUILD)/final.v
 
 # The sign-off configuration holds a copy of the bump feed points, which
 # must match what the grid script computed for this layout.
-$(TL)-bumps:     $(TL_BUILD)/bumps.toml signoff/$(TL).toml
+$(TL)-bumps:     $(TL_BUILD)/bumps.toml signoff/$(TL)$(G).toml
 	@grep -o '\["M9", [0-9.]*, [0-9.]*\]' $< > $(TL_BUILD)/bumps_built.txt
-	@grep -o '\["M9", [0-9.]*, [0-9.]*\]' signoff/$(TL).toml > $(TL_BUILD)/bumps_committed.txt
+	@grep -o '\["M9", [0-9.]*, [0-9.]*\]' signoff/$(TL)$(G).toml > $(TL_BUILD)/bumps_committed.txt
 	@if cmp -s $(TL_BUILD)/bumps_built.txt $(TL_BUILD)/bumps_committed.txt; then \
-	  echo "$(TL) bumps: signoff/$(TL).toml holds the $$(wc -l < $(TL_BUILD)/bumps_built.txt) feed points of $<"; \
+	  echo "$(TL) bumps: signoff/$(TL)$(G).toml holds the $$(wc -l < $(TL_BUILD)/bumps_built.txt) feed points of $<"; \
 	else \
-	  echo "$(TL) bumps: signoff/$(TL).toml differs from $<; copy its [power] sources"; exit 1; \
+	  echo "$(TL) bumps: signoff/$(TL)$(G).toml differs from $<; copy its [power] sources"; exit 1; \
 	fi
 
 .PHONY: $(TL)-views $(TL)-floorplan $(TL)-gpl $(TL)-place $(TL)-check $(TL)-picture $(TL)-cts $(TL)-route $(TL)-final \

@@ -37,7 +37,12 @@ read_spef $view_run/parasitics/$corner_tag.spef
 # A driving cell on the clock port would count into every arc of the view.
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
-read_sdc constraints/$view_design.func.sdc
+# A speed grade (GRADE) reads its own constraints.
+set view_grade ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set view_grade _$::env(GRADE)
+}
+read_sdc constraints/$view_design$view_grade.func.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -89,7 +89,12 @@ def main():
         print("gds: no layout for %s" % ", ".join(sorted(missing)))
         return 1
 
-    layout.write(args.gds)
+    # No time stamps: the library and structure dates are written as a fixed
+    # date, so that the same layout merged again gives the same file.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.gds, options)
     print("gds: %s, top cell %s, %d cells from the kit, empty: %s" %
           (args.gds, top.name, filled, ", ".join(sorted(empty)) or "none"))
     box = top.dbbox()

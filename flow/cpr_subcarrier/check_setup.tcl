@@ -12,7 +12,7 @@ set mode func
 if {[info exists ::env(SETUP_MODE)] && $::env(SETUP_MODE) ne ""} {
   set mode $::env(SETUP_MODE)
 }
-set sdc constraints/$design.$mode.sdc
+set sdc $sdc_prefix.$mode.sdc
 if {[info exists ::env(SETUP_SDC)] && $::env(SETUP_SDC) ne ""} {
   set sdc $::env(SETUP_SDC)
 }

@@ -49,7 +49,7 @@ set core_area  [expr {($cell_area + $macro_area) / $strip_utilization}]
 # Center cells come from the top's synthesis once it has run.
 set center_cell_area $center_cell_area_estimate
 set center_source    "estimate"
-set center_stats     build/slioch_cpr/synth_stats.txt
+set center_stats     $top_build_dir/synth_stats.txt
 if {[file exists $center_stats]} {
   set center_cell_area [read_synth_stat $center_stats cell_area_um2]
   set center_source    $center_stats
@@ -66,6 +66,15 @@ for {set step 0} {$step < 20} {incr step} {
 set rows   [expr {int(floor(($height - 2.0 * $margin) / $row_height + 1e-9))}]
 set core_h [expr {$rows * $row_height}]
 set sites  [expr {int(ceil($core_area / $core_h / $site_width))}]
+
+# A drop-in grade takes the fixed outline instead, row and site counts
+# included.
+if {[llength $fixed_die] == 2} {
+  set rows   [expr {int(round(([lindex $fixed_die 1] - 2.0 * $margin) / $row_height))}]
+  set core_h [expr {$rows * $row_height}]
+  set sites  [expr {int(round(([lindex $fixed_die 0] - 2.0 * $margin) / $site_width))}]
+  puts [format "outline: fixed at %s x %s um for a drop-in grade" {*}$fixed_die]
+}
 set core_w [expr {$sites * $site_width}]
 set die_w  [expr {$core_w + 2.0 * $margin}]
 set die_h  [expr {$core_h + 2.0 * $margin}]
@@ -211,7 +220,13 @@ puts [format "outline: SRAM A %s at (%s, %s), SRAM B %s at (%s, %s), %s" \
   [$sram_a getName] [um $sram_x] [um $sram_a_y] [$sram_b getName] [um $sram_x] [um $sram_b_y] $sram_orientation]
 puts [format "outline: angle band %s to %s um" [um $band_lo] [um $band_hi]]
 
-if {abs($sized - $strip_utilization) > $utilization_tolerance} {
+# A fixed outline holds the utilization that its own netlist gives, under
+# the target; only a solved outline must meet it.
+if {[llength $fixed_die] == 2} {
+  if {$sized > $strip_utilization + $utilization_tolerance} {
+    error [format "sized utilization %.2f%% is over the target in the fixed outline" [expr {100 * $sized}]]
+  }
+} elseif {abs($sized - $strip_utilization) > $utilization_tolerance} {
   error [format "sized utilization %.2f%% is off the target" [expr {100 * $sized}]]
 }
 

@@ -17,7 +17,7 @@ set built [expr {$stage in {cts route final}}]
 if {$built} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$design.$mode.sdc
+read_sdc $sdc_prefix.$mode.sdc
 if {$built} {
   set_propagated_clock [all_clocks]
 }

@@ -3,8 +3,18 @@
 # ============================================================================
 
 set design                        cpr_subcarrier
-set sdc_file                      constraints/cpr_subcarrier.func.sdc
-set build_dir                     build/cpr_subcarrier
+
+# GRADE names a speed grade other than the 1.0 GHz one (1100: clk at
+# 0.909 ns). It picks the grade's constraints and build folders; every other
+# setting is the same in both grades unless the grade's block below sets it.
+set grade                         ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade                       _$::env(GRADE)
+}
+set sdc_prefix                    constraints/cpr_subcarrier$grade
+set sdc_file                      $sdc_prefix.func.sdc
+set build_dir                     build/cpr_subcarrier$grade
+set top_build_dir                 build/slioch_cpr$grade
 
 # BUILD_DIR puts an experiment's checkpoints in a folder of its own
 if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
@@ -20,6 +30,10 @@ set placed_utilization_allowance  0.060
 
 # Center cells (flops as SDFHx1) until the top's netlist is synthesized
 set center_cell_area_estimate     2050.0
+
+# A grade that drops in for the 1.0 GHz one keeps its outline exactly
+# (die width and height in um) instead of solving the strip again.
+set fixed_die                     {}
 
 # SRAM A of the deskew line goes to the north edge and SRAM B of the re-skew
 # line to the south edge, both mirrored so that their pins face east.
@@ -119,3 +133,16 @@ set routed_hold_floor             5
 # Routing
 # ----------------------------------------------------------------------------
 set routing_adjustment            0.25
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The 1.1 GHz grade drops in for release 1.1: the same outline, pins, layers
+# and grid. Only its period (in the constraints) and build folders differ.
+switch -- $grade {
+  ""      {}
+  _1100   {
+    set fixed_die                 {52.164 98.550}
+  }
+  default { error "GRADE is empty or 1100, not [string range $grade 1 end]" }
+}

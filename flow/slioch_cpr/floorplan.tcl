@@ -75,6 +75,13 @@ if {$channel > $channel_limit} {
   set channel  $channel_limit
   set center_w [expr {$die_w - $n * $part_w - $n * $channel - 2.0 * $e}]
 }
+# A drop-in grade keeps the channel of the grade that it replaces, and the
+# center takes what is left, whatever its own cells' area.
+if {$fixed_channel ne ""} {
+  set channel  $fixed_channel
+  set center_w [expr {$die_w - $n * $part_w - $n * $channel - 2.0 * $e}]
+  puts [format "outline: channel fixed at %.3f um for a drop-in grade" $channel]
+}
 if {$channel < $channel_min} {
   error [format "channel %.3f um is below %.3f um: the partitions are too wide for a 5:1 strip" \
     $channel $channel_min]

@@ -60,14 +60,19 @@ puts "pins: $placed symbol pins over their partition pins"
 # ----------------------------------------------------------------------------
 # Clock, reset and the west edge
 # ----------------------------------------------------------------------------
-set_io_pin_constraint -pin_names $north_center_pins \
-  -region top:[um $outline_center_x1]-[um $outline_center_x2]
 set west {}
 foreach pattern $west_pins {
   set west [concat $west [ports_matching $pattern]]
 }
-set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {$fixed_pin_table ne ""} {
+  source $fixed_pin_table
+  puts "pins: west-edge and center pins from $fixed_pin_table"
+} else {
+  set_io_pin_constraint -pin_names $north_center_pins \
+    -region top:[um $outline_center_x1]-[um $outline_center_x2]
+  set_io_pin_constraint -pin_names $west -region left:*
+  place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+}
 
 set unplaced 0
 foreach bterm [$block getBTerms] {

@@ -3,9 +3,20 @@
 # ============================================================================
 
 set design         slioch_cpr
-set build_dir      build/slioch_cpr
+
+# GRADE names a speed grade other than the 1.0 GHz one (1100: clk at
+# 0.909 ns). It picks the grade's constraints and build folders, and the
+# partition of the same grade; every other setting is the same in both.
+set grade          ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade        _$::env(GRADE)
+}
+if {$grade ni {"" _1100}} {
+  error "GRADE is empty or 1100, not [string range $grade 1 end]"
+}
+set build_dir      build/slioch_cpr$grade
 set partition      cpr_subcarrier
-set partition_dir  build/cpr_subcarrier
+set partition_dir  build/cpr_subcarrier$grade
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -18,7 +29,7 @@ set netlist        [env_or NETLIST $build_dir/synth.v]
 set partition_lef  [env_or PARTITION_LEF $partition_dir/$partition.lef]
 # The partition's timing view of the session's corner (platform.tcl)
 set partition_lib  [env_or PARTITION_LIB $partition_dir/${partition}_$corner.lib]
-set sdc_file       [env_or SDC_FILE constraints/$design.func.sdc]
+set sdc_file       [env_or SDC_FILE constraints/$design$grade.func.sdc]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -32,6 +43,9 @@ set east_orientation  MY
 set channel_min       2.160
 set macro_grid        0.048
 set partition_halo    1.080
+# A grade that drops in for the 1.0 GHz one keeps its channel (um), so that
+# every partition stays where it was whatever the center's area.
+set fixed_channel     [expr {$grade eq "_1100" ? 9.883 : ""}]
 set tap_distance      25
 
 # ----------------------------------------------------------------------------
@@ -41,6 +55,9 @@ set pin_layer_ns      M5
 set pin_layer_ew      M4
 set north_center_pins {clk rst_n}
 set west_pins         {rp_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}
+# A grade that drops in places its west-edge and center pins from a table
+# of release 1.1's places instead of the pin placer's choice.
+set fixed_pin_table   [expr {$grade eq "" ? "" : "flow/slioch_cpr/pins$grade.tcl"}]
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -1,0 +1,7 @@
+# ============================================================================
+# slioch_cpr_1100.func.sdc : top constraints of the 1.1 GHz grade, functional mode
+# ============================================================================
+
+set sdc_mode    func
+set core_period 909
+source [file join [file dirname [info script]] slioch_cpr.sdc]

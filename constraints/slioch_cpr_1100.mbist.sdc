@@ -1,0 +1,7 @@
+# ============================================================================
+# slioch_cpr_1100.mbist.sdc : top constraints of the 1.1 GHz grade, memory BIST mode
+# ============================================================================
+
+set sdc_mode    mbist
+set core_period 909
+source [file join [file dirname [info script]] slioch_cpr.sdc]
