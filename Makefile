@@ -28,7 +28,7 @@ GRADE ?=
 G      = $(if $(GRADE),_$(GRADE))
 export GRADE
 
-.PHONY: FORCE all synth function early ci signoff handoff clean
+.PHONY: FORCE all synth function early ci signoff signoff-1.1 signoff-1100 handoff clean
 FORCE:
 
 all: synth $(PARTITION)-gpl
@@ -148,8 +148,15 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 
 # Release 1.1: both release 1.0 levels, the ECO'd top, the own checks on
 # either top, the ECO's before-and-after report and the hand-off of the
-# ECO'd top with the partition.
+# ECO'd top with the partition. Release 1.2 adds the 1.1 GHz grade: both
+# levels from synthesis, their whole sign-off, the own checks on its top,
+# the drop-in check against release 1.1 and its hand-off. signoff-1.1 and
+# signoff-1100 run either grade alone.
 signoff:
+	$(MAKE) signoff-1.1
+	$(MAKE) signoff-1100
+
+signoff-1.1:
 	$(MAKE) $(PARTITION)-signoff
 	$(MAKE) $(TOP)-signoff
 	$(MAKE) eco-signoff
@@ -159,6 +166,13 @@ signoff:
 	$(MAKE) eco-report
 	$(MAKE) handoff
 	$(MAKE) handoff-sdc-check
+
+signoff-1100:
+	$(MAKE) grade-signoff
+	$(MAKE) grade-own-checks
+	$(MAKE) grade-dropin
+	$(MAKE) handoff-1100
+	$(MAKE) handoff-sdc-check-1100
 
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration

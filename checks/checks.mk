@@ -189,7 +189,7 @@ check-mbist-netlist-bad: $(CHECK_CELLS)
 # SLVT share
 # ----------------------------------------------------------------------------
 check-slvt:
-	@python3 checks/slvt_share.py --build $(TOP)=$(CHECK_TOP_BUILD)
+	@python3 checks/slvt_share.py --build $(TOP)=$(CHECK_TOP_BUILD) --build $(PARTITION)=build/$(PARTITION)$(G)
 
 check-slvt-bad: tests/cases/negative/slvt_high.def
 	@caught=0; expected=1; \

@@ -165,3 +165,38 @@ registers. The bench runs of E1 to E5 belong to the ECO's testbench
      - low
      - The counts are cleared only by ``rst_n``, and ``rp_rst_n`` alone keeps them.
      - ``rp_rst_n`` in mid-count, with an access in the first cycle after it, in bench run ``test=regport,monitor,seed=5``.
+
+2. Findings of the 1.1 GHz grade
+================================
+
+Findings G1 to G3 came from the review of the plan for the 1.1 GHz speed
+grade of release 1.2, which implements the function of release 1.1 again
+with ``clk`` at 0.909 ns. The table has the columns of section 1. The bench
+runs of G1 and G2 belong to the grade's testbench, the ECO's testbench with
+``grade/tb.patch`` applied. It runs at 0.910 ns, because the bench's 1 ps
+precision rounds the half period, and timing is signed off at 0.909 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The monitor test of the ECO's testbench requires exactly one sampling cycle, counted from the request, to fit all 60 reads of its sweep. That holds only while ``clk`` is exactly ten times ``rp_clk``. At 0.910 ns the sampling ``rp_clk`` edge comes about 5.5 ``clk`` cycles after the request, so a read's latency is 7 or 8 cycles with the phase of the clocks, and no single cycle fits every read. No RTL change can remove this, because it is the phase of an asynchronous crossing. The case counted a quarter to a third of the start phases as failing. The simulator found more: the check fails from all 91 distinct start phases at 0.910 ns, over which 2,760 reads take 7 cycles and 2,700 take 8.
+     - high
+     - No RTL change. One patch to the testbench, applied to a copy, changes only the monitor test's latency check. Each read is checked at the latency that it measured, 7 or 8 cycles, and the sweep runs from six start phases (``sweep_phases=6``). The interface (section 3.1) gives the latency of both grades by the rule that a read returns the registers as they stand at the third rising ``clk`` edge after the ``rp_clk`` edge that samples ``rp_req``.
+     - Bench run ``test=regport,monitor,seed=5,sweep_phases=6``, one of the 12 runs that pass at 0.910 ns in the grade's bench check (``make slioch_cpr_1100-bench``). The locked check failed first at 0.910 ns, at cycle 9704: ``0 sampling cycles fit every read around the count increments, expected 1; counted from the request, PHASE reads fit cycles none and UNWRAP and SLIPS reads fit cycles 8``. The new check fails at both periods on two bad RTL copies, one with an extra flip-flop on the request path and one whose hold register is loaded a cycle stale. The 1.0 GHz testbench is unchanged and passes in the sign-off of release 1.1.
+   * - G2
+     - ``DESKEW`` counts up to 40 cycles, tied to the phase delay line of 40 - d and the 67-cycle latency. At 1.1 GHz 40 cycles are 36.4 ns, so a subcarrier 38 ns late (41.8 cycles) is stored as 40 and meets an estimate two cycles from its own laser phase. At 2.2 GBd the delay in cycles grows by 21%.
+     - medium
+     - No RTL change. The interface (section 3.2) and the integration notes give the deskew range of each grade in ns, 40.0 ns at 1.0 GHz and 36.4 ns at 1.1 GHz, and the line rates that each grade carries, 2.0 GBd and 2.2 GBd. ``ID`` stays 0x4350_5202 in both grades, because it names the revision of the function, which they share. A grade is told by its part number.
+     - Bench run ``test=deskew``, which sets ``DESKEW`` to 40, passing at 0.910 ns in the grade's bench check (``make slioch_cpr_1100-bench``), and the deskew table of the integration notes.
+   * - G3
+     - The chip's tree reaches ``clk`` 420.1 ps (SS) and 235.8 ps (FF) ahead of the registers of the equalizer and the FEC decoder, because the 400 ps and 450 ps budgets count from the block's mean arrival. A grade tree 30 ps shorter, with the chip's tree unchanged, makes ``rx_data`` arrive 430 ps after the block's clock at SS and takes 30 ps from the FEC decoder's hold margin at FF.
+     - medium
+     - The grade is a drop-in in outline, pins, layers and bumps only. Its insertion delay at each corner is handed off, and the chip balances its tree to it.
+     - The grade's hand-off constraints check (``make handoff-sdc-check-1100``) and the insertion-delay table of the integration notes (section 3) with the figures of both grades.

@@ -15,7 +15,7 @@ bits 64k to 64k+63 of each symbol bus and bit k of each valid bus.
 ================ ====== ======= ======== ====================================================
 Port             Dir    Width   Clock    Function
 ================ ====== ======= ======== ====================================================
-``clk``          in     1       \        core clock, 1.0 GHz
+``clk``          in     1       \        core clock, 1.0 GHz or 1.1 GHz by grade
 ``rst_n``        in     1       async    core reset, active low
 ``rx_valid``     in     8       clk      symbol word valid, one bit per subcarrier
 ``rx_data``      in     512     clk      four symbols per subcarrier
@@ -40,8 +40,14 @@ Port             Dir    Width   Clock    Function
 ``scan_out``     out    38      shift    scan chain outputs
 ================ ====== ======= ======== ====================================================
 
+The block is built in two speed grades of one function, with ``clk`` at
+1.0 GHz (release 1.1) and at 1.1 GHz (release 1.2, a period of 0.909 ns).
+``rp_clk`` and ``tck`` are the same in both. A figure given in cycles of one
+clock holds for both grades. Where a figure counts ``clk`` cycles against
+``rp_clk`` or ``tck``, or is given in ns, the value of each grade is given.
+
 Input and output timing is given in the next table. Delays count from the
-mean clock arrival at the block's registers.
+mean clock arrival at the block's registers and are the same in both grades.
 
 ================================== ============= ==============
 Ports                              Input delay   Output delay
@@ -91,11 +97,34 @@ synchronous to ``rp_clk``:
    sees ``rp_ack`` low.
 
 The request crosses into the core as a synchronized level, with address and
-data held by it. The acknowledge returns the same way. ``rp_ack`` rises at the third ``rp_clk`` edge after the edge that samples
-``rp_req`` high, and falls at the third edge after the edge that samples it
-low, while ``rst_n`` is high. ``rp_rdata`` is loaded at the edge at which
-``rp_ack`` rises. After a write it holds the register's value from before the
-write. ``rp_rst_n`` clears ``rp_ack`` and ``rp_rdata`` to 0.
+data held by it. The acknowledge returns the same way. ``rp_ack`` rises at
+the third ``rp_clk`` edge after the edge that samples ``rp_req`` high, and
+falls at the third edge after the edge that samples it low, while ``rst_n``
+is high. ``rp_rdata`` is loaded at the edge at which ``rp_ack`` rises. After
+a write it holds the register's value from before the write. ``rp_rst_n``
+clears ``rp_ack`` and ``rp_rdata`` to 0.
+
+The core carries out the access at the third rising edge of ``clk`` after
+the ``rp_clk`` edge that samples ``rp_req`` high. A read returns the
+registers as they stand at that edge, before the edge updates them, and a
+write takes effect at it (edge A of section 4.3). For a request raised at an
+``rp_clk`` falling edge in ``clk`` cycle r, the access takes place in cycle
+r + L, at the edge that ends that cycle. The sampling edge comes 5 ns after
+the request, which is 5 ``clk`` cycles at 1.0 GHz and 5.5 at 1.1 GHz. The
+next table gives L for each grade.
+
+=================================== ============ ============
+Figure                              1.0 GHz      1.1 GHz
+=================================== ============ ============
+``clk`` period                      1.000 ns     0.909 ns
+L, request to core access           7 cycles     7 or 8 cycles
+=================================== ============ ============
+
+Because ``rp_clk`` and ``clk`` are asynchronous, L depends on the phase of
+one against the other. At 1.0 GHz every read has L = 7 while ``clk`` runs at
+exactly ten times ``rp_clk``. At 1.1 GHz L is 7 or 8 with the phase, and it
+can change from one read to the next as the phase drifts, so a host must
+allow for either.
 
 3.2 Register map
 ----------------
@@ -119,11 +148,15 @@ Address Name         Type Reset            Contents
 ======= ============ ==== ================ ===============================================================
 
 A value of bits [5:0] above 40 written to ``DESKEW`` is stored as 40. Bits
-[31:6] are ignored, so 0x41 stores 1. Bits that the table
-does not name read as 0 and ignore writes. The rows marked 1.1 were added in
-release 1.1 (section 3.4). Fail flag 16 + 2k + m belongs to
-partition k, with m = 0 for SRAM A (deskew line) and m = 1 for SRAM B (re-skew
-line).
+[31:6] are ignored, so 0x41 stores 1. The range of 40 cycles is 40.0 ns at
+1.0 GHz and 36.4 ns at 1.1 GHz. A subcarrier at full rate runs at 2.0 GBd in
+the 1.0 GHz grade and at 2.2 GBd in the 1.1 GHz grade. Both grades read
+0x4350_5202 from ``ID``, because it names the revision of the function,
+which they share, and a grade is told by its part number. Bits that the
+table does not name read as 0 and ignore writes. The rows marked 1.1 were
+added in release 1.1 (section 3.4). Fail flag 16 + 2k + m belongs to
+partition k, with m = 0 for SRAM A (deskew line) and m = 1 for SRAM B
+(re-skew line).
 
 3.3 Requests that meet
 ----------------------
@@ -186,6 +219,19 @@ Memory BIST run                             the estimate is held and no window i
                                             hold; the first valid window after the run steps from the
                                             last estimate before it
 =========================================== ===========================================================
+
+A read requested at an ``rp_clk`` falling edge in cycle r has its core
+access in cycle r + L (section 3.1). It sees the count of the window that
+``PHASE`` shows from cycle c as the next table gives.
+
+================= ========================= ====================================
+Request in cycle  1.0 GHz                   1.1 GHz
+================= ========================= ====================================
+c - 5 or later    count includes the window count includes the window
+c - 6             count before the window   includes the window if L = 8, count
+                                            before it if L = 7
+c - 7 or earlier  count before the window   count before the window
+================= ========================= ====================================
 
 4. Partition interface
 ======================
@@ -323,7 +369,22 @@ A run tests all sixteen macros with March C- (doc/specification.rst section
 7). If E is the first ``clk`` edge that samples the start request high,
 STATUS shows busy from cycle E + 2, the 640 operations run in cycles E + 2 to
 E + 641, and done is 1 with busy 0 from cycle E + 658. The test access port
-sees done two ``tck`` edges later. While it runs, every partition's ``tx_valid`` is 0 and the estimate is
-held. After it ends, both valid lines of every partition have been cleared,
-and words driven afterwards leave valid as usual. A core reset aborts a run.
-A start request that reaches the core while ``rst_n`` is asserted is dropped.
+sees done two ``tck`` edges later. While it runs, every partition's
+``tx_valid`` is 0 and the estimate is held. After it ends, both valid lines
+of every partition have been cleared, and words driven afterwards leave
+valid as usual. A core reset aborts a run. A start request that reaches the
+core while ``rst_n`` is asserted is dropped.
+
+Edge E comes at most two ``clk`` cycles after the Update-DR edge that starts
+the run, one for the start request to reach the synchronizer and one for it
+to resolve, so done is 1 within 660 ``clk`` cycles of that edge. That time
+rounded up to whole ``tck`` cycles, plus three ``tck`` edges for the two
+synchronizer stages and the capture, gives the earliest Capture-DR that
+reads done as 1. The next table gives both figures for each grade.
+
+==================================================== ========== ==========
+Figure                                               1.0 GHz    1.1 GHz
+==================================================== ========== ==========
+done after Update-DR, at most                        660.0 ns   599.9 ns
+earliest Capture-DR after Update-DR, ``tck`` edges   36         33
+==================================================== ========== ==========
