@@ -151,7 +151,8 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # ECO'd top with the partition. Release 1.2 adds the 1.1 GHz grade: both
 # levels from synthesis, their whole sign-off, the own checks on its top,
 # the drop-in check against release 1.1 and its hand-off. signoff-1.1 and
-# signoff-1100 run either grade alone.
+# signoff-1100 run either grade alone; the drop-in check needs release
+# 1.1's layouts, which signoff-1100 builds without signing them off.
 signoff:
 	$(MAKE) signoff-1.1
 	$(MAKE) signoff-1100
@@ -168,6 +169,7 @@ signoff-1.1:
 	$(MAKE) handoff-sdc-check
 
 signoff-1100:
+	$(MAKE) $(PARTITION)-views eco-final eco-views
 	$(MAKE) grade-signoff
 	$(MAKE) grade-own-checks
 	$(MAKE) grade-dropin

@@ -668,3 +668,85 @@ The largest delay difference is the early arc from ``clk`` to
 ``rx_data[62]``. Timed with the handed-off views, the top's figures change
 only at FF setup in ``func`` and ``mbist``, 416.748 ps against 415.691 ps.
 The top's sign-off keeps reading the flow's views.
+
+10. The 1.1 GHz grade (release 1.2)
+===================================
+
+Release 1.2 adds a 1.1 GHz grade of release 1.1. Its function, registers and
+ID (0x4350_5202) are release 1.1's, and it is implemented again from
+synthesis with ``clk`` at 0.909 ns (doc/specification.rst, section 12). The
+grade drops in for release 1.1 in outline, pins, layers and bumps, and
+``make grade-dropin`` compares the grade's partition LEF and DEF and top DEF
+with release 1.1's: the die and partition outlines, all 294 partition pins
+and 1,204 top pins by name, layer, shape and place, the two SRAMs, the eight
+partitions' places and orientations, and the 396 bump feed points. The check
+passes (run r16), and it fails on a copy with one top pin moved by a track
+and one partition pin moved to another layer.
+
+``make handoff-1100`` writes the grade's views into ``build/handoff_1100``,
+laid out as section 1 gives, with its own ``MANIFEST``, and ``make
+handoff-sdc-check-1100`` checks its constraint files against the grade's
+sign-off runs. The grade's top signed off on the partition views that the
+hand-off ships, written from the partition's sign-off extraction.
+
+10.1 What differs for integration
+---------------------------------
+
+The grades differ in the figures below, all from the sign-off runs of release
+1.1 (run r14) and of the grade (run r16). Everything else in sections 2 to 9
+holds for both.
+
+=================================== ======================= =======================
+Figure                              1.0 GHz (release 1.1)   1.1 GHz (release 1.2)
+=================================== ======================= =======================
+``clk`` period                      1.000 ns                0.909 ns
+symbols                             32.0 Gsymbol/s          35.2 Gsymbol/s
+line rate at full rate              2.0 GBd                 2.2 GBd
+deskew range (``DESKEW`` 0 to 40)   0 to 40.0 ns            0 to 36.4 ns
+register read, clk cycles (L)       7                       7 or 8
+power, power-virus workload         190.17 mW               209.85 mW
+partition power (of the above)      8 x 21.99 mW            8 x 24.15 mW
+worst IR drop, top VDD / VSS        1.106% / 1.000%         1.177% / 1.130%
+worst IR drop, partition VDD / VSS  0.538% / 0.378%         0.590% / 0.500%
+setup slack at SS, top              +68.9 ps                +70.2 ps
+hold slack at FF, top               +6.0 ps                 +4.4 ps
+=================================== ======================= =======================
+
+The deskew line holds 40 cycles in both grades, so the delay it cancels in
+ns is shorter at 1.1 GHz. A subcarrier 38 ns late is within range at 1.0 GHz
+(38 cycles) but not at 1.1 GHz (41.8 cycles, stored as 40), and the chip's
+dispersion budget must be checked against the grade's range. A subcarrier of
+2.2 GBd at full rate needs the 1.1 GHz grade.
+
+10.2 Clock insertion delay
+--------------------------
+
+The grade is not a drop-in for the clock tree. Its insertion delay from the
+``clk`` pin to the mean arrival at its registers is 46.5 ps longer at SS, and
+the chip's tree must be balanced to the grade's own figures at each corner.
+The figures below are the sign-off's mean arrivals (``clock_arrival_*``, the
+same in every mode), for the top of release 1.0 (run r08, section 3) and of
+the grade (run r16).
+
+=========== ======== ============ ============ ============
+Clock       Corner   1.0 GHz      1.1 GHz      Difference
+=========== ======== ============ ============ ============
+``clk``     SS       420.1 ps     466.6 ps     +46.5 ps
+``clk``     TT       303.8 ps     337.9 ps     +34.1 ps
+``clk``     FF       235.8 ps     262.4 ps     +26.6 ps
+``rp_clk``  SS       243.3 ps     245.0 ps     +1.7 ps
+``rp_clk``  TT       180.4 ps     182.5 ps     +2.1 ps
+``rp_clk``  FF       146.5 ps     148.9 ps     +2.4 ps
+``tck``     SS       266.6 ps     253.9 ps     -12.7 ps
+``tck``     TT       200.3 ps     189.1 ps     -11.2 ps
+``tck``     FF       165.0 ps     154.7 ps     -10.3 ps
+=========== ======== ============ ============ ============
+
+Inside the block the top starts each partition's ``clk`` pin early by the
+partition's own insertion delay, 173.5 ps at SS, 127.4 ps at TT and 101.1 ps
+at FF in the grade (sign-off mean arrivals of run r16). A chip tree left at
+release 1.1's figures would bring the symbols 46.5 ps late against the
+block's registers at SS, beyond the 400 ps input budget, and take 26.6 ps
+from the FEC decoder's hold margin at FF. The hand-off's Liberty views and
+self-contained constraints of each grade contain its own insertion delay, so
+a chip analysis with the grade's views checks the balance.

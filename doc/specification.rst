@@ -546,7 +546,10 @@ top, worst VSS drop                 1.002%         1.000%
 
 The testbench of release 1.1 reads the monitor's counts at the end of the
 run. Those 166 cycles switch less than the workload, so the average power
-falls slightly. The SRAMs count a fixed 175.2 mW of either figure.
+falls slightly. The top counts the eight partitions as a fixed 175.2 mW of
+either figure, 8 x 21.9 mW, each partition's power as its own whole run
+measured it on the same workload; the sixteen SRAMs draw about 89 mW of that
+by their view (11.16 mW for the two of one partition in run r16).
 
 11. Timing budgets
 ==================
@@ -722,3 +725,112 @@ count, so the partition's four exceptions except none. Narrowing the reset
 bounds to the synchronizers would leave the other paths from each reset pin
 unclocked and untimed, because the pins have no input delay. Run r10 lists
 the endpoints that the reset bounds reach in ``shift``.
+
+12. The 1.1 GHz speed grade
+===========================
+
+Release 1.2 adds a second speed grade of release 1.1. The function, RTL and
+ID register (0x4350_5202) are release 1.1's, and the block is implemented
+again from synthesis with ``clk`` at 0.909 ns (1.1 GHz) at the slow corner.
+The grade drops in for release 1.1: the die and partition outlines, every
+pin's place and layer, the partition and SRAM places and the bump array are
+the same, and a script compares them (``make grade-dropin``). The clock
+insertion delay is not part of the drop-in. It is measured at each corner and
+handed off, and the chip's tree is balanced to it (doc/integration.rst,
+section 10). A grade is told by its part number.
+
+12.1 Targets
+------------
+
+Every target of sections 6 to 11 holds in both grades but those in the next
+table.
+
+=================================== ======================= =======================
+Target                              1.0 GHz (release 1.1)   1.1 GHz (release 1.2)
+=================================== ======================= =======================
+``clk`` period, func and mbist      1.000 ns                0.909 ns
+throughput at 32 symbols a cycle    32.0 Gsymbol/s          35.2 Gsymbol/s
+line rate at full rate              2.0 GBd                 2.2 GBd
+deskew range, 40 cycles             40.0 ns                 36.4 ns
+IR drop, partition at 1x            0.6%                    0.7%
+IR drop, top at 1x                  1.8%                    1.7%
+=================================== ======================= =======================
+
+The register port, the test clock, the 50 MHz shift clock, the uncertainties,
+the 5% derate, the port delays of the top and the 32% SLVT limit are the
+same. The testbench runs the grade at 0.910 ns, because its 1 ps precision
+rounds the half period, and timing is signed off at 0.909 ns.
+
+12.2 Port budgets
+-----------------
+
+The top's symbol budgets stay 400 ps in and 450 ps out, because they are the
+neighbouring blocks' clock-to-output and wire, which do not shrink with the
+period. The partition's budgets are derived again the same way. The share
+outside the partition (the top's budget, the skew across the hierarchy and
+the channel, or the top's wire and register) is the same number of ps, and
+the share inside is 91 ps shorter. The inside shares below are the period
+less the budget and the 30 ps setup uncertainty.
+
+=================================== =========== ================ ================
+Partition ports                     Outside     Inside, 1.0 GHz  Inside, 1.1 GHz
+=================================== =========== ================ ================
+``rx_*`` in                         550 ps      420 ps           329 ps
+``tx_*`` out                        600 ps      370 ps           279 ps
+``dist*``, ``bist_fail`` out        650 ps      320 ps           229 ps
+``phase*``, ``cfg_*``, ``bist_*``,  650 ps      320 ps           229 ps
+``rst_n`` in
+=================================== =========== ================ ================
+
+12.3 Cell choice
+----------------
+
+Every cell may be SLVT where synthesis or the flow's setup repair (after
+placement, after the clock tree and after routing) picks it, as in release
+1.1. The only bound is the specification's 32% of all instances, at each
+level and over the hierarchy. Release 1.1's layouts timed at 0.909 ns missed
+only on register-to-register paths 16 to 28 cells deep (run r15), which the
+same repair closed, so no RTL change was needed. The shares measured on the
+final layouts are given in the next table (run r16).
+
+=================================== ======================= =======================
+SLVT share                          1.0 GHz                 1.1 GHz
+=================================== ======================= =======================
+partition                           2.8% of 14,870          8.9% of 14,593
+top's own cells                     1.7% of 24,058          1.5% of 24,083
+hierarchy                           2.6% of 143,018         7.7% of 140,827
+=================================== ======================= =======================
+
+12.4 Power and IR drop
+----------------------
+
+Power rises with the clock. The grade's partition draws 24.15 mW on the
+power-virus workload (21.99 mW at 1.0 GHz), of which its two SRAMs draw
+12.25 mW by their view. The top counts the eight partitions as a fixed
+193.2 mW (8 x 24.15 mW) and its own cells on top of that, 209.85 mW in all
+(190.17 mW at 1.0 GHz). The IR split of section 10 is set again for the
+grade with the same 2.4% at power-virus power in all: the partition's drop
+grows with the SRAM current, and the top's has room.
+
+========================================= =========== =========== ===========
+Level                                     Limit at 1x 1.0 GHz     1.1 GHz
+========================================= =========== =========== ===========
+partition, M5 supply pins to cells        0.7%        0.538%      0.590%
+top, bumps to partition supply pins       1.7%        1.106%      1.177%
+========================================= =========== =========== ===========
+
+The 1.0 GHz column gives release 1.1's drops against that grade's own limits
+of 0.6% and 1.8%. Every figure rests on the SRAM's typical-only view and is an
+estimate.
+
+12.5 Constraints and configurations
+-----------------------------------
+
+Each mode file sets the period of ``clk`` (``core_period``) and sources the
+level's shared constraints, so the grade has its own mode files
+(``constraints/LEVEL_1100.MODE.sdc``) and no other constraint differs. The
+grade's sign-off configurations, ``signoff/cpr_subcarrier_1100.toml`` and
+``signoff/slioch_cpr_1100.toml``, include the grade's locked limits and are
+written from release 1.1's by ``grade/grade_config.py``. The top's
+configuration reads the partition's timing views from the partition's own
+sign-off extraction, the files that the hand-off ships.

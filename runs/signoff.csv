@@ -13,6 +13,20 @@ cpr_subcarrier,setup_slack_ns,0.045453
 cpr_subcarrier,synth_cells,13399
 cpr_subcarrier,timed_endpoints,16822
 cpr_subcarrier,wire_length_um,59419.5
+cpr_subcarrier_1100,bench_cycles,6768
+cpr_subcarrier_1100,bench_symbols_per_cycle,32
+cpr_subcarrier_1100,cell_area_um2,2247.43
+cpr_subcarrier_1100,core_area_um2,4979.16
+cpr_subcarrier_1100,die_area_um2,5140.76
+cpr_subcarrier_1100,excepted_endpoints,0
+cpr_subcarrier_1100,exceptions,4
+cpr_subcarrier_1100,hold_slack_ns,0.007835
+cpr_subcarrier_1100,period_ns,0.909
+cpr_subcarrier_1100,power_mw,24.1479
+cpr_subcarrier_1100,setup_slack_ns,0.029286
+cpr_subcarrier_1100,synth_cells,12936
+cpr_subcarrier_1100,timed_endpoints,16822
+cpr_subcarrier_1100,wire_length_um,57995.4
 slioch_cpr,bench_cycles,6698
 slioch_cpr,bench_symbols_per_cycle,32
 slioch_cpr,cell_area_um2,3302.5
@@ -28,6 +42,21 @@ slioch_cpr,setup_slack_ns,0.068911
 slioch_cpr,synth_cells,9724
 slioch_cpr,timed_endpoints,26651
 slioch_cpr,wire_length_um,266360
+slioch_cpr_1100,bench_cycles,6949
+slioch_cpr_1100,bench_symbols_per_cycle,32
+slioch_cpr_1100,cell_area_um2,3423.84
+slioch_cpr_1100,core_area_um2,58880.9
+slioch_cpr_1100,die_area_um2,59198.1
+slioch_cpr_1100,excepted_endpoints,2496
+slioch_cpr_1100,exceptions,17
+slioch_cpr_1100,hold_slack_ns,0.004441
+slioch_cpr_1100,max_delays_ns,30.909
+slioch_cpr_1100,period_ns,0.909
+slioch_cpr_1100,power_mw,209.847
+slioch_cpr_1100,setup_slack_ns,0.070245
+slioch_cpr_1100,synth_cells,9940
+slioch_cpr_1100,timed_endpoints,27005
+slioch_cpr_1100,wire_length_um,263486
 slioch_cpr_eco,bench_cycles,6864
 slioch_cpr_eco,bench_symbols_per_cycle,32
 slioch_cpr_eco,cell_area_um2,3348.47
