@@ -218,7 +218,8 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	    --source gds/$(level).gds=$(call handoff_build,$(level))/final.gds \
 	    --source netlist/$(level).v=$(call handoff_build,$(level))/final.v \
 	    --source lef/$(level).lef=$(call handoff_build,$(level))/$(level).lef) \
-	  $(foreach corner,ss tt ff,--source lib/$(TOP)_$(corner).lib=$(HANDOFF_TOP_BUILD)/$(TOP)_$(corner).lib)
+	  $(foreach corner,ss tt ff,--source lib/$(TOP)_$(corner).lib=$(HANDOFF_TOP_BUILD)/$(TOP)_$(corner).lib) \
+	  $(foreach corner,ss tt ff,--source lib/$(PARTITION)_$(corner).lib=$(HANDOFF_VIEWS)/$(PARTITION)_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -171,3 +171,23 @@ grade-pin-table: $(ECO_TOP)/final.def grade/pin_table.py
 	python3 grade/pin_table.py --def $(ECO_TOP)/final.def --out flow/slioch_cpr/pins_1100.tcl
 
 .PHONY: grade-pin-table
+
+# ----------------------------------------------------------------------------
+# Hand-off of the grade
+# ----------------------------------------------------------------------------
+# The hand-off of handoff/handoff.mk in the grade's make, in its own folder
+# with its own manifest: both levels from their build/LEVEL_1100 folders
+# and whole sign-off runs, the partition's timing views from its sign-off
+# extraction, as the top signed off on them.
+GRADE_1100_HANDOFF = GRADE=1100 HANDOFF_TOP_SOURCE=grade HANDOFF=build/handoff_1100
+
+handoff-1100:
+	@$(MAKE) --no-print-directory $(GRADE_1100_HANDOFF) handoff
+
+handoff-sdc-check-1100:
+	@$(MAKE) --no-print-directory $(GRADE_1100_HANDOFF) handoff-sdc-check
+
+handoff-sdc-check-bad-1100:
+	@$(MAKE) --no-print-directory $(GRADE_1100_HANDOFF) handoff-sdc-check-bad
+
+.PHONY: handoff-1100 handoff-sdc-check-1100 handoff-sdc-check-bad-1100

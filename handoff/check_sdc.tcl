@@ -18,13 +18,16 @@ proc fail {message} {
   exit 1
 }
 
+# A speed grade (GRADE) reads its own layouts, runs and partition views.
+set grade      [expr {[env_or GRADE ""] ne "" ? "_$::env(GRADE)" : ""}]
 set design     $::env(LEVEL)
 set mode       $::env(MODE)
-set run        [env_or SIGNOFF_RUN build/signoff/$design]
+set run        [env_or SIGNOFF_RUN build/signoff/$design$grade]
 set sdc_file   [env_or HANDOFF_SDC_DIR build/handoff/sdc]/$design.$mode.$corner.sdc
-set netlist    [env_or NETLIST build/$design/final.v]
+set netlist    [env_or NETLIST build/$design$grade/final.v]
 set parasitics [env_or SPEF $run/parasitics/$corner_tag.spef]
-set layout     [env_or LAYOUT build/$design/final.def]
+set layout     [env_or LAYOUT build/$design$grade/final.def]
+set views      [expr {$grade ne "" ? "build/grade$grade/partition_views" : "build/cpr_subcarrier"}]
 set tolerance  1.0
 
 foreach file [list $sdc_file $netlist $parasitics $run/report.json $layout] {
@@ -62,7 +65,7 @@ foreach side {setup hold} {
 # sets clock propagation, derates and the analysis type.
 read_timing_views
 if {$design eq "slioch_cpr"} {
-  read_liberty [env_or PARTITION_LIB build/cpr_subcarrier/cpr_subcarrier_$corner.lib]
+  read_liberty [env_or PARTITION_LIB $views/cpr_subcarrier_$corner.lib]
 }
 read_verilog $netlist
 link_design $design

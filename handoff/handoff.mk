@@ -6,8 +6,10 @@
 # Top level handed off
 # ----------------------------------------------------------------------------
 # release is the flow's routed top of release 1.0, eco the ECO'd top with
-# its own sign-off run. Both hand off the partition of release 1.0.
-HANDOFF_TOP_SOURCE ?= eco
+# its own sign-off run. Both hand off the partition of release 1.0. grade
+# is the top of a speed grade (GRADE), built by the flow from release 1.1's
+# patched sources, and hands off the grade's partition.
+HANDOFF_TOP_SOURCE ?= $(if $(GRADE),grade,eco)
 
 HANDOFF_TOP_BUILD_release   = build/$(TOP)
 HANDOFF_TOP_SIGNOFF_release = build/signoff/$(TOP)
@@ -19,23 +21,45 @@ HANDOFF_TOP_SIGNOFF_eco     = build/signoff/$(TOP)_eco
 HANDOFF_TOP_CONFIG_eco      = signoff/$(TOP)_eco.toml
 HANDOFF_TOP_MAKE_eco        = eco-final eco-views
 
+HANDOFF_TOP_BUILD_grade     = build/$(TOP)$(G)
+HANDOFF_TOP_SIGNOFF_grade   = build/signoff/$(TOP)$(G)
+HANDOFF_TOP_CONFIG_grade    = signoff/$(TOP)$(G).toml
+HANDOFF_TOP_MAKE_grade      = $(TOP)-final $(TOP)-views
+
 HANDOFF_TOP_BUILD   = $(HANDOFF_TOP_BUILD_$(HANDOFF_TOP_SOURCE))
 HANDOFF_TOP_SIGNOFF = $(HANDOFF_TOP_SIGNOFF_$(HANDOFF_TOP_SOURCE))
 HANDOFF_TOP_CONFIG  = $(HANDOFF_TOP_CONFIG_$(HANDOFF_TOP_SOURCE))
 HANDOFF_TOP_MAKE    = $(HANDOFF_TOP_MAKE_$(HANDOFF_TOP_SOURCE))
 
 ifeq ($(HANDOFF_TOP_BUILD),)
-$(error HANDOFF_TOP_SOURCE is $(HANDOFF_TOP_SOURCE), not release or eco)
+$(error HANDOFF_TOP_SOURCE is $(HANDOFF_TOP_SOURCE), not release, eco or grade)
+endif
+
+# A grade's hand-off takes every level from the grade's folders, so the
+# grade top goes only with GRADE set, and the others only without it.
+ifneq ($(filter grade,$(HANDOFF_TOP_SOURCE)),$(if $(GRADE),grade))
+$(error HANDOFF_TOP_SOURCE is $(HANDOFF_TOP_SOURCE) with GRADE '$(GRADE)'; grade goes with GRADE set, release and eco without)
 endif
 
 # $(call handoff_build,LEVEL) and $(call handoff_signoff,LEVEL): layout
 # folder and sign-off run of a level
-handoff_build   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
-handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1))
+handoff_build   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),build/$(1)$(G))
+handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1)$(G))
 
 HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
 HANDOFF_LOGS    ?= $(HANDOFF)_logs
 HANDOFF_VIEWS   ?= $(HANDOFF)_views
+
+# Partition views that the top's sign-off read: the flow's in the 1.0 GHz
+# grade, those from the partition's sign-off extraction in a speed grade.
+# A speed grade ships the latter as they are, from grade/grade.mk.
+ifeq ($(GRADE),)
+HANDOFF_SIGNED_VIEWS = build/$(PARTITION)
+else
+HANDOFF_VIEWS        = build/grade$(G)/partition_views
+HANDOFF_SIGNED_VIEWS = $(HANDOFF_VIEWS)
+endif
+
 HANDOFF_LEVELS   = cpr_subcarrier slioch_cpr
 HANDOFF_MODES    = func shift mbist
 HANDOFF_CORNERS  = ss tt ff
@@ -65,8 +89,8 @@ define handoff_sdc_rule
 $(HANDOFF_SDC_DIR)/$(1).$(2).$(3).sdc: handoff/write_sdc.tcl flow/common/platform.tcl \
   $(call handoff_build,$(1))/final.def $(call handoff_signoff,$(1))/report.json \
   $(call handoff_signoff,$(1))/parasitics/$(call handoff_tag,$(3)).spef \
-  constraints/$(1).$(2).sdc constraints/$(1).sdc constraints/derates.sdc constraints/drivers.sdc \
-  $(if $(filter slioch_cpr,$(1)),build/cpr_subcarrier/cpr_subcarrier.lef build/cpr_subcarrier/cpr_subcarrier_$(3).lib) \
+  constraints/$(1)$(G).$(2).sdc constraints/$(1).sdc constraints/derates.sdc constraints/drivers.sdc \
+  $(if $(filter slioch_cpr,$(1)),build/cpr_subcarrier$(G)/cpr_subcarrier.lef $(HANDOFF_SIGNED_VIEWS)/cpr_subcarrier_$(3).lib) \
   $(if $(filter func,$(2)),,$(HANDOFF_SDC_DIR)/$(1).func.$(3).sdc)
 	@mkdir -p $(HANDOFF_LOGS)
 	@LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
@@ -93,12 +117,16 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # sign-off report, it must time exactly the endpoints and checks that
 # sign-off timed, and it must leave as many endpoints unconstrained. Every
 # file is checked even after a failure.
+
+# A grade's suffix is set off from the shell's level variable by braces.
+handoff_check_level = $(if $(G),$${level}$(G),$$level)
+
 handoff-sdc-check: $(HANDOFF_SDC_FILES) handoff/check_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS); failed=0; \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/check_$$level.$$mode.$$corner.log; \
 	  if [ $$level = $(TOP) ]; then build=$(HANDOFF_TOP_BUILD); run=$(HANDOFF_TOP_SIGNOFF); \
-	  else build=build/$$level; run=build/signoff/$$level; fi; \
+	  else build=build/$(handoff_check_level); run=build/signoff/$(handoff_check_level); fi; \
 	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 	    LAYOUT=$$build/final.def NETLIST=$$build/final.v SIGNOFF_RUN=$$run \
 	    $(HANDOFF_STA) handoff/check_sdc.tcl > $$log 2>&1 || failed=1; \
@@ -117,12 +145,13 @@ handoff-sdc-check: $(HANDOFF_SDC_FILES) handoff/check_sdc.tcl
 # 1.0 wrote it. The target passes only where the check itself says FAIL
 # for those figures, so a crash or a missing input does not count. The
 # copy keeps the dates of the originals, so that nothing is written again.
-HANDOFF_BAD = $(HANDOFF_LOGS)/bad
+HANDOFF_BAD    = $(HANDOFF_LOGS)/bad
+HANDOFF_PERIOD = $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' constraints/$(TOP)$(G).func.sdc)
 
 handoff-sdc-check-bad: $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/sdc
 	@cp -p $(HANDOFF_SDC_FILES) $(HANDOFF_BAD)/sdc/
-	@sed -i 's/^create_clock -name clk -period 1000\.000000 /create_clock -name clk -period 1100.000000 /' \
+	@sed -i 's/^create_clock -name clk -period $(HANDOFF_PERIOD)\.000000 /create_clock -name clk -period 1100.000000 /' \
 	  $(HANDOFF_BAD)/sdc/slioch_cpr.func.ss.sdc
 	@grep -q 'period 1100' $(HANDOFF_BAD)/sdc/slioch_cpr.func.ss.sdc || { echo "no clock period to change"; exit 1; }
 	@sed -i '/^# The clock gate input below/,/^set_case_analysis 0 /d' $(HANDOFF_BAD)/sdc/cpr_subcarrier.shift.ss.sdc
@@ -167,15 +196,20 @@ $(HANDOFF_VIEWS)/$(PARTITION)_$(1).lib: handoff/timing_view.tcl flow/common/plat
 	@grep -h '^timing view:' $(HANDOFF_LOGS)/view_$(PARTITION)_$(1).log
 endef
 
+# A speed grade's top signs off on these views already, and grade/grade.mk
+# writes them.
+ifeq ($(GRADE),)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(corner))))
+endif
 
-# Largest difference of each kind of arc from the views that the top's
-# sign-off read, at every corner
+# Largest difference of each kind of arc from the flow's views, at every
+# corner. The top's sign-off read the flow's views in the 1.0 GHz grade,
+# while a speed grade's top was laid out on them.
 $(HANDOFF_VIEW_REPORT): $(HANDOFF_VIEW_FILES) handoff/view_diff.py \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(PARTITION)/$(PARTITION)_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(PARTITION)$(G)/$(PARTITION)_$(corner).lib)
 	@mkdir -p $(@D)
-	@python3 handoff/view_diff.py --out $@ $(foreach corner,$(HANDOFF_CORNERS),--corner \
-	  $(call handoff_tag,$(corner))=build/$(PARTITION)/$(PARTITION)_$(corner).lib,$(HANDOFF_VIEWS)/$(PARTITION)_$(corner).lib)
+	@python3 handoff/view_diff.py --out $@ $(if $(GRADE),--reference layout )$(foreach corner,$(HANDOFF_CORNERS),--corner \
+	  $(call handoff_tag,$(corner))=build/$(PARTITION)$(G)/$(PARTITION)_$(corner).lib,$(HANDOFF_VIEWS)/$(PARTITION)_$(corner).lib)
 
 handoff-views: $(HANDOFF_VIEW_REPORT)
 

@@ -3,11 +3,14 @@
 # ============================================================================
 
 HANDOFF_TEST     ?= $(HANDOFF)/test
-HANDOFF_TEST_SIM  = $(CHECKS_BUILD)/mbist_timing
 HANDOFF_TEST_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) build/cpr_subcarrier/cpr_subcarrier.lef
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) build/cpr_subcarrier$(G)/cpr_subcarrier.lef
 HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/final.def \
   $(call handoff_build,$(level))/final.v $(call handoff_build,$(level))/scan_chains.txt)
+
+# A speed grade's BIST run goes beside its hand-off, apart from release
+# 1.1's.
+HANDOFF_TEST_SIM = $(if $(GRADE),$(HANDOFF_LOGS)/mbist_timing,$(CHECKS_BUILD)/mbist_timing)
 
 .PHONY: handoff-test
 
@@ -18,7 +21,7 @@ handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv che
 	  [ -f $$file ] || { echo "handoff-test: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_TEST_SIM); \
-	printf '%s\n' $(CHECK_MODELS) build/cpr_subcarrier/final.v $(HANDOFF_TOP_BUILD)/final.v \
+	printf '%s\n' $(CHECK_MODELS) $(call handoff_build,$(PARTITION))/final.v $(HANDOFF_TOP_BUILD)/final.v \
 	  checks/mbist_netlist_tb.sv handoff/mbist_timing_tb.sv > $(HANDOFF_TEST_SIM)/files.f; \
 	$(CHECK_SIM) -f $(HANDOFF_TEST_SIM)/files.f --top mbist_timing_tb > $(HANDOFF_TEST_SIM)/sim.log 2>&1 \
 	  || { tail -20 $(HANDOFF_TEST_SIM)/sim.log; exit 1; }; \

@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=SIGNED,HANDED",
                         help="view that sign-off read and view handed off, at one corner")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--reference", choices=["signoff", "layout"], default="signoff",
+                        help="what read the first view of each corner: the top's sign-off, or only its layout")
     arguments = parser.parse_args()
 
     rows = []
@@ -239,15 +241,30 @@ def main():
         "Partition timing views: arc check",
         "=================================",
         "",
-        "The partition's views in this folder were written from the sign-off",
-        "extraction of its layout, one corner a session. The top's sign-off read",
-        "views of the same layout written from the router's extraction. The",
-        "table below gives, for each corner and kind of table, the largest",
-        "difference of a handed-off entry from the entry that the top's sign-off",
-        "read (handed off minus read, at the read view's index points).",
-        "",
     ]
-    header = ("Corner", "Table", "Difference (ps)", "Read (ps)", "Arc")
+    if arguments.reference == "signoff":
+        lines += [
+            "The partition's views in this folder were written from the sign-off",
+            "extraction of its layout, one corner a session. The top's sign-off read",
+            "views of the same layout written from the router's extraction. The",
+            "table below gives, for each corner and kind of table, the largest",
+            "difference of a handed-off entry from the entry that the top's sign-off",
+            "read (handed off minus read, at the read view's index points).",
+            "",
+        ]
+        header = ("Corner", "Table", "Difference (ps)", "Read (ps)", "Arc")
+    else:
+        lines += [
+            "The partition's views in this folder were written from the sign-off",
+            "extraction of its layout, one corner a session, and the top's sign-off",
+            "read these same files. The top's layout was built on views of the same",
+            "partition layout written from the router's extraction. The table below",
+            "gives, for each corner and kind of table, the largest difference of a",
+            "handed-off entry from the entry of the router's view (handed off minus",
+            "router's, at the router's view's index points).",
+            "",
+        ]
+        header = ("Corner", "Table", "Difference (ps)", "Router (ps)", "Arc")
     body = [(name, kind, "%+.2f" % apart, "%.2f" % value, arc) for name, kind, apart, value, arc in rows]
     widths = [max(len(str(row[column])) for row in body + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)

@@ -12,6 +12,12 @@ if {$handoff_design ni {cpr_subcarrier slioch_cpr} || $handoff_mode ni {func shi
   error "no constraints for level $handoff_design in mode $handoff_mode"
 }
 
+# A speed grade (GRADE) reads its own constraints, layouts and runs.
+set handoff_grade ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set handoff_grade _$::env(GRADE)
+}
+
 set handoff_dir build/handoff/sdc
 if {[info exists ::env(HANDOFF_SDC_DIR)] && $::env(HANDOFF_SDC_DIR) ne ""} {
   set handoff_dir $::env(HANDOFF_SDC_DIR)
@@ -26,11 +32,11 @@ set handoff_func $handoff_dir/$handoff_design.func.$corner.sdc
 # that the clock arrivals below are the ones that sign-off timed with.
 package require json
 
-set handoff_run build/signoff/$handoff_design
+set handoff_run build/signoff/$handoff_design$handoff_grade
 if {[info exists ::env(SIGNOFF_RUN)] && $::env(SIGNOFF_RUN) ne ""} {
   set handoff_run $::env(SIGNOFF_RUN)
 }
-set handoff_layout build/$handoff_design/final.def
+set handoff_layout build/$handoff_design$handoff_grade/final.def
 if {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
   set handoff_layout $::env(LAYOUT)
 }
@@ -42,11 +48,18 @@ if {![dict exists $handoff_inputs $handoff_layout]
   error "$handoff_run was not run on the present $handoff_layout"
 }
 
+# The partition's timing view is the one that the top's sign-off read:
+# the flow's in the 1.0 GHz grade, the one from the partition's sign-off
+# extraction in a speed grade.
+set handoff_views build/cpr_subcarrier
+if {$handoff_grade ne ""} {
+  set handoff_views build/grade$handoff_grade/partition_views
+}
 read_timing_views
 read_physical_views
 if {$handoff_design eq "slioch_cpr"} {
-  read_liberty build/cpr_subcarrier/cpr_subcarrier_$corner.lib
-  read_lef build/cpr_subcarrier/cpr_subcarrier.lef
+  read_liberty $handoff_views/cpr_subcarrier_$corner.lib
+  read_lef build/cpr_subcarrier$handoff_grade/cpr_subcarrier.lef
 }
 read_def $handoff_layout
 read_spef $handoff_run/parasitics/$corner_tag.spef
@@ -57,7 +70,7 @@ read_spef $handoff_run/parasitics/$corner_tag.spef
 # The ports keep their driving cells, as at sign-off.
 unset -nocomplain ::env(SDC_NO_DRIVERS)
 set ::clock_tree_built 1
-read_sdc constraints/$handoff_design.$handoff_mode.sdc
+read_sdc constraints/$handoff_design$handoff_grade.$handoff_mode.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -210,7 +223,7 @@ set handoff_header [list \
   "# $handoff_rule" \
   "# [file tail $handoff_file] : $handoff_design, $handoff_mode mode, $corner_tag corner" \
   "# $handoff_rule" \
-  "# Written from constraints/$handoff_design.$handoff_mode.sdc on the signed-off" \
+  "# Written from constraints/$handoff_design$handoff_grade.$handoff_mode.sdc on the signed-off" \
   "# layout. Times in ps, loads in fF. Port delays count from the ideal clock" \
   "# edge and hold the clock arrival at the reference register of each clock." \
   "# The reason of every exception is given in the specification's table of" \
