@@ -16,14 +16,21 @@ HIERARCHY_STA         = TOP_SIGNOFF=$(HIERARCHY_TOP_SIGNOFF) TOP_LAYOUT=$(CHECK_
 HIERARCHY_FILES       = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
   constraints/derates.sdc constraints/drivers.sdc
 
-# $(call hierarchy_run,SCRIPT,NAME,MODES): each mode and corner in turn; the
-# check fails if any fails, and every one is still run.
+# $(call hierarchy_run,SCRIPT,NAME,MODES): every mode and corner in a
+# session of its own, all at once, since each takes one core for minutes;
+# the results are then printed in order. The check fails if any fails or
+# ends without its verdict line.
 hierarchy_run = mkdir -p $(HIERARCHY_BUILD); failed=0; \
 	for mode in $(3); do for corner in $(HIERARCHY_CORNERS); do \
 	  name=$(2)_$$corner; [ $$mode = func ] || name=$(2)_$${mode}_$$corner; \
+	  ( CHECK_MODE=$$mode CORNER=$$corner REPORT=$(HIERARCHY_BUILD)/$$name.rpt \
+	      $(HIERARCHY_STA) $(1) > $(HIERARCHY_BUILD)/$$name.log 2>&1; \
+	    echo $$? > $(HIERARCHY_BUILD)/$$name.status ) & \
+	done; done; wait; \
+	for mode in $(3); do for corner in $(HIERARCHY_CORNERS); do \
+	  name=$(2)_$$corner; [ $$mode = func ] || name=$(2)_$${mode}_$$corner; \
 	  log=$(HIERARCHY_BUILD)/$$name.log; \
-	  CHECK_MODE=$$mode CORNER=$$corner REPORT=$(HIERARCHY_BUILD)/$$name.rpt \
-	    $(HIERARCHY_STA) $(1) > $$log 2>&1 || failed=1; \
+	  [ "$$(cat $(HIERARCHY_BUILD)/$$name.status 2>/dev/null)" = 0 ] || failed=1; \
 	  grep -h '^\(PASS\|FAIL\)' $$log || { tail -5 $$log; failed=1; }; \
 	done; done; exit $$failed
 
@@ -36,9 +43,11 @@ hierarchy-skew: checks/hierarchy_skew.tcl $(HIERARCHY_FILES)
 	@$(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew,func)
 
 hierarchy-checks: checks/flat_timing.tcl checks/hierarchy_skew.tcl $(HIERARCHY_FILES)
-	@failed=0; \
-	( $(call hierarchy_run,checks/flat_timing.tcl,flat_timing,$(HIERARCHY_MODES)) ) || failed=1; \
-	( $(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew,func) ) || failed=1; \
+	@mkdir -p $(HIERARCHY_BUILD); failed=0; \
+	( $(call hierarchy_run,checks/flat_timing.tcl,flat_timing,$(HIERARCHY_MODES)) ) > $(HIERARCHY_BUILD)/flat_timing.out 2>&1 & timing=$$!; \
+	( $(call hierarchy_run,checks/hierarchy_skew.tcl,hierarchy_skew,func) ) > $(HIERARCHY_BUILD)/hierarchy_skew.out 2>&1 & skew=$$!; \
+	wait $$timing || failed=1; wait $$skew || failed=1; \
+	cat $(HIERARCHY_BUILD)/flat_timing.out $(HIERARCHY_BUILD)/hierarchy_skew.out; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -61,3 +61,93 @@ recorded in their manifests change with it, for the partition, release
 1.0's top and release 1.1's top. Their new digests begin with
 ec0c0b7704132017, 7f6c740108c3f6cd and 9253d8686394e5cc. The DEFs, netlists,
 views and every sign-off figure are unchanged.
+
+3. Partition of the grade
+=========================
+
+``make cpr_subcarrier_1100-final`` synthesized the partition at 0.909 ns
+(12,936 cells, 11.0% SLVT) and laid it out in release 1.1's outline. The
+first floorplan stopped, because the solved-outline check wanted 52% sized
+utilization and the grade's smaller netlist gives 51.42% in the fixed
+outline. A fixed outline now only has to stay under the target. The flow then
+met timing at the first attempt, and the whole sign-off passed.
+
+.. code-block:: text
+
+   final         ss: WNS    22.7 TNS       0.0 hold    29.9  ff: WNS   147.7 hold     8.2   (router's extraction)
+   SIGNOFF PASS cpr_subcarrier_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=24.148 period_ns=0.909 setup_slack_ns=0.029286 hold_slack_ns=0.007835 timed_endpoints=16822 ...
+
+The estimate's deep paths closed: the rotations and the derotator products
+that missed by up to 45.5 ps on release 1.1's cells meet at +29.3 ps, with
+8.9% SLVT cells against 2.8%. The IR drop rose from 0.538% to 0.590% VDD and
+from 0.378% to 0.500% VSS, under the grade's 0.7%, and the partition draws
+24.15 mW on the power-virus workload against 21.99 mW, 12.25 mW of it in
+the SRAMs. Its ``clk`` insertion delay is 173.5 ps at SS against 171.5 ps.
+
+The mutant check passed with 27 of 30 (release 1.1's partition gave 28 of 30
+in the same session). Mutant 25, bit 1 of ``error_wide_i`` inverted in the
+angle unit's clip compare (``rtl/cpr_angle_unit.v`` line 123), is caught at
+1.0 GHz by ``test=resets`` and survives at the grade's period, because the
+locked testbench's traffic falls on other cycles at another clock ratio. The
+testbench is locked, so it stays a survivor. Mutant 8, the clock gate's test
+enable inverted at SE, survived in both runs of this session; run r05 does
+not list it among the partition's survivors.
+
+4. Top of the grade
+===================
+
+The first top layout placed the partitions with the channel that the grade's
+center area gives (9.904 um, clipped at the limit), and its pin placer put
+the west-edge pins elsewhere, so ``make grade-dropin`` failed on 488 of 1,204
+top pins and three partition places. The grade now keeps release 1.1's
+channel (9.883 um) and places the west-edge and center pins from
+``flow/slioch_cpr/pins_1100.tcl``, which ``grade/pin_table.py`` writes from
+release 1.1's routed top. The second layout passed the drop-in check.
+
+.. code-block:: text
+
+   WNS 57.9 ps, hold 24.5 ps at ss, extracted parasitics                          (router's extraction)
+   clock ss: top mean 475.4 ps, partition insertion 184.0 ps, partitions from the mean: -20.3 ... -20.4
+   dropin: PASS, all 10 items agree
+   SIGNOFF PASS slioch_cpr_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=209.85 period_ns=0.909 setup_slack_ns=0.070245 hold_slack_ns=0.004441
+            timed_endpoints=27005 exceptions=17 excepted_endpoints=2496 ...
+
+The grade's bench passed all twelve runs at the grade's period in the
+sign-off's bench check, the monitor test with the grade patch from six start
+phases. The top's SLVT share is 1.5% of 24,083 cells and 7.7% over the
+hierarchy. The top draws 209.85 mW in all, with the eight partitions as
+193.2 mW, and its worst drop is 1.177% VDD and 1.130% VSS against the
+grade's 1.7%. The top's own 18 estimate misses in the arg-min tree closed
+with the rest; the top meets setup at +70.2 ps and hold at +4.4 ps.
+
+5. Own checks
+=============
+
+``make grade-own-checks`` ran the own checks on the grade's top with the
+grade's partition. Flat timing now runs in every mode.
+
+.. code-block:: text
+
+   CHECK PASS scan shift: 4 chains / 38 chains
+   CHECK PASS four-state: control outputs known over 4244 cycles after reset, 2166 valid words out
+   CHECK PASS memory BIST: sixteen macros, fail flags 0000000000000000 / 0000100000000000 (planted fault)
+   slvt: cpr_subcarrier      1306 of   14593 cells,   8.9% (limit 32%): ok
+   slvt: slioch_cpr           372 of   24083 cells,   1.5% (limit 32%): ok
+   slvt: hierarchy          10820 of  140827 cells,   7.7% (limit 32%): ok
+   CHECK PASS estimate loop: 9 cycles, limit 11
+   PASS: flat timing func SS: setup WNS 29.3 ps (TNS 0.0), hold WNS 23.2 ps (TNS 0.0)
+   PASS: flat timing func FF: setup WNS 318.5 ps (TNS 0.0), hold WNS 4.4 ps (TNS 0.0)
+   PASS: flat timing shift SS: setup WNS 4596.4 ps (TNS 0.0), hold WNS 23.2 ps (TNS 0.0)
+   PASS: flat timing shift FF: setup WNS 4755.0 ps (TNS 0.0), hold WNS 4.3 ps (TNS 0.0)
+   PASS: flat timing mbist SS: setup WNS 29.3 ps (TNS 0.0), hold WNS 23.2 ps (TNS 0.0)
+   PASS: flat timing mbist FF: setup WNS 318.5 ps (TNS 0.0), hold WNS 4.4 ps (TNS 0.0)
+   PASS: hierarchy skew func SS: 31.4 ps over 3440 port registers (limit 100.0)
+   PASS: hierarchy skew func FF: 20.0 ps over 3440 port registers (limit 100.0)
+
+The first SLVT check read release 1.1's partition, because the check's
+partition folder was fixed; it now takes the grade's. The eight flat timing
+and skew sessions took 32 minutes one after another, each on one core, and
+4 minutes 41 seconds when ``hierarchy-checks`` started them all at once, with
+the same lines.
