@@ -468,15 +468,12 @@ treat the figures that they affect as such.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
 * The sign-off's frozen check of release 1.1 reads release 1.0's top from
   its DEF, because the sign-off cannot read the router's database (run r12).
-* The GDS merge writes its time into the GDS. A GDS merged again from the
-  same layout, for example after a fresh checkout makes every source newer
-  than the build, therefore differs from the signed-off file, and the
-  manifest rejects it until that level's sign-off has run again (run r12).
-* The top's sign-off reads the partition's views written from the router's
-  extraction. The handed-off views come from the sign-off's extraction, and
-  with them the top's setup slack at FF in ``func`` and ``mbist`` is
-  416.748 ps against 415.691 ps (section 9.5). Every other figure is
-  unchanged.
+* Release 1.1's top signs off on the partition's views written from the
+  router's extraction. Its handed-off views come from the sign-off's
+  extraction, and with them the top's setup slack at FF in ``func`` and
+  ``mbist`` is 416.748 ps against 415.691 ps (section 9.5). Every other
+  figure is unchanged. The 1.1 GHz grade's top signs off on the views from
+  the partition's sign-off extraction, the files that its hand-off ships.
 * The hand-off constraint files were read in OpenSTA 3.1.0 and OpenROAD only.
   Pulse-width checks through the partition's clock gate were not compared
   with the sign-off's. OpenROAD warns (STA-1521) that the clock gate input
@@ -491,6 +488,15 @@ treat the figures that they affect as such.
   insertion delays of release 1.1 were not tabled.
 * The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
   release run r11.
+* One mutant of the partition, the angle unit's clip compare
+  (``rtl/cpr_angle_unit.v`` line 123, bit 1 of ``error_wide_i`` inverted), is
+  caught at 1.0 GHz by ``test=resets`` and survives at the 1.1 GHz grade's
+  period, because the locked testbench's traffic falls on other cycles at
+  another clock ratio. The testbench is locked for the grade, so no test was
+  added, and the grade's partition passes the mutant check with 27 of 30
+  (run r16).
+* Section 10.2 gives the 1.0 GHz grade's insertion delays from release 1.0
+  (run r08), because those of release 1.1 were not tabled.
 
 9. Changes in release 1.1
 =========================

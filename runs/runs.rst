@@ -41,6 +41,11 @@ r13_release                 61e33ac  slioch_cpr (ECO)  sign-off   +68.9  0.0    
 r14_release                 033dd29  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
 r14_release                 033dd29  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
 r14_release                 033dd29  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
+r15_grade_estimate          f502fc2  cpr_subcarrier    estimate*  -45.5  -1816  \-      \-    2,268
+r15_grade_estimate          f502fc2  hierarchy flat    estimate*  -45.5  -14662 \-      \-    \-
+r16_grade, 1st top          f502fc2  slioch_cpr_1100   route      +13.3  0.0    +20.7   0     \-
+r16_grade                   7568792  cpr_subc._1100    sign-off   +29.3  0.0    +7.8    0     2,247
+r16_grade                   7568792  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
@@ -53,6 +58,11 @@ kept. The partition's r12 row is its sign-off repeated after the GDS was
 merged again. Run r13 ran in the working folder on the build inputs of
 commit 61e33ac, not from a clean clone; run r14 ran from a clean clone of
 commit 033dd29 in an empty environment and gave the same layouts.
+The r15 rows (marked *) are release 1.1's signed-off layouts timed at the 1.1 GHz
+grade's period of 0.909 ns, before any layout of the grade, the second flat
+across the hierarchy. The first r16 top row is the flow's report of the
+grade's first top, which the drop-in check rejected; the r16 sign-off rows
+ran on the working tree that commits f502fc2 and 7568792 recorded.
 Area is the cell area without taps, fill and macros. DRC counts the router's
 violations and the DRC deck's findings in the rules it judges. Global-route
 overflow was 0 at the end of every routed run.
@@ -90,3 +100,8 @@ the top in r03 (target 0.10).
   folder
 * r14_release.rst: release 1.1, the same from a clean clone in an empty
   environment, and CI's time with its steps in three lanes
+* r15_grade_estimate.rst: release 1.1 timed at 0.909 ns, the failing
+  endpoints by unit and cause, and the plan of fixes for the 1.1 GHz grade.
+* r16_grade.rst: release 1.1 rebuilt on the grade's settings, GDS without
+  time stamps, the grade's first layouts, the drop-in check, both sign-offs
+  and the own checks.
