@@ -58,7 +58,7 @@ kept. The partition's r12 row is its sign-off repeated after the GDS was
 merged again. Run r13 ran in the working folder on the build inputs of
 commit 61e33ac, not from a clean clone; run r14 ran from a clean clone of
 commit 033dd29 in an empty environment and gave the same layouts.
-The r15 rows (marked *) are release 1.1's signed-off layouts timed at the 1.1 GHz
+The r15 rows (marked with an asterisk) are release 1.1's signed-off layouts timed at the 1.1 GHz
 grade's period of 0.909 ns, before any layout of the grade, the second flat
 across the hierarchy. The first r16 top row is the flow's report of the
 grade's first top, which the drop-in check rejected; the r16 sign-off rows

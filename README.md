@@ -22,46 +22,79 @@ holds the estimator (red), the register port (cyan) and the BIST and TAP
 (white). Cells without a unit in their names (logic and buffers) are grey. The
 partitions east of the center are mirrored.
 
-Release 1.1 is **signed off**. It adds the read-only `UNWRAP` and `SLIPS`
-registers, which count the unwrap's quadrant steps and possible cycle slips,
-to the top by a scripted change order on release 1.0's routed top, and keeps
-release 1.0's partition. One `make signoff RELEASE=1 THREADS=8` from a clean
-clone of commit 033dd29, in an empty environment, rebuilt both levels of
-release 1.0 to the same layouts, applied the change order, and the machine's
-`signoff` command gave SIGNOFF PASS with the release bars on the partition,
-on release 1.0's top and on the top after the change order, in 2 hours 34
-minutes. The project's own checks passed on both tops, and the hand-off of
-release 1.1 was written and checked (run r14 in runs/). The SRAM macro has a
-typical-only timing view and no layout, so every figure that rests on it is
-an estimate. The size estimate of 223,000 instances is not reached.
+Release 1.2 adds a 1.1 GHz speed grade of release 1.1: the same function,
+implemented again from synthesis with `clk` at 0.909 ns, as a drop-in for the
+same chip in outline, pins, layers and bumps. In the working folder the
+machine's `signoff` command gave SIGNOFF PASS on both levels of the grade
+(run r16), the project's own checks passed on its top, and the drop-in check
+found its outline, pins, partition and SRAM places and bumps equal to release
+1.1's. Release 1.1, at 1.0 GHz, is **signed off** (run r14) and still builds to
+the same layouts. The SRAM macro has a typical-only timing view and no
+layout, so every figure that rests on it is an estimate. The size estimate
+of 223,000 instances is not reached.
 
 ## Targets and results
 
-The figures are those of release 1.1, from run r14 (clean clone of commit
-033dd29), which gave the same layouts and figures as run r13, unless the row
-names another run, and release 1.0's are given where they differ. Timing
-is at the slow corner (SS, 0.63 V, 100 C) and hold also at the fast corner,
-with 5% derate, 30 ps setup and 10 ps hold uncertainty, on extracted
-parasitics, worst over the modes func, shift and mbist.
+The figures of the 1.0 GHz grade are release 1.1's from run r14 (clean clone
+of commit 033dd29), and those of the 1.1 GHz grade are from run r16, unless
+the row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C)
+and hold also at the fast corner, with 5% derate, 30 ps setup and 10 ps hold
+uncertainty, on extracted parasitics, worst over the modes func, shift and
+mbist.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | 1.0 GHz grade (release 1.1) | 1.1 GHz grade (release 1.2) | State |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | r14 | met |
-| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top; 1.0: +5.9 ps), +6.0 ps flat at FF | r14 | met |
-| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | r14 | met |
-| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | r14 | met |
-| Skew across the hierarchy | 100 ps | 39.5 ps at SS (1.0: 27.6 ps), 23.4 ps at FF, over 3,440 port registers | r14 | met |
-| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | r14 | met |
-| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | r14 | met |
-| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um (59,198.08 um2), partitions 52.164 x 98.550 um (5,140.76 um2), channels 9.85 to 9.90 um | r03, r14 | met, both outline goals pass |
-| Pins | symbols north and south over their partition, register port and test west | floorplan check passes; the change order keeps every pin | r03, r14 | met |
-| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | r14 | met |
-| Static IR drop | 3% at 1.25 x power-virus power, 0.6% partition and 1.8% top at 1 x | 0.538% and 1.106% VDD (1.0: 1.115%), 1.000% VSS (1.0: 1.002%); 2.06% at 1.25 x | r14 | met (estimate) |
-| Throughput | 32 symbols per cycle | 32.000 (power-virus run) | r14 | met |
-| Estimate loop | at most 11 cycles | 9 | r14 | met |
-| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps (1.0: +383.2 ps), monitor +215.7 ps at SS | r14 | met |
-| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro; 658 clk cycles from start to done | r14 | met |
-| Size | about 223,000 placed instances (26,000 a partition, 15,000 top) | corrected to 143,018 placed cells at N_ANGLES = 20, the largest accepted value: 8 x 14,870 + 24,058 (1.0: 142,689), derived per unit in the specification, section 9.2 | r01, r08, r14 | estimate not reached, planned size corrected |
+| Core clock | 1.0 GHz, 1.1 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | setup +29.3 ps (partition), +70.2 ps (top), +29.3 ps flat | met |
+| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top), +6.0 ps flat at FF | +7.8 ps (partition), +4.4 ps (top), +4.4 ps flat at FF | met |
+| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | the same | met |
+| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | one mode file each with the grade's period | met |
+| Skew across the hierarchy | 100 ps | 39.5 ps at SS, 23.4 ps at FF | 31.4 ps at SS, 20.0 ps at FF, over 3,440 port registers | met |
+| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | the same absolute budgets; the partition's inside shares 91 ps shorter | met |
+| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | 7.7% of the hierarchy (8.9% partition, 1.5% top) | met |
+| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um, partitions 52.164 x 98.550 um, channels 9.85 to 9.90 um | release 1.1's exactly (drop-in check) | met |
+| Pins | symbols north and south over their partition, register port and test west | floorplan check passes | every pin at release 1.1's place and layer (drop-in check) | met |
+| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | the same | met |
+| Static IR drop | 3% at 1.25 x power-virus power; 1.0 GHz: 0.6% partition, 1.8% top; 1.1 GHz: 0.7%, 1.7% | 0.538% and 1.106% VDD, 1.000% VSS; 2.06% at 1.25 x | 0.590% and 1.177% VDD, 1.130% VSS; 2.21% at 1.25 x | met (estimate) |
+| Power, power-virus workload | | 190.17 mW | 209.85 mW | |
+| Throughput | 32 symbols per cycle | 32.000 (32.0 Gsymbol/s) | 32.000 (35.2 Gsymbol/s) | met |
+| Estimate loop | at most 11 cycles | 9 | 9 | met |
+| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps, monitor +215.7 ps at SS | unwrap in one cycle, no RTL change (setup met on every path) | met |
+| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro | passes on the grade's netlists; a planted fault is flagged | met |
+| Size | about 223,000 placed instances | corrected to 143,018 placed cells at N_ANGLES = 20, derived per unit in the specification, section 9.2 | 140,827 placed cells (8 x 14,593 + 24,083) | estimate not reached, planned size corrected |
+
+## Release 1.2
+
+The 1.1 GHz grade is a set of settings, not a copy of the flow. Every mode
+file of the constraints sets the period of `clk` and sources the level's
+shared constraints, and `GRADE=1100` gives the same stage scripts the grade's
+mode files (`constraints/LEVEL_1100.MODE.sdc`), build folders
+(`build/LEVEL_1100`) and sign-off configurations
+(`signoff/cpr_subcarrier_1100.toml`, `signoff/slioch_cpr_1100.toml`), which
+`grade/grade_config.py` writes from release 1.1's and which include the
+grade's locked limits. `make cpr_subcarrier_1100-final` is `make
+cpr_subcarrier-final` of the grade, and so on for every target of a level.
+The partition keeps its frozen sources, and the top is synthesized from
+release 1.1's patched copy. For the drop-in the grade keeps release 1.1's
+outline, channel and west-edge pins (`fixed_die`, `fixed_channel` and
+flow/slioch_cpr/pins_1100.tcl in the settings).
+
+Before any layout of the grade, release 1.1's routed partition and top were
+timed at 0.909 ns on their sign-off parasitics (run r15): 82 endpoints of
+the partition and 18 of the top's own missed, by at most 45.5 ps, all on
+register-to-register paths 16 to 28 cells deep in the rotations, the
+derotator and the arg-min tree. Synthesis at 0.909 ns and the flow's repair,
+with SLVT cells where it picks them, closed them with no RTL change. The
+testbench, its monitor patch and the phase-noise case are locked. The one
+grade patch (grade/tb.patch) changes only the monitor test's latency check,
+which assumed a 10:1 clock ratio and fails at the grade's period: each read
+is now checked at the latency that it measured, 7 or 8 `clk` cycles across
+the asynchronous crossing, and the sweep runs from six start phases.
+
+The grade's clock insertion delay is not release 1.1's: `clk` reaches the
+registers 466.6 ps after the pin at SS against 420.1 ps, and the chip's tree
+is balanced to the grade's own figures (doc/integration.rst section 10). The
+deskew line holds 40 cycles, 36.4 ns at 1.1 GHz. `make handoff-1100` writes
+the grade's views into build/handoff_1100 with its own manifest.
 
 ## Release 1.1
 
@@ -155,7 +188,14 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of release 1.1 in build/handoff (doc/integration.rst) |
 | `make handoff-release` | the same for release 1.0, in build/handoff_1.0 |
 | `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps, and its timed endpoints against the sign-off's |
-| `make signoff` | both levels of release 1.0 to GDS and views, the change order, the whole sign-off of the partition and of both tops, the own checks on both tops, the before-and-after report, the hand-off and its constraint check; `RELEASE=1` adds the release bars |
+| `make signoff` | `make signoff-1.1` then `make signoff-1100`; `RELEASE=1` adds the release bars |
+| `make signoff-1.1` | both levels of release 1.0 to GDS and views, the change order, the whole sign-off of the partition and of both tops, the own checks on both tops, the before-and-after report, the hand-off and its constraint check |
+| `make signoff-1100` | both levels of the 1.1 GHz grade from synthesis, their whole sign-off, the own checks on the grade's top, the drop-in check and the grade's hand-off with its constraint check |
+| `make cpr_subcarrier_1100-TARGET`, `make slioch_cpr_1100-TARGET` | any target of a level (synth, gpl, place, final, views, check, timing, early, bench, function, signoff) in the 1.1 GHz grade |
+| `make grade-signoff`, `make grade-own-checks` | the grade's partition sign-off, its views from that run and the top's sign-off; the own checks on the grade's top, flat timing in every mode |
+| `make grade-dropin`, `make grade-dropin-bad` | the grade's outline, pins, partition and SRAM places and bumps against release 1.1's (`-bad`: fails on a moved pin) |
+| `make grade-config`, `make grade-config-check` | writes the grade's sign-off configurations and partition design file, or checks that they are up to date |
+| `make handoff-1100`, `make handoff-sdc-check-1100` | the grade's hand-off in build/handoff_1100, and its constraint check |
 | `make check-mutant-proof` | proofs for the surviving mutants (also in CI) |
 | `make mode-power` | power of the shift and BIST modes from the netlist benches |
 | `make size-report` | synthesized cells by unit and what the layout adds, as in the specification's section 9.2 |
@@ -166,15 +206,14 @@ coverage), release 1.0's top lock, design and bench, the function checks of
 the top of release 1.1 (lock, design, bench, mutants and coverage on the
 patched sources), the monitor's wrap check, synthesis, the partition through
 global placement with its equivalence check, `--early` at both levels, the
-floorplan checks and the quick own checks. The mutants and coverage of
-release 1.0's top, the layouts and every whole sign-off run only in
-`make signoff`. The steps run in three lanes side by side at four threads
-each (the ECO's function checks; the partition's function checks, the 1.0
-top's bench and the quick own checks; synthesis, placement and the early
-checks), each lane in order, and the logs are printed in step order at the
-end. CI passed all 19 steps in 12 minutes 41 seconds (761 s for the steps)
-on a clean clone of commit 9012ce2, in an empty environment; the ECO's
-function checks, 759 s, set its time.
+floorplan checks and the quick own checks. For the 1.1 GHz grade it checks
+the generated configurations, runs the grade top's bench at the grade's
+period, the grade's partition through global placement and `--early` at both
+of the grade's levels. The mutants and coverage of release 1.0's top, the
+layouts and every whole sign-off run only in `make signoff`. The patched
+copies are written first, then the steps run in three lanes side by side at
+four threads each, each lane in order, and the logs are printed in step order
+at the end. @CI@
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -194,36 +233,37 @@ the content of its inputs changes.
 | checks/ | the project's own checks beside the sign-off command |
 | handoff/ | writers of the hand-off constraints, IR results, test views and manifest |
 | eco/ | release 1.1: the patches to RTL, testbench and model, the frozen table and goals, the ECO's make targets and checks (its layout scripts are in flow/eco/) |
+| grade/ | release 1.2: the 1.1 GHz grade's make targets, the bench patch, the configuration writer, the estimate, pin table and drop-in scripts |
 | runs/ | table and records of the runs |
 | tools/ | the tool layer |
 
 ## Open items
 
-* The size estimate of 223,000 instances is not reached (runs r01, r08 and
-  r14): the block places 143,018 cells at the largest accepted number of test
-  angles, and the specification gives that as the corrected planned size.
+* The size estimate of 223,000 instances is not reached (runs r01, r08, r14
+  and r16): the block places 143,018 cells at the largest accepted number of
+  test angles in release 1.1 and 140,827 in the 1.1 GHz grade, and the
+  specification gives the corrected planned size.
 * The SRAM view is typical only and the macro has no GDS, so its timing,
   power and IR figures are estimates, and DRC and LVS see it as a black box.
 * The DRC deck runs on a sample of windows (36 of 60 at the partition, 121 of
   605 at the top), and markers in rules that stock blocks also break are not
   judged.
 * Four mutants survive the sign-off's mutant check, three at the top (27 of
-  30, in both releases) and one at the partition (29 of 30). Each is proved
-  equivalent on its own unit by `make check-mutant-proof` (the derotator's
-  saturation bound, the deskew read pointer's reset value and the reset
-  synchronizer's `test_mode` input at its inverter) or proved unreachable (the
-  phase delay's index sign bit, which the four-state testbench catches). The
-  deskew proof assumes a deskew of at most 40 and no BIST read and write in
-  one cycle, which the register file and the BIST controller give but the
-  proof does not.
+  30, in both releases and in the grade) and one at the partition (29 of 30).
+  Each is proved equivalent on its own unit by `make check-mutant-proof` (the
+  derotator's saturation bound, the deskew read pointer's reset value and the
+  reset synchronizer's `test_mode` input at its inverter) or proved
+  unreachable (the phase delay's index sign bit, which the four-state
+  testbench catches). The deskew proof assumes a deskew of at most 40 and no
+  BIST read and write in one cycle, which the register file and the BIST
+  controller give but the proof does not.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
 * The frozen check of release 1.1 starts from release 1.0's routed DEF,
   because the sign-off cannot read the router's database.
-* The GDS merge writes its time into the GDS, so a GDS merged again from the
-  same layout no longer matches its sign-off run until that run is repeated.
-* The top's sign-off reads the partition views written from the router's
-  extraction, and the handed-off views come from the sign-off's (FF setup
-  416.748 ps against 415.691 ps, every other figure the same).
+* Release 1.1's top signs off on the partition views written from the
+  router's extraction, and its handed-off views come from the sign-off's
+  (FF setup 416.748 ps against 415.691 ps, every other figure the same). The
+  1.1 GHz grade's top signs off on the views from the sign-off's extraction.
 * The hand-off constraints were read in OpenSTA and OpenROAD only. OpenROAD
   warns (STA-1521) on the clock gate input that the shift files state as 0,
   and pulse-width checks through that gate were not compared.
@@ -232,5 +272,10 @@ the content of its inputs changes.
   their own copies of the DUT hookup and the register port and TAP tasks,
   which `duplicates` lists, and flow/eco/eco_final.tcl repeats part of the
   frozen top's final stage.
+* The grade's mutants and coverage ran again in its whole sign-off on the
+  unchanged RTL (27 of 30 at the top, the same survivors); the locked bench
+  at 0.909 ns was run only for the monitor test, whose check the grade patch
+  replaces.
+@RELEASE_OPEN@
 
 doc/integration.rst section 8 lists the same items for chip integration.
