@@ -151,3 +151,74 @@ partition folder was fixed; it now takes the grade's. The eight flat timing
 and skew sessions took 32 minutes one after another, each on one core, and
 4 minutes 41 seconds when ``hierarchy-checks`` started them all at once, with
 the same lines.
+
+6. Testbench at the grade's period
+==================================
+
+The locked monitor test, from release 1.1's patched copy, was first run at
+the grade's period in the bench that the sign-off builds, with the monitor
+run's plusargs and ``+period_ns=0.909``. Its latency check fails:
+
+.. code-block:: text
+
+   ERROR at 21383700 ns, cycle 9704: 0 sampling cycles fit every read around the count increments,
+     expected 1; counted from the request, PHASE reads fit cycles none and UNWRAP and SLIPS reads fit cycles 8
+   BENCH FAIL: 1 errors in test regport,monitor
+
+The check is the ``$countones(...) != 1`` test at line 2011 of the patched
+``tb/slioch_cpr_tb.sv``, and the same run passes at ``+period_ns=1.0``. At
+0.910 ns the request reaches the core 7 or 8 ``clk`` cycles after it is
+raised, by start phase, and the locked rule fails at every one of the 91
+distinct start phases, not at a quarter to a third of them as design review
+row G1 estimated. ``grade/tb.patch`` changes only that check: each read is
+checked at the latency that it measured (7 or 8, anything else fails), and
+``+sweep_phases=6`` runs the sweep from six start phases (135 to 895 ps after
+a ``clk`` edge, 24 to 36 reads at each latency). The design file holds
+twelve runs, the sign-off's most, so the phases run inside the one monitor
+run. All twelve runs pass at 0.909 ns and at 1.0 ns, in 7.3 s together at
+0.909 ns. Two copies of the RTL with a read one cycle late (an extra flop on
+the request, a stale hold register) fail the new check at both periods. The
+release 1.1 testbench is unchanged and passes in its own sign-off.
+
+7. IR drop
+==========
+
+The grade keeps release 1.1's grid, so no hot-spot fix was made for it. The
+worst drop of each rail, at power-virus power of each grade, is given below.
+
+=================== ============== ==============
+Rail                1.0 GHz        1.1 GHz
+=================== ============== ==============
+partition, VDD      0.538%         0.590%
+partition, VSS      0.378%         0.500%
+top, VDD            1.106%         1.177%
+top, VSS            1.000%         1.130%
+=================== ============== ==============
+
+Both levels stay within the grade's 0.7% and 1.7%. The sum on VDD is 1.77%,
+or 2.21% at 1.25 times power-virus power, against the specification's 3%.
+
+8. Hand-off
+===========
+
+``make handoff-1100`` wrote 53 files into ``build/handoff_1100`` with their
+manifest, and ``make handoff-sdc-check-1100`` read every constraint file of
+the grade in a clean timing session:
+
+.. code-block:: text
+
+   PASS: slioch_cpr     func  SS setup     70.245 ps, sign-off     70.245 ps, apart   0.000 ps
+   PASS: slioch_cpr     func  SS setup    9011 endpoints, sign-off    9011, 0 missing, 0 extra
+   PASS: cpr_subcarrier func  SS setup     29.286 ps, sign-off     29.286 ps, apart   0.000 ps
+   handoff sdc check: every slack within 1 ps and every endpoint as at sign-off     (90 figures)
+
+The top's SDC states ``create_clock -name clk -period 909.000000``. The check
+fails, as it must, on a copy with the top's clock at 1.1 ns and on the
+partition's shift file of release 1.0:
+
+.. code-block:: text
+
+   FAIL: cpr_subcarrier shift SS setup    2675 endpoints, sign-off    5651, 2976 missing, 0 extra
+
+The test view still gives the BIST wait at 1 GHz, because the BIST timing
+bench runs ``clk`` at 1 ns. That wait is longer than the grade needs.
