@@ -248,15 +248,22 @@ the content of its inputs changes.
 * The DRC deck runs on a sample of windows (36 of 60 at the partition, 121 of
   605 at the top), and markers in rules that stock blocks also break are not
   judged.
-* Four mutants survive the sign-off's mutant check, three at the top (27 of
-  30, in both releases and in the grade) and one at the partition (29 of 30).
-  Each is proved equivalent on its own unit by `make check-mutant-proof` (the
-  derotator's saturation bound, the deskew read pointer's reset value and the
-  reset synchronizer's `test_mode` input at its inverter) or proved
-  unreachable (the phase delay's index sign bit, which the four-state
-  testbench catches). The deskew proof assumes a deskew of at most 40 and no
-  BIST read and write in one cycle, which the register file and the BIST
-  controller give but the proof does not.
+* Mutants survive the sign-off's mutant check, three at the top (27 of 30, in
+  both releases and in the grade) and two at the partition at 1.0 GHz (28 of
+  30 in runs r16 and r17, where earlier records give 29 of 30) and three in
+  the grade (27 of 30). Mutant 8 of the partition, the clock gate's test
+  enable inverted at its SE pin, makes the gated clock run in every cycle; the
+  sign-off neither catches nor sets it aside, and no proof of it was made.
+  Mutant 25, the angle unit's clip compare, is caught at 1.0 GHz by
+  `test=resets` and survives at the grade's period, because the locked
+  testbench's traffic falls on other cycles; the testbench is locked, so no
+  test was added. Each of the other survivors is proved equivalent on its own
+  unit by `make check-mutant-proof` (the derotator's saturation bound, the
+  deskew read pointer's reset value and the reset synchronizer's `test_mode`
+  input at its inverter) or proved unreachable (the phase delay's index sign
+  bit, which the four-state testbench catches). The deskew proof assumes a
+  deskew of at most 40 and no BIST read and write in one cycle, which the
+  register file and the BIST controller give but the proof does not.
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
 * The frozen check of release 1.1 starts from release 1.0's routed DEF,
   because the sign-off cannot read the router's database.
