@@ -455,9 +455,12 @@ treat the figures that they affect as such.
 * The DRC deck ran on a sample of windows, 36 of 60 at the partition and 121
   of 605 at the top, and markers in rules that stock blocks also break were
   not judged (runs r08 and r12).
-* Four mutants of the RTL survive the sign-off's mutant check and are still
-  counted by it: three at the top, the same in releases 1.0 and 1.1, and one
-  at the partition (runs r05 and r12). ``make check-mutant-proof`` proves the
+* Mutants of the RTL survive the sign-off's mutant check and are still
+  counted by it: three at the top, the same in releases 1.0 and 1.1 and in
+  the 1.1 GHz grade, and at the partition one in runs r05 and r12 and two in
+  runs r16 and r17. The second is mutant 8, the clock gate's test enable
+  inverted at its SE pin, which makes the gated clock run in every cycle; the
+  sign-off neither catches nor sets it aside, and no proof of it was made. ``make check-mutant-proof`` proves the
   derotator's saturation bound, the deskew read pointer's reset value and the
   reset synchronizer's ``test_mode`` input at its inverter equal to the RTL
   on their own units, and the phase delay's index sign bit never set, with
