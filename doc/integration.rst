@@ -485,10 +485,8 @@ treat the figures that they affect as such.
   the frozen testbench of release 1.0 still hold their own copies of the
   register port and TAP tasks. Only the ECO's testbench uses the common
   ``tb/cpr_bench_tasks.svh``.
-* The insertion delays of section 3 are release 1.0's. The change order
-  adds 59 sinks to ten leaves of the ``clk`` tree, and the sign-off's clock
-  checks and the skew check across the hierarchy pass (section 9.3), but the
-  insertion delays of release 1.1 were not tabled.
+* The insertion delays of section 3 are release 1.0's. Section 10.2 gives
+  release 1.1's, which lie within 1 ps of them (run r17).
 * The BIST cycle counts of section 6.4 come from ``make handoff-test`` in the
   release run r11.
 * One mutant of the partition, the angle unit's clip compare
@@ -498,8 +496,6 @@ treat the figures that they affect as such.
   another clock ratio. The testbench is locked for the grade, so no test was
   added, and the grade's partition passes the mutant check with 27 of 30
   (run r16).
-* Section 10.2 gives the 1.0 GHz grade's insertion delays from release 1.0
-  (run r08), because those of release 1.1 were not tabled.
 
 9. Changes in release 1.1
 =========================
@@ -702,7 +698,7 @@ hand-off ships, written from the partition's sign-off extraction.
 ---------------------------------
 
 The grades differ in the figures below, all from the sign-off runs of release
-1.1 (run r14) and of the grade (run r16). Everything else in sections 2 to 9
+1.1 (runs r14 and r17) and of the grade (run r16). Everything else in sections 2 to 9
 holds for both.
 
 =================================== ======================= =======================
@@ -731,31 +727,34 @@ dispersion budget must be checked against the grade's range. A subcarrier of
 --------------------------
 
 The grade is not a drop-in for the clock tree. Its insertion delay from the
-``clk`` pin to the mean arrival at its registers is 46.5 ps longer at SS, and
-the chip's tree must be balanced to the grade's own figures at each corner.
-The figures below are the sign-off's mean arrivals (``clock_arrival_*``, the
-same in every mode), for the top of release 1.0 (run r08, section 3) and of
-the grade (run r16).
+``clk`` pin to the mean arrival at its registers is 45.5 ps longer at SS than
+release 1.1's, and the chip's tree must be balanced to the grade's own
+figures at each corner. The figures below are the sign-off's mean arrivals
+(``clock_arrival_*``, the same in every mode) of release 1.1's top (run r17)
+and of the grade's top (run r16).
 
 =========== ======== ============ ============ ============
 Clock       Corner   1.0 GHz      1.1 GHz      Difference
 =========== ======== ============ ============ ============
-``clk``     SS       420.1 ps     466.6 ps     +46.5 ps
-``clk``     TT       303.8 ps     337.9 ps     +34.1 ps
-``clk``     FF       235.8 ps     262.4 ps     +26.6 ps
-``rp_clk``  SS       243.3 ps     245.0 ps     +1.7 ps
-``rp_clk``  TT       180.4 ps     182.5 ps     +2.1 ps
-``rp_clk``  FF       146.5 ps     148.9 ps     +2.4 ps
-``tck``     SS       266.6 ps     253.9 ps     -12.7 ps
-``tck``     TT       200.3 ps     189.1 ps     -11.2 ps
-``tck``     FF       165.0 ps     154.7 ps     -10.3 ps
+``clk``     SS       421.1 ps     466.6 ps     +45.5 ps
+``clk``     TT       304.4 ps     337.9 ps     +33.5 ps
+``clk``     FF       236.3 ps     262.4 ps     +26.1 ps
+``rp_clk``  SS       243.4 ps     245.0 ps     +1.6 ps
+``rp_clk``  TT       180.5 ps     182.5 ps     +2.0 ps
+``rp_clk``  FF       146.6 ps     148.9 ps     +2.3 ps
+``tck``     SS       267.1 ps     253.9 ps     -13.2 ps
+``tck``     TT       200.6 ps     189.1 ps     -11.5 ps
+``tck``     FF       165.2 ps     154.7 ps     -10.5 ps
 =========== ======== ============ ============ ============
 
-Inside the block the top starts each partition's ``clk`` pin early by the
-partition's own insertion delay, 173.5 ps at SS, 127.4 ps at TT and 101.1 ps
-at FF in the grade (sign-off mean arrivals of run r16). A chip tree left at
-release 1.1's figures would bring the symbols 46.5 ps late against the
-block's registers at SS, beyond the 400 ps input budget, and take 26.6 ps
-from the FEC decoder's hold margin at FF. The hand-off's Liberty views and
-self-contained constraints of each grade contain its own insertion delay, so
-a chip analysis with the grade's views checks the balance.
+Release 1.1's figures lie within 1 ps of release 1.0's in section 3, since
+the change order added 59 sinks to existing leaves. Inside the block the top
+starts each partition's ``clk`` pin early by the partition's own insertion
+delay, 173.5 ps at SS, 127.4 ps at TT and 101.1 ps at FF in the grade,
+against 171.5 ps, 125.6 ps and 99.7 ps in release 1.1 (sign-off mean
+arrivals). A chip tree left at release 1.1's figures would bring the symbols
+45.5 ps late against the block's registers at SS, beyond the 400 ps input
+budget, and take 26.1 ps from the FEC decoder's hold margin at FF. The
+hand-off's Liberty views and self-contained constraints of each grade
+contain its own insertion delay, so a chip analysis with the grade's views
+checks the balance.
