@@ -194,9 +194,9 @@ precision rounds the half period, and timing is signed off at 0.909 ns.
      - ``DESKEW`` counts up to 40 cycles, tied to the phase delay line of 40 - d and the 67-cycle latency. At 1.1 GHz 40 cycles are 36.4 ns, so a subcarrier 38 ns late (41.8 cycles) is stored as 40 and meets an estimate two cycles from its own laser phase. At 2.2 GBd the delay in cycles grows by 21%.
      - medium
      - No RTL change. The interface (section 3.2) and the integration notes give the deskew range of each grade in ns, 40.0 ns at 1.0 GHz and 36.4 ns at 1.1 GHz, and the line rates that each grade carries, 2.0 GBd and 2.2 GBd. ``ID`` stays 0x4350_5202 in both grades, because it names the revision of the function, which they share. A grade is told by its part number.
-     - Bench run ``test=deskew``, which sets ``DESKEW`` to 40, passing at 0.910 ns in the grade's bench check (``make slioch_cpr_1100-bench``), and the deskew table of the integration notes.
+     - Bench run ``test=deskew``, which sets ``DESKEW`` to 40, passing at 0.910 ns in the grade's bench check (``make slioch_cpr_1100-bench``), and the table of the integration notes (section 10.1), which gives the deskew range and line rate of each grade.
    * - G3
      - The chip's tree reaches ``clk`` 420.1 ps (SS) and 235.8 ps (FF) ahead of the registers of the equalizer and the FEC decoder, because the 400 ps and 450 ps budgets count from the block's mean arrival. A grade tree 30 ps shorter, with the chip's tree unchanged, makes ``rx_data`` arrive 430 ps after the block's clock at SS and takes 30 ps from the FEC decoder's hold margin at FF.
      - medium
      - The grade is a drop-in in outline, pins, layers and bumps only. Its insertion delay at each corner is handed off, and the chip balances its tree to it.
-     - The grade's hand-off constraints check (``make handoff-sdc-check-1100``) and the insertion-delay table of the integration notes (section 3) with the figures of both grades.
+     - The grade's hand-off constraints check (``make handoff-sdc-check-1100``) and the insertion-delay table of the integration notes (section 10.2) with the figures of both grades. The grade's own tree came out 45.5 ps longer at SS and 26.1 ps at FF than release 1.1's, the other way from the case above, with the same consequence for a chip tree left unchanged.

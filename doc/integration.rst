@@ -697,9 +697,9 @@ hand-off ships, written from the partition's sign-off extraction.
 10.1 What differs for integration
 ---------------------------------
 
-The grades differ in the figures below, all from the sign-off runs of release
-1.1 (runs r14 and r17) and of the grade (run r16). Everything else in sections 2 to 9
-holds for both.
+The grades differ in the figures below, all from the sign-off runs of
+release 1.1 (runs r14 and r17) and of the grade (run r16). Everything else
+in sections 2 to 9 holds for both.
 
 =================================== ======================= =======================
 Figure                              1.0 GHz (release 1.1)   1.1 GHz (release 1.2)

@@ -91,7 +91,7 @@ is now checked at the latency that it measured, 7 or 8 `clk` cycles across
 the asynchronous crossing, and the sweep runs from six start phases.
 
 The grade's clock insertion delay is not release 1.1's: `clk` reaches the
-registers 466.6 ps after the pin at SS against 420.1 ps, and the chip's tree
+registers 466.6 ps after the pin at SS against 421.1 ps, and the chip's tree
 is balanced to the grade's own figures (doc/integration.rst section 10). The
 deskew line holds 40 cycles, 36.4 ns at 1.1 GHz. `make handoff-1100` writes
 the grade's views into build/handoff_1100 with its own manifest.
