@@ -59,8 +59,12 @@ old script's byte for byte once the old file's 116 date records are zeroed,
 so only the dates change. The GDS digests that the release runs r11 to r14
 recorded in their manifests change with it, for the partition, release
 1.0's top and release 1.1's top. Their new digests begin with
-ec0c0b7704132017, 7f6c740108c3f6cd and 9253d8686394e5cc. The DEFs, netlists,
-views and every sign-off figure are unchanged.
+ec0c0b7704132017, fedd8ab159e4119e and 9253d8686394e5cc, the same in the
+working folder and in the clean run r17. In the working folder release 1.0's
+top kept a GDS merged by the old script (7f6c740108c3f6cd), because make
+found it newer than its inputs; with its date records zeroed it gives
+fedd8ab159e4119e. The DEFs, netlists, views and every sign-off figure are
+unchanged.
 
 3. Partition of the grade
 =========================
