@@ -46,6 +46,11 @@ r15_grade_estimate          f502fc2  hierarchy flat    estimate*  -45.5  -14662 
 r16_grade, 1st top          f502fc2  slioch_cpr_1100   route      +13.3  0.0    +20.7   0     \-
 r16_grade                   7568792  cpr_subc._1100    sign-off   +29.3  0.0    +7.8    0     2,247
 r16_grade                   7568792  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
+r17_release                 9e64feb  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
+r17_release                 9e64feb  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
+r17_release                 9e64feb  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
+r17_release                 9e64feb  cpr_subc._1100    sign-off   +29.3  0.0    +7.8    0     2,247
+r17_release                 9e64feb  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
@@ -105,3 +110,5 @@ the top in r03 (target 0.10).
 * r16_grade.rst: release 1.1 rebuilt on the grade's settings, GDS without
   time stamps, the grade's first layouts, the drop-in check, both sign-offs
   and the own checks.
+* r17_release.rst: release 1.2, both grades rebuilt and signed off with the
+  release bars from a clean clone in an empty environment.

@@ -24,20 +24,23 @@ partitions east of the center are mirrored.
 
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1: the same function,
 implemented again from synthesis with `clk` at 0.909 ns, as a drop-in for the
-same chip in outline, pins, layers and bumps. In the working folder the
-machine's `signoff` command gave SIGNOFF PASS on both levels of the grade
-(run r16), the project's own checks passed on its top, and the drop-in check
-found its outline, pins, partition and SRAM places and bumps equal to release
-1.1's. Release 1.1, at 1.0 GHz, is **signed off** (run r14) and still builds to
-the same layouts. The SRAM macro has a typical-only timing view and no
-layout, so every figure that rests on it is an estimate. The size estimate
-of 223,000 instances is not reached.
+same chip in outline, pins, layers and bumps. One `make signoff RELEASE=1
+THREADS=12` from a clean clone of commit 9e64feb, in an empty environment,
+rebuilt release 1.1 to its released layouts and the grade from synthesis,
+and the machine's `signoff` command gave SIGNOFF PASS with the release bars
+on all five levels: release 1.1's partition, release 1.0's top and the top
+after release 1.1's change order, and the grade's partition and top (run
+r17). The own checks passed on the three tops, the drop-in check found the
+grade's outline, pins, partition and SRAM places and bumps equal to release
+1.1's, and both hand-offs were written and checked. The SRAM macro has a
+typical-only timing view and no layout, so every figure that rests on it is
+an estimate. The size estimate of 223,000 instances is not reached.
 
 ## Targets and results
 
-The figures of the 1.0 GHz grade are release 1.1's from run r14 (clean clone
-of commit 033dd29), and those of the 1.1 GHz grade are from run r16, unless
-the row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C)
+The figures of the 1.0 GHz grade are release 1.1's from runs r14 and r17,
+and those of the 1.1 GHz grade from runs r16 and r17, which gave the same
+layouts and figures, unless the row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C)
 and hold also at the fast corner, with 5% derate, 30 ps setup and 10 ps hold
 uncertainty, on extracted parasitics, worst over the modes func, shift and
 mbist.
@@ -95,6 +98,9 @@ registers 466.6 ps after the pin at SS against 421.1 ps, and the chip's tree
 is balanced to the grade's own figures (doc/integration.rst section 10). The
 deskew line holds 40 cycles, 36.4 ns at 1.1 GHz. `make handoff-1100` writes
 the grade's views into build/handoff_1100 with its own manifest.
+runs/r15_grade_estimate.rst records the estimate and plan, r16_grade.rst
+the grade's first layouts and sign-offs, and r17_release.rst the release run
+of both grades from a clean clone.
 
 ## Release 1.1
 
@@ -213,7 +219,11 @@ of the grade's levels. The mutants and coverage of release 1.0's top, the
 layouts and every whole sign-off run only in `make signoff`. The patched
 copies are written first, then the steps run in three lanes side by side at
 four threads each, each lane in order, and the logs are printed in step order
-at the end. @CI@
+at the end. CI passed all 26 steps on a clean clone of commit 9e64feb in
+an empty environment, with one thread a lane beside the release run r17, in
+2,250 s. Its time at four threads a lane was not measured for this release.
+At four threads lane 1 took 759 s in run r14, and the grade's steps, which
+lanes 2 and 3 take on, took 0 to 370 s each at one thread.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -283,6 +293,9 @@ the content of its inputs changes.
   unchanged RTL (27 of 30 at the top, the same survivors); the locked bench
   at 0.909 ns was run only for the monitor test, whose check the grade patch
   replaces.
-@RELEASE_OPEN@
+* CI's time at four threads a lane was not measured for this release (see
+  above).
+* `grade-own-checks-bad` was not run on the grade's top, and the grade's test
+  view gives the BIST wait at 1 GHz, which is longer than the grade needs.
 
 doc/integration.rst section 8 lists the same items for chip integration.
