@@ -98,6 +98,13 @@ registers 466.6 ps after the pin at SS against 421.1 ps, and the chip's tree
 is balanced to the grade's own figures (doc/integration.rst section 10). The
 deskew line holds 40 cycles, 36.4 ns at 1.1 GHz. `make handoff-1100` writes
 the grade's views into build/handoff_1100 with its own manifest.
+
+![Routed top of the 1.1 GHz grade: placed cells by unit, with the sixteen SRAMs in blue](doc/images/slioch_cpr_1100_layout.png)
+
+The picture is drawn by flow/common/layout_picture.py from the grade's routed
+DEFs of run r17 (the `layout.png` of `make slioch_cpr_1100-picture`). The
+partitions, SRAMs and center stand where release 1.1 has them.
+
 runs/r15_grade_estimate.rst records the estimate and plan, r16_grade.rst
 the grade's first layouts and sign-offs, and r17_release.rst the release run
 of both grades from a clean clone.
