@@ -37,7 +37,7 @@ read_liberty {*}$::env(LIBERTY_FILES)
 # ----------------------------------------------------------------------------
 # Every edge flop maps to DFFHQNx1_ASAP7_75t_L, which the flow swaps for
 # SDFHx1 after the floorplan: the other drive strengths, DFFHQx4 (no scan
-# twin), the falling-edge flops and every SLVT sequential cell are barred.
+# twin), the falling-edge flops and every SLVT or RVT plain flop are barred.
 # DFFASRHQNx1 stays for the few asynchronous-reset flops (reset
 # synchronizers, test access port). Latches and clock gates come from the
 # RTL only, whose one gate is ICGx1_ASAP7_75t_L. The platform's weak *xp*
@@ -48,6 +48,7 @@ set dont_use {
     DFFHQx4* DFFHQNx2* DFFHQNx3*
     DFFLQ*
     DFFHQNx1_ASAP7_75t_SL DFFASRHQNx1_ASAP7_75t_SL
+    DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
 }
 set_dont_use [concat {*}[lmap pattern $dont_use {get_lib_cells -quiet */$pattern}]]
 unset_dont_use [get_lib_cells */ICGx1_ASAP7_75t_L]

@@ -34,11 +34,12 @@ EQUIV_RUN    = $(PIN_CMD) eqcheck --config
 # ----------------------------------------------------------------------------
 # Libraries of synthesis and equivalence
 # ----------------------------------------------------------------------------
-# Slow corner, LVT first so that synthesis prefers it, then SLVT; no RVT and
-# no SRAM-cell libraries. The macro comes last, because the first file sets
-# the units.
+# Slow corner, LVT first so that synthesis prefers it, then SLVT, and RVT
+# in release 1.3 (GRADE lp); no SRAM-cell libraries. The macro comes last,
+# because the first file sets the units.
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS     = $(foreach vt,LVT SLVT,\
+SLOW_VTS      = LVT SLVT $(if $(filter lp,$(GRADE)),RVT)
+SLOW_LIBS     = $(foreach vt,$(SLOW_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
