@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import json
+import math
 import re
 import sys
 import tomllib
@@ -418,6 +420,50 @@ def text_of_feed(feed):
 
 
 # ----------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ----------------------------------------------------------------------------
+# The chip's tree is balanced to the reference's mean arrival of this clock,
+# so its arrival in the main mode is compared at each corner. The sign-off
+# gives the same tree in every mode, so another mode's figure must agree.
+ARRIVAL_CLOCK       = "clk"
+ARRIVAL_MODE        = "func"
+ARRIVAL_CORNERS     = ("SS", "TT", "FF")
+ARRIVAL_MODE_SPREAD = Decimal("0.1")
+ARRIVAL_KEY         = re.compile(rf"clock_arrival_{ARRIVAL_CLOCK}_(\w+)_({'|'.join(ARRIVAL_CORNERS)})_ns")
+
+
+def read_arrivals(path):
+    try:
+        with open(path, "rb") as stream:
+            data = json.load(stream)
+    except json.JSONDecodeError as error:
+        raise InputError(f"{path}: {error}")
+    figures = data.get("figures") if isinstance(data, dict) else None
+    if not isinstance(figures, dict):
+        raise InputError(f"{path}: no figures")
+    arrivals = {"path": path, "values": {}}
+    for key, value in figures.items():
+        match = ARRIVAL_KEY.fullmatch(key)
+        if match:
+            arrivals["values"][match.group(2), match.group(1)] = value
+    return arrivals
+
+
+def arrival_ps(arrivals, corner, mode):
+    key = f"clock_arrival_{ARRIVAL_CLOCK}_{mode}_{corner}_ns"
+    if (corner, mode) not in arrivals["values"]:
+        raise InputError(f"{arrivals['path']}: no {key}")
+    value = arrivals["values"][corner, mode]
+    if not isinstance(value, (int, float)) or isinstance(value, bool) or not math.isfinite(value):
+        raise InputError(f"{arrivals['path']}: {key} is {json.dumps(value)}, not a number")
+    return number(repr(value)) * 1000
+
+
+def text_of_ps(value, sign=""):
+    return f"{value:{sign}.2f} ps"
+
+
+# ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 class Report:
@@ -559,6 +605,54 @@ def compare_bumps(report, reference, new):
         report.item(f"bumps {net}", differences, f"{sum(old.values())} feed points agree")
 
 
+def checked_arrival(prefix, label, arrivals, corner, unread, spread):
+    try:
+        main_arrival = arrival_ps(arrivals, corner, ARRIVAL_MODE)
+    except InputError as error:
+        unread.append(f"{prefix}: {label} {error}")
+        return None
+    modes = sorted(mode for where, mode in arrivals["values"] if where == corner and mode != ARRIVAL_MODE)
+    for mode in modes:
+        try:
+            value = arrival_ps(arrivals, corner, mode)
+        except InputError as error:
+            unread.append(f"{prefix}: {label} {error}")
+            continue
+        if abs(value - main_arrival) > ARRIVAL_MODE_SPREAD:
+            spread.append(f"{prefix}: {label} mode {mode} {text_of_ps(value)}, "
+                          f"mode {ARRIVAL_MODE} {text_of_ps(main_arrival)}")
+    return main_arrival
+
+
+def compare_arrivals(report, reference, new, tolerance):
+    for corner in ARRIVAL_CORNERS:
+        name = f"{ARRIVAL_CLOCK} arrival {corner}"
+        if reference is None or new is None:
+            report.unread(name)
+            continue
+        unread = []
+        spread = []
+        old = checked_arrival(name, "reference", reference, corner, unread, spread)
+        now = checked_arrival(name, "new", new, corner, unread, spread)
+        if old is None or now is None:
+            report.item(name, unread + spread, "", "not compared, a figure was not read")
+            continue
+        differences = unread + spread
+        difference = now - old
+        figures = f"reference {text_of_ps(old)}, new {text_of_ps(now)}, difference {text_of_ps(difference, '+')}"
+        reasons = []
+        if abs(difference) > tolerance:
+            differences.append(f"{name}: mode {ARRIVAL_MODE} {text_of_ps(now)}, reference {text_of_ps(old)}, "
+                               f"{text_of_ps(difference, '+')} against {micron_text(tolerance)} ps allowed")
+            reasons.append(f"more than {micron_text(tolerance)} ps")
+        if unread:
+            reasons.append("another mode's figure was not read")
+        if spread:
+            reasons.append(f"modes differ by more than {micron_text(ARRIVAL_MODE_SPREAD)} ps")
+        report.item(name, differences, f"{figures}, within {micron_text(tolerance)} ps",
+                    f"{figures}, {', '.join(reasons)}")
+
+
 def load(report, label, reader, path):
     try:
         return reader(path)
@@ -579,13 +673,22 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--ref-bumps", required=True)
     parser.add_argument("--bumps", required=True)
+    parser.add_argument("--ref-signoff-report")
+    parser.add_argument("--signoff-report")
+    parser.add_argument("--arrival-tolerance-ps", type=float, default=5.0)
     parser.add_argument("--report")
     options = parser.parse_args()
+    arrivals = options.signoff_report is not None
+    if arrivals != (options.ref_signoff_report is not None):
+        parser.error("--ref-signoff-report and --signoff-report go together")
+    if not math.isfinite(options.arrival_tolerance_ps) or options.arrival_tolerance_ps < 0:
+        parser.error("--arrival-tolerance-ps must be a number of at least 0")
 
     report = Report(options.report)
     report.line(f"dropin: reference {options.ref_lef} {options.ref_partition_def} {options.ref_top_def} "
-                f"{options.ref_bumps}")
-    report.line(f"dropin: new       {options.lef} {options.partition_def} {options.top_def} {options.bumps}")
+                f"{options.ref_bumps}" + (f" {options.ref_signoff_report}" if arrivals else ""))
+    report.line(f"dropin: new       {options.lef} {options.partition_def} {options.top_def} {options.bumps}"
+                + (f" {options.signoff_report}" if arrivals else ""))
 
     compare_lef(report, load(report, "partition LEF", read_lef, options.ref_lef),
                 load(report, "partition LEF", read_lef, options.lef))
@@ -595,6 +698,10 @@ def main():
                 load(report, "top DEF", read_def, options.top_def))
     compare_bumps(report, load(report, "bumps", read_bumps, options.ref_bumps),
                   load(report, "bumps", read_bumps, options.bumps))
+    if arrivals:
+        compare_arrivals(report, load(report, "sign-off report", read_arrivals, options.ref_signoff_report),
+                         load(report, "sign-off report", read_arrivals, options.signoff_report),
+                         Decimal(repr(options.arrival_tolerance_ps)))
 
     if report.failed:
         report.line(f"dropin: FAIL, {report.failed} of {report.items} items fail")
