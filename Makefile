@@ -20,10 +20,11 @@ LEVELS    = cpr_subcarrier slioch_cpr
 PARTITION = cpr_subcarrier
 TOP       = slioch_cpr
 
-# Speed grade: empty for the 1.0 GHz grade (releases 1.0 and 1.1), 1100 for
-# the 1.1 GHz grade. The grade's targets in grade/grade.mk run this make
-# again with GRADE set, which picks the grade's constraints, build folders
-# and sign-off configurations; the stage scripts read it too.
+# Speed grade or release: empty for the 1.0 GHz grade (releases 1.0 and
+# 1.1), 1100 for the 1.1 GHz grade, lp for release 1.3. The targets in
+# grade/grade.mk and lp/lp.mk run this make again with GRADE set, which
+# picks the constraints, build folders and sign-off configurations; the
+# stage scripts read it too.
 GRADE ?=
 G      = $(if $(GRADE),_$(GRADE))
 export GRADE
@@ -39,8 +40,16 @@ all: synth $(PARTITION)-gpl
 # The design files hold the one list of RTL sources of each level.
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-PARTITION_RTL = $(call json_files,designs/$(PARTITION).json)
-TOP_RTL       = $(call json_files,design.json)
+# Release 1.3 builds both levels from its patched copy (lp/lp.mk).
+ifeq ($(GRADE),lp)
+PARTITION_DESIGN = build/lp/$(PARTITION).json
+TOP_DESIGN       = build/lp/design.json
+else
+PARTITION_DESIGN = designs/$(PARTITION).json
+TOP_DESIGN       = design.json
+endif
+PARTITION_RTL = $(if $(wildcard $(PARTITION_DESIGN)),$(call json_files,$(PARTITION_DESIGN)))
+TOP_RTL       = $(if $(wildcard $(TOP_DESIGN)),$(call json_files,$(TOP_DESIGN)))
 
 # ----------------------------------------------------------------------------
 # Content hash of stage inputs
@@ -68,9 +77,9 @@ SYNTH_SDC    = constraints/derates.sdc constraints/drivers.sdc
 # the rule in grade/grade.mk.
 $(eval $(call stage_inputs,$(PARTITION)$(G),synth,$(PARTITION_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
   constraints/$(PARTITION)$(G).func.sdc constraints/$(PARTITION).sdc,$(SLOW_LIBS)))
-ifeq ($(GRADE),)
-$(eval $(call stage_inputs,$(TOP),synth,$(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
-  constraints/$(TOP).func.sdc constraints/$(TOP).sdc,$(SLOW_LIBS) $(PARTITION)))
+ifneq ($(GRADE),1100)
+$(eval $(call stage_inputs,$(TOP)$(G),synth,$(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC) \
+  constraints/$(TOP)$(G).func.sdc constraints/$(TOP).sdc,$(SLOW_LIBS) $(PARTITION)))
 endif
 
 # $(call synthesize,LEVEL,RTL,BLACK_BOXES)
@@ -86,7 +95,7 @@ $(1)-synth: build/$(1)$(G)/synth.v
 endef
 
 $(eval $(call synthesize,$(PARTITION),$(PARTITION_RTL),))
-ifeq ($(GRADE),)
+ifneq ($(GRADE),1100)
 $(eval $(call synthesize,$(TOP),$(TOP_RTL),$(PARTITION)))
 endif
 
@@ -108,7 +117,7 @@ include checks/hierarchy.mk
 # ----------------------------------------------------------------------------
 # Equivalence of the partition's placed netlist with its RTL
 # ----------------------------------------------------------------------------
-PARTITION_GPL = build/$(PARTITION)/scan_stitch.odb
+PARTITION_GPL = build/$(PARTITION)$(G)/scan_stitch.odb
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
@@ -199,9 +208,10 @@ include handoff/test.mk
 include eco/eco.mk
 
 # ----------------------------------------------------------------------------
-# The 1.1 GHz speed grade
+# The 1.1 GHz speed grade and release 1.3
 # ----------------------------------------------------------------------------
 include grade/grade.mk
+include lp/lp.mk
 
 handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
@@ -230,22 +240,26 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # hold release 1.0's; release 1.0's top keeps its lock, design and bench.
 # The 1.1 GHz grade adds its configuration check, its top's bench at the
 # grade's period, its partition through global placement and --early at
-# both of its levels.
+# both of its levels. Release 1.3 adds its configuration check, the proofs
+# of its two delay lines and their wrong copies, its partition through
+# global placement with the equivalence check, and --early at both levels.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
 CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
   check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
-  grade-config-check $(TOP)_1100-bench $(TOP)_1100-early
+  grade-config-check $(TOP)_1100-bench $(TOP)_1100-early \
+  lp-config-check lp-proof lp-proof-bad
 CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
   $(PARTITION)-check $(TOP)-check \
-  $(PARTITION)_1100-gpl $(PARTITION)_1100-early
+  $(PARTITION)_1100-gpl $(PARTITION)_1100-early \
+  $(PARTITION)_lp-gpl $(PARTITION)_lp-equiv $(PARTITION)_lp-early $(TOP)_lp-early
 # The patched copies that several lanes read are written first, so that no
 # two lanes write them at once.
-CI_FIRST = eco-src grade-src
+CI_FIRST = eco-src grade-src lp-src
 CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 CI_LOGS  = build/ci
 

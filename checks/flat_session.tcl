@@ -88,7 +88,9 @@ proc open_flat {corner} {
   puts "flat: $::top_design from $top_run, $::partition_design from $partition_run"
 
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach vt {LVT SLVT} {
+  # release 1.3 (GRADE lp) has RVT cells too
+  set flavors [expr {$::check_grade eq "_lp" ? {LVT SLVT RVT} : {LVT SLVT}}]
+  foreach vt $flavors {
     foreach name [list \
         AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \

@@ -41,7 +41,7 @@ $(TL_BUILD)/floorplan.odb: $(TL_BUILD)/floorplan.inputs.sha
 $(TL_BUILD)/floorplan.def $(TL_BUILD)/outline.tcl: $(TL_BUILD)/floorplan.odb ;
 
 $(eval $(call tl_stage,macro_place,floorplan,))
-$(eval $(call tl_stage,pins,macro_place,$(if $(G),$(TL_FLOW)/pins$(G).tcl)))
+$(eval $(call tl_stage,pins,macro_place,$(if $(G),$(TL_FLOW)/pins_1100.tcl)))
 $(eval $(call tl_stage,pdn,pins,))
 $(eval $(call tl_stage,scan_swap,pdn,flow/common/scan.tcl))
 $(eval $(call tl_stage,global_place,scan_swap,$(TL_SDC)))

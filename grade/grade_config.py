@@ -136,18 +136,23 @@ def main(arguments):
     check = arguments == ["--check"]
     if arguments and not check:
         sys.exit(__doc__)
+    return write_targets(TARGETS, check, "grade_config", "grade/grade_config.py")
+
+
+def write_targets(targets, check, tag, generator):
+    """Write each target, or with CHECK count those that differ."""
     differs = 0
-    for target, writer in TARGETS.items():
+    for target, writer in targets.items():
         text = writer()
         if check:
             if not target.exists() or target.read_text() != text:
-                print(f"grade_config: {target} differs from what grade/grade_config.py writes")
+                print(f"{tag}: {target} differs from what {generator} writes")
                 differs += 1
             else:
-                print(f"grade_config: {target} is up to date")
+                print(f"{tag}: {target} is up to date")
         else:
             target.write_text(text)
-            print(f"grade_config: wrote {target}")
+            print(f"{tag}: wrote {target}")
     return 1 if differs else 0
 
 

@@ -23,6 +23,11 @@ CELL_GDS = [
     os.path.join(PLATFORM, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
 ]
 
+# Release 1.3 (GRADE lp) places RVT cells as well
+if os.environ.get("GRADE") == "lp":
+    LEF_FILES.insert(3, os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"))
+    CELL_GDS.append(os.path.join(PLATFORM, "gds", "asap7sc7p5t_28_R_220121a.gds"))
+
 
 def main():
     parser = argparse.ArgumentParser()

@@ -19,10 +19,18 @@ set ::env(CORNER_ROLE) [dict get {ss slow tt typical ff fast} $corner]
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------
+# Threshold flavors of the session: LVT and SLVT, and RVT as well in
+# release 1.3 (GRADE lp), whose repair recovers power on paths with slack.
+set vt_flavors {LVT SLVT}
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  lappend vt_flavors RVT
+}
+set vt_tags    {LVT L SLVT SL RVT R}
+
 set tech_lef   $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs  [list \
-  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set cell_lefs  [lmap vt $vt_flavors {
+  subst {$lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef}
+}]
 set macro_lefs [list $lef_dir/fakeregfile_64x64.lef]
 
 proc read_physical_views {} {
@@ -35,11 +43,12 @@ proc read_physical_views {} {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# LVT first, then SLVT. RVT and the SRAM-cell libraries are never read. The
-# macro has a typical view only; the constraints derate it per corner.
+# LVT first, then SLVT, then RVT where the session reads it. The SRAM-cell
+# libraries are never read. The macro has a typical view only; the
+# constraints derate it per corner.
 proc corner_liberty_files {tag} {
   set files {}
-  foreach vt {LVT SLVT} {
+  foreach vt $::vt_flavors {
     lappend files \
       $::lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
       $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
@@ -97,7 +106,10 @@ set site_width   0.054
 set tap_cell     TAPCELL_ASAP7_75t_L
 set scan_flop    SDFHx1_ASAP7_75t_L
 set plain_flop   DFFHQNx1_ASAP7_75t_L
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set filler_cells [concat {*}[lmap vt $vt_flavors {
+  set tag [dict get $vt_tags $vt]
+  list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}]]
 set tracks_tcl   $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl       $platform_dir/setRC.tcl
 set rcx_rules    $platform_dir/rcx_patterns.rules

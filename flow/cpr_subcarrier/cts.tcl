@@ -174,6 +174,14 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Power recovery
+if {$recover_power > 0} {
+  repair_timing -recover_power $recover_power -setup_margin $recover_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,7 +10,11 @@ open_stage $build_dir/pdn.odb
 read_sdc $sdc_file
 set_routing_layers -signal $min_signal_layer-$max_routing_layer
 
-global_placement -timing_driven -routability_driven -density $place_density
+set resize_option {}
+if {$placement_resize_overflow != 1} {
+  set resize_option [list -keep_resize_below_overflow $placement_resize_overflow]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$resize_option
 
 estimate_parasitics -placement
 report_wns

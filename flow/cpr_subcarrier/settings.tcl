@@ -100,6 +100,11 @@ set min_signal_layer              M2
 set max_routing_layer             M5
 set place_density                 0.62
 
+# Timing-driven placement buffers and sizes while it spreads, below this
+# overflow (the placer's default of 1 lets it). 0 leaves that to the repair
+# after placement, which adds only what the placed wires need.
+set placement_resize_overflow     1
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -129,20 +134,40 @@ set clock_cluster_diameter        20
 set hold_margin                   10
 set routed_hold_floor             5
 
+# Power recovery after the tree's repairs: the share of paths with slack
+# that repair_timing -recover_power may slow, keeping this much setup slack
+# in hand for the routes. 0 leaves the step out.
+set recover_power                 0
+set recover_setup_margin          25
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set routing_adjustment            0.25
 
 # ----------------------------------------------------------------------------
-# Speed grades
+# Speed grades and releases
 # ----------------------------------------------------------------------------
 # The 1.1 GHz grade drops in for release 1.1: the same outline, pins, layers
 # and grid. Only its period (in the constraints) and build folders differ.
+# Release 1.3 (lp) drops in as well and recovers power: RVT scan flops and
+# clock buffers, which draw less than LVT ones, RVT cells where repair finds
+# slack (platform.tcl reads RVT in this release), and placement that leaves
+# buffering to the repair.
 switch -- $grade {
   ""      {}
   _1100   {
     set fixed_die                 {52.164 98.550}
   }
-  default { error "GRADE is empty or 1100, not [string range $grade 1 end]" }
+  _lp     {
+    set fixed_die                 {52.164 98.550}
+    set scan_flop                 SDFHx1_ASAP7_75t_R
+    set recover_power             100
+    set recover_setup_margin      0
+    set clock_cluster_size        100
+    set clock_cluster_diameter    70
+    set placement_resize_overflow 1
+    set clock_buffers             {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  }
+  default { error "GRADE is empty, 1100 or lp, not [string range $grade 1 end]" }
 }

@@ -90,6 +90,11 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# Power recovery
+if {$recover_power > 0} {
+  repair_timing -recover_power $recover_power -setup_margin $recover_setup_margin
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

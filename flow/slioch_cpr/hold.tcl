@@ -24,6 +24,12 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 report_clock_balance [partition_insertion_mid]
 
+# Release 1.3 pads only the paths into the partitions' pins by the margin
+if {$partition_hold_margin > 0} {
+  set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] \
+    [get_pins -of_objects [get_cells u_sc*] -filter "name == clk"]
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 detailed_placement

@@ -11,8 +11,8 @@ set grade          ""
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade        _$::env(GRADE)
 }
-if {$grade ni {"" _1100}} {
-  error "GRADE is empty or 1100, not [string range $grade 1 end]"
+if {$grade ni {"" _1100 _lp}} {
+  error "GRADE is empty, 1100 or lp, not [string range $grade 1 end]"
 }
 set build_dir      build/slioch_cpr$grade
 set partition      cpr_subcarrier
@@ -43,9 +43,9 @@ set east_orientation  MY
 set channel_min       2.160
 set macro_grid        0.048
 set partition_halo    1.080
-# A grade that drops in for the 1.0 GHz one keeps its channel (um), so that
-# every partition stays where it was whatever the center's area.
-set fixed_channel     [expr {$grade eq "_1100" ? 9.883 : ""}]
+# A grade or release that drops in for release 1.1 keeps its channel (um),
+# so that every partition stays where it was whatever the center's area.
+set fixed_channel     [expr {$grade eq "" ? "" : 9.883}]
 set tap_distance      25
 
 # ----------------------------------------------------------------------------
@@ -55,9 +55,10 @@ set pin_layer_ns      M5
 set pin_layer_ew      M4
 set north_center_pins {clk rst_n}
 set west_pins         {rp_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}
-# A grade that drops in places its west-edge and center pins from a table
-# of release 1.1's places instead of the pin placer's choice.
-set fixed_pin_table   [expr {$grade eq "" ? "" : "flow/slioch_cpr/pins$grade.tcl"}]
+# A grade or release that drops in places its west-edge and center pins
+# from the table of release 1.1's places (pins_1100.tcl) instead of the pin
+# placer's choice.
+set fixed_pin_table   [expr {$grade eq "" ? "" : "flow/slioch_cpr/pins_1100.tcl"}]
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -144,13 +145,39 @@ set scan_column_width 5.0
 # Placement and repair
 # ----------------------------------------------------------------------------
 set place_density     0.64
+
+# Timing-driven placement buffers and sizes while it spreads, below this
+# overflow (the placer's default of 1 lets it). With 0 the top's repair
+# after placement added 700 buffers more than the placer had, so every
+# release keeps the default.
+set placement_resize_overflow 1
 set setup_margin      0.0
 
 # The balance on extraction after routing moves the partitions up to 25 ps
 # later, which the top's paths into them lose on hold, so hold is repaired
-# with 20 ps in hand.
+# with 20 ps in hand. Release 1.3 keeps that margin only on paths into the
+# partitions' pins, as extra hold uncertainty on their clk pins over the
+# constraints' 10 ps, and repairs the rest with none.
 set hold_margin       20.0
+set partition_hold_margin 0.0
+set sdc_hold_uncertainty  10.0
+
+# Power recovery after setup repair (see the partition's settings)
+set recover_power        0
+set recover_setup_margin 25
+
 set port_buffer       BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+if {$grade eq "_lp"} {
+  set hold_margin           0.0
+  set partition_hold_margin 20.0
+  set recover_power         100
+  set scan_flop             SDFHx1_ASAP7_75t_R
+  set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+}
 
 # ----------------------------------------------------------------------------
 # Session

@@ -1,0 +1,7 @@
+# ============================================================================
+# slioch_cpr_lp.mbist.sdc : top constraints, memory BIST mode, release 1.3
+# ============================================================================
+
+set sdc_mode    mbist
+set core_period 1000
+source [file join [file dirname [info script]] slioch_cpr.sdc]

@@ -1,0 +1,224 @@
+# ============================================================================
+# lp.mk : release 1.3, power recovery of the 1.0 GHz grade
+# ============================================================================
+# Release 1.3 is release 1.1's function implemented again from synthesis,
+# with the power fixes of lp/rtl.patch on a copy of release 1.1's patched
+# sources and the flow settings of GRADE=lp. Its targets run this make again
+# with GRADE=lp, which gives the stage scripts the release's constraints
+# (constraints/LEVEL_lp.MODE.sdc), build folders (build/LEVEL_lp) and
+# sign-off configurations (signoff/LEVEL_lp.toml).
+
+LP       = build/lp
+LP_SRC   = $(LP)/src
+LP_VIEWS = $(LP)/partition_views
+LP_PATCH = lp/rtl.patch
+
+# ----------------------------------------------------------------------------
+# Targets of the release
+# ----------------------------------------------------------------------------
+# make cpr_subcarrier_lp-final is make cpr_subcarrier-final of the release,
+# and so on for every target of a level.
+$(PARTITION)_lp-%: lp-src FORCE
+	@$(MAKE) --no-print-directory GRADE=lp $(PARTITION)-$*
+
+$(TOP)_lp-%: lp-src FORCE
+	@$(MAKE) --no-print-directory GRADE=lp $(TOP)-$*
+
+# ----------------------------------------------------------------------------
+# Sign-off configurations
+# ----------------------------------------------------------------------------
+lp-config:
+	@python3 lp/lp_config.py
+
+lp-config-check:
+	@python3 lp/lp_config.py --check
+
+.PHONY: lp-config lp-config-check
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Release 1.1's patched copy with lp/rtl.patch applied. The design files of
+# both levels lead to the copy and name the release's constraints.
+$(eval $(call stage_inputs,lp,src,$(ECO_BUILD)/src.inputs.sha $(LP_PATCH) lp/lp.mk lp/lp_config.py \
+  eco/design_file.py,$(ECO_COPY)))
+$(LP)/src.inputs.sha: $(ECO_BUILD)/design.json
+
+$(LP)/design.json: $(LP)/src.inputs.sha
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPY)) $(LP_SRC)/
+	@patch -s -p1 -d $(LP_SRC) < $(LP_PATCH) || { echo "lp: $(LP_PATCH) does not apply"; exit 1; }
+	@ln -s .. $(LP_SRC)/build
+	@python3 eco/design_file.py $(LP_SRC)/design.json $(LP_SRC) > $(LP)/design_copy.json
+	@python3 lp/lp_config.py --design $(LP)/design_copy.json $(LP_SRC) > $@.new
+	@python3 lp/lp_config.py --partition-design $@.new $(LP_SRC) > $(LP)/$(PARTITION).json
+	@mv $@.new $@
+	@echo "lp: sources of release 1.3 in $(LP_SRC)"
+
+$(LP)/$(PARTITION).json: $(LP)/design.json ;
+
+lp-src: $(LP)/design.json
+
+.PHONY: lp-src
+
+# ----------------------------------------------------------------------------
+# Partition views from the partition's sign-off extraction
+# ----------------------------------------------------------------------------
+define lp_view_rule
+$(LP_VIEWS)/$(PARTITION)_$(1).lib: handoff/timing_view.tcl flow/common/platform.tcl \
+  build/$(PARTITION)_lp/final.def build/signoff/$(PARTITION)_lp/report.json \
+  constraints/$(PARTITION)_lp.func.sdc constraints/$(PARTITION).sdc constraints/derates.sdc
+	@mkdir -p $(LP_VIEWS)
+	@GRADE=lp LEVEL=$(PARTITION) CORNER=$(1) LAYOUT=build/$(PARTITION)_lp/final.def \
+	  SIGNOFF_RUN=build/signoff/$(PARTITION)_lp VIEW=$$@ $(PNR_RUN) handoff/timing_view.tcl \
+	  > $(LP_VIEWS)/view_$(1).log 2>&1 || { tail -20 $(LP_VIEWS)/view_$(1).log; exit 1; }
+	@grep -h '^timing view:' $(LP_VIEWS)/view_$(1).log
+endef
+
+$(foreach corner,ss tt ff,$(eval $(call lp_view_rule,$(corner))))
+
+lp-partition-views: $(foreach corner,ss tt ff,$(LP_VIEWS)/$(PARTITION)_$(corner).lib)
+
+.PHONY: lp-partition-views
+
+# Inside the release's make, the top's checks read the release's design
+# file, and its whole sign-off the partition's sign-off views and power.
+ifeq ($(GRADE),lp)
+$(PARTITION)-bench $(PARTITION)-function $(PARTITION)-early $(PARTITION)-synth: $(LP)/design.json
+$(TOP)-bench $(TOP)-function $(TOP)-early $(TOP)-synth: $(LP)/design.json
+$(TOP)-signoff: lp-partition-views lp-partition-power
+endif
+
+lp-partition-power:
+	@python3 lp/lp_config.py --partition-power build/signoff/$(PARTITION)_lp/report.json
+
+.PHONY: lp-partition-power
+
+# ----------------------------------------------------------------------------
+# Both levels of the release
+# ----------------------------------------------------------------------------
+lp-signoff:
+	$(MAKE) $(PARTITION)_lp-signoff
+	$(MAKE) lp-partition-views
+	$(MAKE) $(TOP)_lp-signoff
+
+.PHONY: lp-signoff
+
+# ----------------------------------------------------------------------------
+# Equivalence of the restructured units
+# ----------------------------------------------------------------------------
+# Each new delay line against release 1.1's unit at its ports, from reset;
+# the bad run must see every wrong copy fail.
+lp-proof: $(ECO_BUILD)/design.json
+	@python3 lp/proof/prove.py --base $(ECO_SRC) --patch $(LP_PATCH) --output $(LP)/proof
+
+lp-proof-bad: $(ECO_BUILD)/design.json
+	@python3 lp/proof/prove.py --bad --base $(ECO_SRC) --patch $(LP_PATCH) --output $(LP)/proof_bad
+
+.PHONY: lp-proof lp-proof-bad
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+# By kind, unit and hold-buffer endpoint, from the whole sign-off runs of
+# release 1.1 (the partition and the top after its change order) and of
+# release 1.3, where these have run.
+LP_BREAKDOWN = $(LP)/breakdown
+breakdown_run = python3 lp/breakdown.py --run build/signoff/$(1) --netlist $(2) \
+  --macro fakeregfile_64x64 $(if $(filter $(TOP)%,$(1)),--macro $(PARTITION)) --label $(1) \
+  --json $(LP_BREAKDOWN)/$(1).json > $(LP_BREAKDOWN)/$(1).txt && cat $(LP_BREAKDOWN)/$(1).txt
+
+lp-breakdown-1.1:
+	@mkdir -p $(LP_BREAKDOWN)
+	@$(call breakdown_run,$(PARTITION),build/$(PARTITION)/final.v)
+	@$(call breakdown_run,$(TOP)_eco,$(ECO_TOP)/final.v)
+
+lp-breakdown:
+	@mkdir -p $(LP_BREAKDOWN)
+	@$(call breakdown_run,$(PARTITION)_lp,build/$(PARTITION)_lp/final.v)
+	@$(call breakdown_run,$(TOP)_lp,build/$(TOP)_lp/final.v)
+
+.PHONY: lp-breakdown-1.1 lp-breakdown
+
+# ----------------------------------------------------------------------------
+# Own checks of the release's top
+# ----------------------------------------------------------------------------
+LP_CHECK_SETTINGS = \
+  GRADE=lp \
+  CHECKS_BUILD=$(LP)/checks \
+  CHECK_TOP_RTL="$(if $(wildcard $(LP)/design.json),$(call json_files,$(LP)/design.json))" \
+  CHECK_TOP_BUILD=build/$(TOP)_lp \
+  CHECK_TOP_ID=$(ECO_CHECK_ID) \
+  HIERARCHY_BUILD=$(LP)/checks/hierarchy \
+  HIERARCHY_TOP_SIGNOFF=$(TOP)_lp \
+  HIERARCHY_MODES="func shift mbist" \
+  SCAN_BREAK_LEVEL=$(TOP) \
+  SCAN_BREAK=32
+
+lp_checks = failed=0; \
+	[ -f $(LP)/design.json ] || { echo "lp checks: $(LP)/design.json is missing (make lp-src)"; exit 1; }; \
+	for target in $(1); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $(LP_CHECK_SETTINGS) || failed=1; \
+	done; \
+	exit $$failed
+
+lp-own-checks:
+	@$(call lp_checks,own-checks hierarchy-checks)
+
+lp-own-checks-bad:
+	@$(call lp_checks,own-checks-bad hierarchy-checks-bad)
+
+.PHONY: lp-own-checks lp-own-checks-bad
+
+# ----------------------------------------------------------------------------
+# Drop-in check against release 1.1
+# ----------------------------------------------------------------------------
+# Outline, pins, places and bumps as for the 1.1 GHz grade, and the mean clk
+# arrival at the port registers at each corner from the sign-off reports.
+LP_DROPIN = DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
+  DROPIN_NEW_PARTITION_DEF=build/$(PARTITION)_lp/final.def \
+  DROPIN_NEW_TOP_DEF=build/$(TOP)_lp/final.def \
+  DROPIN_NEW_BUMPS=build/$(TOP)_lp/bumps.toml \
+  DROPIN_NEW_REPORT=build/signoff/$(TOP)_lp/report.json \
+  DROPIN_REPORT=$(LP)/dropin.txt \
+  DROPIN_BAD=$(LP)/dropin_bad
+
+lp-dropin:
+	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin
+
+lp-dropin-bad:
+	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin-bad
+
+.PHONY: lp-dropin lp-dropin-bad
+
+# ----------------------------------------------------------------------------
+# Hand-off of the release
+# ----------------------------------------------------------------------------
+LP_HANDOFF = GRADE=lp HANDOFF_TOP_SOURCE=grade HANDOFF=build/handoff_lp
+
+handoff-lp:
+	@$(MAKE) --no-print-directory $(LP_HANDOFF) handoff
+
+handoff-sdc-check-lp:
+	@$(MAKE) --no-print-directory $(LP_HANDOFF) handoff-sdc-check
+
+handoff-sdc-check-bad-lp:
+	@$(MAKE) --no-print-directory $(LP_HANDOFF) handoff-sdc-check-bad
+
+.PHONY: handoff-lp handoff-sdc-check-lp handoff-sdc-check-bad-lp
+
+# ----------------------------------------------------------------------------
+# Threshold estimate
+# ----------------------------------------------------------------------------
+# Release 1.1's signed-off power again with scan flops, buffers and every
+# cell swapped to RVT, on the same activity.
+lp-vt-estimate-1.1:
+	@mkdir -p $(LP_BREAKDOWN)
+	@for run in $(PARTITION) $(TOP)_eco; do \
+	  SIGNOFF_RUN=build/signoff/$$run $(GUI_RUN) lp/vt_estimate.tcl 2>&1 \
+	    | grep '^vt estimate' | tee $(LP_BREAKDOWN)/vt_$$run.txt; \
+	  [ $$(grep -c '^vt estimate' $(LP_BREAKDOWN)/vt_$$run.txt) -eq 4 ] || exit 1; \
+	done
+
+.PHONY: lp-vt-estimate-1.1
