@@ -33,7 +33,7 @@ VIEWS = "build/lp/partition_views"
 
 # Power of one partition on the power-virus workload, as the release's
 # whole partition run measured it (power_mw in func at the typical corner).
-PARTITION_MW = 22.00
+PARTITION_MW = 20.834
 
 # The title is replaced by replace_lines, which adds this note under it
 import grade_config  # noqa: E402
@@ -88,7 +88,7 @@ def top_config():
         "# The partition is hardened once and placed eight times. The levels check":
             "# The partition is hardened once and placed eight times. Its timing views\n"
             "# come from its own sign-off extraction, as the hand-off ships them. The levels check",
-        "macro_mw.cpr_subcarrier = 21.9": f"macro_mw.cpr_subcarrier = {PARTITION_MW:.2f}",
+        "macro_mw.cpr_subcarrier = 21.9": f"macro_mw.cpr_subcarrier = {PARTITION_MW}",
         f"# them into build/{level}/bumps.toml (11 x 3 bumps, 16 um pads, four points":
             f"# them into build/{level}_{RELEASE}/bumps.toml (11 x 3 bumps, 16 um pads, four points",
     }

@@ -27,6 +27,21 @@ cpr_subcarrier_1100,setup_slack_ns,0.029286
 cpr_subcarrier_1100,synth_cells,12936
 cpr_subcarrier_1100,timed_endpoints,16822
 cpr_subcarrier_1100,wire_length_um,57995.4
+cpr_subcarrier_lp,bench_cycles,6864
+cpr_subcarrier_lp,bench_symbols_per_cycle,32
+cpr_subcarrier_lp,cell_area_um2,2222.72
+cpr_subcarrier_lp,core_area_um2,4979.16
+cpr_subcarrier_lp,die_area_um2,5140.76
+cpr_subcarrier_lp,excepted_endpoints,0
+cpr_subcarrier_lp,exceptions,4
+cpr_subcarrier_lp,hold_slack_ns,0.009798
+cpr_subcarrier_lp,logic_power_mw,9.67343
+cpr_subcarrier_lp,period_ns,1
+cpr_subcarrier_lp,power_mw,20.8336
+cpr_subcarrier_lp,setup_slack_ns,0.030287
+cpr_subcarrier_lp,synth_cells,12671
+cpr_subcarrier_lp,timed_endpoints,16993
+cpr_subcarrier_lp,wire_length_um,57366.8
 slioch_cpr,bench_cycles,6698
 slioch_cpr,bench_symbols_per_cycle,32
 slioch_cpr,cell_area_um2,3302.5

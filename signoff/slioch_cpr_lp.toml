@@ -107,7 +107,7 @@ report = "$partition_run/report.json"
 # Each partition draws what its own whole run measured on the same workload
 # (power_mw in func at the typical corner), since its timing view states no
 # power and the top would count it at zero.
-macro_mw.cpr_subcarrier = 22.00
+macro_mw.cpr_subcarrier = 20.834
 sources.VDD = [
   ["M9", 28.458, 1.779],
   ["M9", 28.458, 4.815],

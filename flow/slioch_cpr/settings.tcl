@@ -176,7 +176,6 @@ if {$grade eq "_lp"} {
   set partition_hold_margin 20.0
   set recover_power         100
   set scan_flop             SDFHx1_ASAP7_75t_R
-  set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 }
 
 # ----------------------------------------------------------------------------
