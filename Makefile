@@ -29,7 +29,7 @@ GRADE ?=
 G      = $(if $(GRADE),_$(GRADE))
 export GRADE
 
-.PHONY: FORCE all synth function early ci signoff signoff-1.1 signoff-1100 handoff clean
+.PHONY: FORCE all synth function early ci signoff signoff-1.1 signoff-1100 signoff-lp handoff clean
 FORCE:
 
 all: synth $(PARTITION)-gpl
@@ -162,9 +162,16 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # the drop-in check against release 1.1 and its hand-off. signoff-1.1 and
 # signoff-1100 run either grade alone; the drop-in check needs release
 # 1.1's layouts, which signoff-1100 builds without signing them off.
+# Release 1.3 adds signoff-lp: the proofs of its delay lines, both levels
+# from synthesis, their whole sign-off, the own checks on its top, the
+# drop-in check with the clock arrivals and its bad input, its hand-off with
+# the constraint check, and its power breakdown. Its drop-in check reads
+# release 1.1's top sign-off report, which signoff-1.1 writes; run alone,
+# signoff-lp signs release 1.1's top off first where that report is missing.
 signoff:
 	$(MAKE) signoff-1.1
 	$(MAKE) signoff-1100
+	$(MAKE) signoff-lp
 
 signoff-1.1:
 	$(MAKE) $(PARTITION)-signoff
@@ -185,6 +192,18 @@ signoff-1100:
 	$(MAKE) handoff-1100
 	$(MAKE) handoff-sdc-check-1100
 
+signoff-lp:
+	$(MAKE) $(PARTITION)-views eco-final eco-views
+	[ -f build/signoff/$(TOP)_eco/report.json ] || $(MAKE) eco-signoff
+	$(MAKE) lp-proof
+	$(MAKE) lp-signoff
+	$(MAKE) lp-own-checks
+	$(MAKE) lp-dropin
+	$(MAKE) lp-dropin-bad
+	$(MAKE) handoff-lp
+	$(MAKE) handoff-sdc-check-lp
+	$(MAKE) lp-breakdown
+
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration
 # ----------------------------------------------------------------------------
@@ -197,6 +216,9 @@ signoff-1100:
 HANDOFF      = build/handoff
 HANDOFF_RUN ?=
 HANDOFF_COPY = gds lef lib netlist spef
+# Notes that a release ships beside its views, such as release 1.3's
+# clock-tree drop-in figures
+HANDOFF_NOTES ?=
 
 include handoff/handoff.mk
 include handoff/ir.mk
@@ -223,6 +245,7 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	    cp $(call handoff_signoff,$(level))/parasitics/$(corner).spef $(HANDOFF)/spef/$(level).$(corner).spef;))
 	@cp $(foreach corner,ss tt ff,$(HANDOFF_TOP_BUILD)/$(TOP)_$(corner).lib) $(HANDOFF_VIEW_FILES) $(HANDOFF)/lib/
 	@$(MAKE) --no-print-directory handoff-views handoff-sdc handoff-ir handoff-test
+	@$(if $(HANDOFF_NOTES),cp $(HANDOFF_NOTES) $(HANDOFF)/)
 	@python3 handoff/manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" \
 	  $(foreach level,$(LEVELS),--level $(level)=$(call handoff_signoff,$(level))/report.json \
 	    --source gds/$(level).gds=$(call handoff_build,$(level))/final.gds \

@@ -8,9 +8,9 @@ import os
 import re
 import sys
 
-SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_S?L$")
-INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_S?L$")
-BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_S?L$")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(S?L|R)$")
+INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(S?L|R)$")
+BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(S?L|R)$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 

@@ -12,7 +12,7 @@ LIMIT_PCT = 32.0
 PARTITION_COPIES = 8
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
-STANDARD_CELL = re.compile(r"_ASAP7_75t_S?L$")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(S?L|R)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 

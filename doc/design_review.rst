@@ -200,3 +200,36 @@ precision rounds the half period, and timing is signed off at 0.909 ns.
      - medium
      - The grade is a drop-in in outline, pins, layers and bumps only. Its insertion delay at each corner is handed off, and the chip balances its tree to it.
      - The grade's hand-off constraints check (``make handoff-sdc-check-1100``) and the insertion-delay table of the integration notes (section 10.2) with the figures of both grades. The grade's own tree came out 45.5 ps longer at SS and 26.1 ps at FF than release 1.1's, the other way from the case above, with the same consequence for a chip tree left unchanged.
+
+3. Findings of the power recovery
+=================================
+
+Findings P1 to P3 came from the change review of release 1.3, which takes
+power out of the 1.0 GHz grade. The table has the columns of section 1. The
+figures are those of the release's sign-off runs in run r19 against release
+1.1's in runs r14 and r17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top counts each partition at a fixed 21.9 mW (``macro_mw.cpr_subcarrier``), so release 1.1's 190.17 mW is 175.2 mW of partitions and 14.97 mW of the top's own cells. With that setting kept, a bound on the hierarchy alone leaves the top's own cells too little, and no partition fix shows in the top's power or IR.
+     - high
+     - The release's top counts each partition at the ``power_mw`` of the release's partition run, 20.834 mW, written by ``lp/lp_config.py`` and checked against the run's report by ``make lp-partition-power`` before the top's sign-off. The top's goals are 13.47 mW on its own cells and 180.7 mW on the hierarchy.
+     - The goals of both locked limits in the sign-off runs of run r19: partition 20.834 mW (at most 20.90), the top's own cells 11.727 mW (at most 13.47) and the hierarchy 178.40 mW (at most 180.7). The top's IR drop with the partitions at the new figure, against release 1.1's, is in the specification, section 13.3.
+   * - P2
+     - The top repairs hold with 20 ps in hand on every path, because the balance after routing moves the partitions' ``clk`` pins up to 25 ps later. A scan hop or a path from a partition's output into the estimator gets a buffer that sign-off does not need, and the repair stopped at its cap of 5,007 buffers.
+     - medium
+     - The release repairs hold with no margin but on paths into partition pins, which get the 20 ps as extra hold uncertainty on the partitions' ``clk`` pins in the repair's session (``partition_hold_margin`` in flow/slioch_cpr/settings.tcl; release 1.1 keeps ``hold_margin`` 20).
+     - The hold-buffer counts of ``make lp-breakdown-1.1`` and ``make lp-breakdown``: 5,033 at release 1.1's top (408 into partition pins, 1,469 at scan inputs, 788 at output ports, 2,368 at data pins) and 1,115 at the release's (389, 74, 62, 590). Hold is met at FF in every mode at sign-off, +9.8 ps in the partition and the top's figure in section 13.3 of the specification, and in flat timing across the hierarchy (``make lp-own-checks``).
+   * - P3
+     - The chip's tree is balanced to release 1.1's mean ``clk`` arrival (421.1 ps SS, 304.4 ps TT, 236.3 ps FF). A tree 30 ps shorter at SS and 20 ps at FF makes the equalizer's symbols arrive late against the 400 ps budget and takes hold margin from the FEC decoder, and the unchanged ID register tells the chip nothing.
+     - medium
+     - The drop-in check compares the three mean arrivals from the sign-off reports with release 1.1's, within 5 ps, beside outline, pins, places and bumps. The release's tree came out later, not shorter: the window's gated branches make the builder balance every branch later. Four trees were tried (run r19), and none met all three corners, so the release is not a drop-in for the clock tree. Its hand-off says so in ``dropin.rst`` and gives the figures, and the integration notes (section 11) give the chip's balance.
+     - ``make lp-dropin``: 436.8 ps, 317.1 ps and 247.2 ps, 15.7, 12.7 and 10.9 ps later than release 1.1's, each item FAIL. ``make lp-dropin-bad`` moves the SS arrival of a passing report by 6 ps and sees that item fail.

@@ -723,6 +723,15 @@ ns is shorter at 1.1 GHz. A subcarrier 38 ns late is within range at 1.0 GHz
 dispersion budget must be checked against the grade's range. A subcarrier of
 2.2 GBd at full rate needs the 1.1 GHz grade.
 
+The memory BIST takes the same 660 ``clk`` cycles in both grades (section
+6.3), which is 600 ns at 0.909 ns. The grade's test view
+(``build/handoff_1100/test/test_view.rst``) gives the wait at 1 GHz, because
+its netlist runs were made with ``clk`` at 1 ns. That wait, 660 ns or 33
+``tck`` cycles at 50 MHz in step 4, is longer than the grade needs and is
+safe to keep. A tester that shortens it must still wait at least 660 ``clk``
+periods of the grade, rounded up to whole ``tck`` cycles (30 at 50 MHz),
+and then 36 ``tck`` edges to Capture-DR as in section 6.3.
+
 10.2 Clock insertion delay
 --------------------------
 

@@ -834,3 +834,114 @@ grade's sign-off configurations, ``signoff/cpr_subcarrier_1100.toml`` and
 written from release 1.1's by ``grade/grade_config.py``. The top's
 configuration reads the partition's timing views from the partition's own
 sign-off extraction, the files that the hand-off ships.
+
+13. Release 1.3: power recovery at 1.0 GHz
+==========================================
+
+Release 1.3 takes power out of the 1.0 GHz grade and replaces release 1.1 in
+the same chip. The function, the register map, the ID register
+(0x4350_5202), the estimate loop of 9 cycles and the one-cycle unwrap are
+release 1.1's, and every target of sections 6 to 11 holds. The outline,
+pins, layers, partition and SRAM places and bumps are release 1.1's, and
+``make lp-dropin`` compares them. The mean ``clk`` arrival is not release
+1.1's (section 13.4).
+
+13.1 Goals
+----------
+
+Power is judged on the locked bench's workload run (random 16-QAM on every
+subcarrier at full rate), in the same window and at the typical corner as
+release 1.1. The SRAMs' power is set by their typical-only view, so each
+goal takes a tenth of the logic's share at its level.
+
+=========================================== ============= =========== ===================================
+Figure                                      Release 1.1   Goal        Derivation
+=========================================== ============= =========== ===================================
+partition ``power_mw``                      22.00 mW      20.90 mW    22.00 less a tenth of 10.84 mW of
+                                                                      logic (SRAMs 11.16 mW)
+top's own cells, ``power_mw`` less          14.97 mW      13.47 mW    a tenth of 14.97 mW
+``macro_power_mw``
+hierarchy, top's ``power_mw``               190.17 mW     180.7 mW    8 x 20.90 + 13.47 mW
+=========================================== ============= =========== ===================================
+
+The top counts each partition at the ``power_mw`` that the release's own
+partition run measured (design review P1), written into its configuration
+by ``lp/lp_config.py``. Release 1.1's top counted a fixed 21.9 mW.
+
+13.2 Fixes
+----------
+
+Release 1.1's sign-off power was taken apart by kind and unit before the
+release's first layout (run r18). The fixes below went in, in this order;
+the first three and the last are settings of ``GRADE=lp``, and the two rings
+are ``lp/rtl.patch`` on a copy of release 1.1's patched sources.
+
+1. RVT scan flops at both levels, and RVT cells in synthesis beside LVT and
+   SLVT, with ``repair_timing -recover_power`` after the partition's tree
+   and the top's setup repair.
+2. The top's 20 ps hold margin only on paths into partition pins (P2).
+3. The phase delay as a ring of 40 words. Five group gates open while the
+   write pointer is in their eight words, and each word has a gate on its
+   group's clock, so a cycle clocks one word of 6 bits, not 240 bits.
+4. The estimator's window as a ring of eight rows, each behind a clock gate
+   that opens at the pointer and during reset, read at the pointer.
+5. RVT clock buffers and leaf clusters of up to 100 sinks within 70 um in the
+   partition's tree, which cut it from 185 to 72 buffers.
+
+Each ring keeps its unit's cycle behaviour at its ports from reset. ``make
+lp-proof`` proves each equal to release 1.1's unit by bounded model checking
+over 50 cycles (phase delay, more than its 40) and 24 cycles (window, more
+than its 8), at narrowed data widths, and ``make lp-proof-bad`` sees four
+wrong copies fail. Induction did not close, so the proofs are bounded.
+
+13.3 Results
+------------
+
+The figures are the release's whole sign-off runs (run r19) against
+release 1.1's (run r17).
+
+================================ =========== =========== =========== ===========
+Kind, mW                         Partition   Partition   Top's own   Top's own
+                                 1.1         1.3         1.1         1.3
+================================ =========== =========== =========== ===========
+SRAMs                            11.165      11.160      \-          \-
+sequential                       5.078       4.471       6.371       4.161
+combinational                    3.594       3.363       0.974       1.000
+clock tree and gates             1.510       1.136       2.107       1.593
+repair buffers                   0.321       0.519       3.924       4.587
+hold buffers                     0.332       0.185       1.590       0.386
+total                            22.000      20.834      14.966      11.727
+================================ =========== =========== =========== ===========
+
+Leakage is in each kind (0.275 and 0.266 mW in the partition, nearly all the
+SRAMs'). By unit, the partition's angle array fell from 6.25 to 5.84 mW and
+its phase delay from 0.49 to 0.13 mW; the top's window fell from 4.26 to
+2.09 mW and its adder tree from 2.47 to 1.91 mW. The hierarchy draws
+178.40 mW (8 x 20.834 + 11.727) against 190.17 mW.
+
+================================ ======================== ========================
+Figure                           Release 1.1              Release 1.3
+================================ ======================== ========================
+hold buffers, partition          947                      602
+hold buffers, top (into          5,033 (408, 1,469, 788,  1,115 (389, 74, 62, 590)
+partitions, scan, outputs, data) 2,368)
+setup slack at SS, partition     +45.5 ps                 +30.3 ps
+hold slack at FF, partition      +9.2 ps                  +9.8 ps
+IR drop, partition VDD / VSS     0.538% / 0.378%          0.537% / 0.419%
+================================ ======================== ========================
+
+The top's slack, IR drop and SLVT share are in run r19 and the README.
+
+13.4 Clock insertion delay
+--------------------------
+
+The chip's tree is balanced to release 1.1's mean ``clk`` arrival at the
+top's registers, 421.1 ps (SS), 304.4 ps (TT) and 236.3 ps (FF), and release
+1.3 was to keep each within 5 ps (design review P3). Its window's eight
+gated branches of 180 flops each make the tree builder balance every other
+branch later, and the tree came out 15.7, 12.7 and 10.9 ps later. An SLVT
+tree came out 30.8, 16.1 and 7.3 ps early, and a delay at the root grows
+with the corner as an LVT tree does, so no tree tried met all three corners
+(run r19). The release is not a drop-in for the clock tree: its hand-off
+says so and gives the figures, and the chip's tree must be balanced to
+release 1.3's own (doc/integration.rst, section 11).

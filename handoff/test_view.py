@@ -16,10 +16,10 @@ PARTITION = "cpr_subcarrier"
 TOP = "slioch_cpr"
 LEVELS = (PARTITION, TOP)
 
-SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_S?L$")
-INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_S?L$")
-BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_S?L$")
-CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_S?L$")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(S?L|R)$")
+INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(S?L|R)$")
+BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(S?L|R)$")
+CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(S?L|R)$")
 
 
 class ViewError(Exception):

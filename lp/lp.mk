@@ -187,17 +187,29 @@ LP_DROPIN = DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
 lp-dropin:
 	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin
 
+# The bad inputs: a moved pin and a pin on another layer in copies of the
+# release's files, and clk's SS arrival moved by 6 ps. The release's own
+# arrivals already miss, so that copy starts from release 1.1's report,
+# which agrees with itself.
 lp-dropin-bad:
-	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin-bad
+	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT= grade-dropin-bad
+	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT=$(DROPIN_REF_REPORT) dropin-arrival-bad
 
 .PHONY: lp-dropin lp-dropin-bad
 
 # ----------------------------------------------------------------------------
 # Hand-off of the release
 # ----------------------------------------------------------------------------
-LP_HANDOFF = GRADE=lp HANDOFF_TOP_SOURCE=grade HANDOFF=build/handoff_lp
+# The release ships the drop-in check's report with a statement of whether
+# it is a drop-in for release 1.1's clock tree.
+LP_HANDOFF = GRADE=lp HANDOFF_TOP_SOURCE=grade HANDOFF=build/handoff_lp \
+  HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_NOTES=$(LP)/dropin.rst
 
-handoff-lp:
+$(LP)/dropin.rst: lp/dropin_note.py
+	@[ -f $(LP)/dropin.txt ] || { echo "lp: $(LP)/dropin.txt is missing (make lp-dropin)"; exit 1; }
+	@python3 lp/dropin_note.py --report $(LP)/dropin.txt --out $@
+
+handoff-lp: $(LP)/dropin.rst
 	@$(MAKE) --no-print-directory $(LP_HANDOFF) handoff
 
 handoff-sdc-check-lp:

@@ -87,3 +87,19 @@ slioch_cpr_eco,setup_slack_ns,0.068912
 slioch_cpr_eco,synth_cells,9988
 slioch_cpr_eco,timed_endpoints,27005
 slioch_cpr_eco,wire_length_um,271197
+slioch_cpr_lp,bench_cycles,6864
+slioch_cpr_lp,bench_symbols_per_cycle,32
+slioch_cpr_lp,cell_area_um2,3179.56
+slioch_cpr_lp,core_area_um2,58880.9
+slioch_cpr_lp,die_area_um2,59198.1
+slioch_cpr_lp,excepted_endpoints,5038
+slioch_cpr_lp,exceptions,17
+slioch_cpr_lp,hold_slack_ns,0.002563
+slioch_cpr_lp,max_delays_ns,31
+slioch_cpr_lp,own_power_mw,11.7275
+slioch_cpr_lp,period_ns,1
+slioch_cpr_lp,power_mw,178.399
+slioch_cpr_lp,setup_slack_ns,0.05129
+slioch_cpr_lp,synth_cells,9369
+slioch_cpr_lp,timed_endpoints,27038
+slioch_cpr_lp,wire_length_um,274776
