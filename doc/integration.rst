@@ -767,3 +767,55 @@ budget, and take 26.1 ps from the FEC decoder's hold margin at FF. The
 hand-off's Liberty views and self-contained constraints of each grade
 contain its own insertion delay, so a chip analysis with the grade's views
 checks the balance.
+
+11. Release 1.3
+===============
+
+Release 1.3 replaces release 1.1 in the same chip with less power. Its
+function, register map, ID register (0x4350_5202), port timing and test
+procedures are release 1.1's, and its outline, pins, layers, partition and
+SRAM places and bumps are release 1.1's exactly (``make lp-dropin``). The
+views are in ``build/handoff_lp`` with their own MANIFEST, written by ``make
+handoff-lp``; release 1.1's hand-off is unchanged. The figures are the
+release's sign-off runs (run r19) against release 1.1's (runs r14 and r17).
+
+11.1 What changes for integration
+---------------------------------
+
+=================================== ======================= =======================
+Figure                              Release 1.1             Release 1.3
+=================================== ======================= =======================
+power, power-virus workload         190.17 mW               178.40 mW
+one partition (of the above)        21.9 mW counted, 22.00  20.834 mW
+                                    mW measured
+top's own cells                     14.97 mW                11.727 mW
+worst IR drop, top VDD / VSS        1.106% / 1.000%         1.016% / 0.884%
+worst IR drop, partition VDD / VSS  0.538% / 0.378%         0.537% / 0.419%
+setup slack at SS, top              +68.9 ps                +51.3 ps
+hold slack at FF, top               +6.0 ps                 +2.6 ps
+mean ``clk`` arrival, SS            421.1 ps                436.8 ps
+mean ``clk`` arrival, TT            304.4 ps                317.1 ps
+mean ``clk`` arrival, FF            236.3 ps                247.2 ps
+=================================== ======================= =======================
+
+The power of the shift and BIST modes was not measured again for release
+1.3 (section 5.1 gives release 1.1's). The scan chains keep their ports and
+count, 4 in each partition and 38 at the top. Their order follows the new
+placement, and ``build/handoff_lp/test`` gives it. A chain now holds RVT scan
+flops, so shift timing at 50 MHz has more slack than it needs. The March C-
+procedure of section 6.3 is unchanged and passes on the release's final
+netlists (``make lp-own-checks``).
+
+11.2 Clock insertion delay
+--------------------------
+
+Release 1.3 is not a drop-in for release 1.1's clock tree. The mean
+``clk`` arrival at the top's registers is 15.7 ps later at SS, 12.7 ps at TT
+and 10.9 ps at FF, beyond the 5 ps that the drop-in allows, and
+``build/handoff_lp/dropin.rst`` says so with the check's items. The chip's
+tree must be balanced to release 1.3's figures above. A tree left at release
+1.1's would bring ``rx_data`` 15.7 ps late against the block's registers at
+SS and take 10.9 ps from the FEC decoder's hold margin at FF. The
+hand-off's Liberty views and self-contained constraints contain the
+release's own insertion delay, so a chip analysis with them checks the
+balance.

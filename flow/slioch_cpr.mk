@@ -88,6 +88,7 @@ $(TL_BUILD)/final.png: $(TL_BUILD)/final.def $(TL_FLOW)/picture.tcl
 # Placed cells of the whole hierarchy, shaded by unit
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS  = $(ASAP7_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(if $(filter lp,$(GRADE)),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef) \
   $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(word 1,$(TL_VIEWS))
 
 $(TL_BUILD)/layout.png: $(TL_BUILD)/final.def build/cpr_subcarrier$(G)/final.def $(word 1,$(TL_VIEWS)) flow/common/layout_picture.py

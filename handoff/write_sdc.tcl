@@ -105,8 +105,12 @@ foreach handoff_gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
   }
   set_case_analysis 0 $handoff_held
   lappend handoff_gate_pins [get_full_name $handoff_held]
+  lappend handoff_gate_outputs [get_pins -of_objects $handoff_gate -filter "direction == output"]
+}
 
-  set handoff_output [get_pins -of_objects $handoff_gate -filter "direction == output"]
+# Gates may sit behind other gates (release 1.3's phase delay), so every
+# output is checked once all of them are open.
+foreach handoff_output [concat {*}[expr {[info exists handoff_gate_outputs] ? $handoff_gate_outputs : {}}]] {
   sta::redirect_string_begin
   report_arrival -digits 6 $handoff_output
   set handoff_report [sta::redirect_string_end]

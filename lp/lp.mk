@@ -205,7 +205,7 @@ lp-dropin-bad:
 LP_HANDOFF = GRADE=lp HANDOFF_TOP_SOURCE=grade HANDOFF=build/handoff_lp \
   HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_NOTES=$(LP)/dropin.rst
 
-$(LP)/dropin.rst: lp/dropin_note.py
+$(LP)/dropin.rst: lp/dropin_note.py $(wildcard $(LP)/dropin.txt)
 	@[ -f $(LP)/dropin.txt ] || { echo "lp: $(LP)/dropin.txt is missing (make lp-dropin)"; exit 1; }
 	@python3 lp/dropin_note.py --report $(LP)/dropin.txt --out $@
 

@@ -51,6 +51,10 @@ r17_release                 9e64feb  slioch_cpr        sign-off   +68.9  0.0    
 r17_release                 9e64feb  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
 r17_release                 9e64feb  cpr_subc._1100    sign-off   +29.3  0.0    +7.8    0     2,247
 r17_release                 9e64feb  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
+r19_lp_layouts, lp0         7c86756  cpr_subc._lp      route      +21.4  0.0    \-      \-    \-
+r19_lp_layouts, E5          7afc5c3  cpr_subc._lp      route      +24.3  0.0    \-      \-    \-
+r19_lp_layouts              7afc5c3  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
+r19_lp_layouts              7afc5c3  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
@@ -68,6 +72,9 @@ grade's period of 0.909 ns, before any layout of the grade, the second flat
 across the hierarchy. The first r16 top row is the flow's report of the
 grade's first top, which the drop-in check rejected; the r16 sign-off rows
 ran on the working tree that commits f502fc2 and 7568792 recorded.
+The r19 rows ran in the working folder: lp0 on the tree that commit 7c86756
+then recorded, with the top's placement buffering off (later reverted), E5
+and both sign-offs on the tree that commit 7afc5c3 recorded.
 Area is the cell area without taps, fill and macros. DRC counts the router's
 violations and the DRC deck's findings in the rules it judges. Global-route
 overflow was 0 at the end of every routed run.
@@ -112,3 +119,8 @@ the top in r03 (target 0.10).
   and the own checks.
 * r17_release.rst: release 1.2, both grades rebuilt and signed off with the
   release bars from a clean clone in an empty environment.
+* r18_power_breakdown.rst: release 1.1's power by kind, unit and hold-buffer
+  endpoint, the threshold estimate and the plan of fixes for release 1.3.
+* r19_lp_layouts.rst: release 1.3's trial layouts judged by the sign-off's
+  power step, the clock trees tried for the insertion delay, and the first
+  whole sign-offs of both levels.

@@ -22,6 +22,13 @@ holds the estimator (red), the register port (cyan) and the BIST and TAP
 (white). Cells without a unit in their names (logic and buffers) are grey. The
 partitions east of the center are mirrored.
 
+Release 1.3 takes power out of the 1.0 GHz grade for the same chip: 178.40 mW
+on the power-virus workload against release 1.1's 190.17 mW, with partitions
+of 20.834 mW and the top's own cells at 11.727 mW. Both of its levels give
+SIGNOFF PASS in the working folder (run r19); its clean-checkout release run
+has not been made, and its clock tree is not a drop-in for release 1.1's
+(section "Release 1.3").
+
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1: the same function,
 implemented again from synthesis with `clk` at 0.909 ns, as a drop-in for the
 same chip in outline, pins, layers and bumps. One `make signoff RELEASE=1
@@ -40,30 +47,73 @@ an estimate. The size estimate of 223,000 instances is not reached.
 
 The figures of the 1.0 GHz grade are release 1.1's from runs r14 and r17,
 and those of the 1.1 GHz grade from runs r16 and r17, which gave the same
-layouts and figures, unless the row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C)
+layouts and figures, unless the row names another run. Release 1.3's are
+from its sign-off runs in the working folder (run r19, commit 7afc5c3). Timing is at the slow corner (SS, 0.63 V, 100 C)
 and hold also at the fast corner, with 5% derate, 30 ps setup and 10 ps hold
 uncertainty, on extracted parasitics, worst over the modes func, shift and
 mbist.
 
-| Target | Specification | 1.0 GHz grade (release 1.1) | 1.1 GHz grade (release 1.2) | State |
-|---|---|---|---|---|
-| Core clock | 1.0 GHz, 1.1 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | setup +29.3 ps (partition), +70.2 ps (top), +29.3 ps flat | met |
-| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top), +6.0 ps flat at FF | +7.8 ps (partition), +4.4 ps (top), +4.4 ps flat at FF | met |
-| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | the same | met |
-| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | one mode file each with the grade's period | met |
-| Skew across the hierarchy | 100 ps | 39.5 ps at SS, 23.4 ps at FF | 31.4 ps at SS, 20.0 ps at FF, over 3,440 port registers | met |
-| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | the same absolute budgets; the partition's inside shares 91 ps shorter | met |
-| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | 7.7% of the hierarchy (8.9% partition, 1.5% top) | met |
-| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um, partitions 52.164 x 98.550 um, channels 9.85 to 9.90 um | release 1.1's exactly (drop-in check) | met |
-| Pins | symbols north and south over their partition, register port and test west | floorplan check passes | every pin at release 1.1's place and layer (drop-in check) | met |
-| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | the same | met |
-| Static IR drop | 3% at 1.25 x power-virus power; 1.0 GHz: 0.6% partition, 1.8% top; 1.1 GHz: 0.7%, 1.7% | 0.538% and 1.106% VDD, 1.000% VSS; 2.06% at 1.25 x | 0.590% and 1.177% VDD, 1.130% VSS; 2.21% at 1.25 x | met (estimate) |
-| Power, power-virus workload | | 190.17 mW | 209.85 mW | |
-| Throughput | 32 symbols per cycle | 32.000 (32.0 Gsymbol/s) | 32.000 (35.2 Gsymbol/s) | met |
-| Estimate loop | at most 11 cycles | 9 | 9 | met |
-| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps, monitor +215.7 ps at SS | unwrap in one cycle, no RTL change (setup met on every path) | met |
-| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro | passes on the grade's netlists; a planted fault is flagged | met |
-| Size | about 223,000 placed instances | corrected to 143,018 placed cells at N_ANGLES = 20, derived per unit in the specification, section 9.2 | 140,827 placed cells (8 x 14,593 + 24,083) | estimate not reached, planned size corrected |
+| Target | Specification | 1.0 GHz grade (release 1.1) | 1.1 GHz grade (release 1.2) | Release 1.3 (run r19) | State |
+|---|---|---|---|---|---|
+| Core clock | 1.0 GHz, 1.1 GHz | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | setup +29.3 ps (partition), +70.2 ps (top), +29.3 ps flat | setup +30.3 ps (partition), +51.3 ps (top) | met |
+| Hold | SS and FF | +9.2 ps (partition), +6.0 ps (top), +6.0 ps flat at FF | +7.8 ps (partition), +4.4 ps (top), +4.4 ps flat at FF | +9.8 ps (partition), +2.6 ps (top) at FF | met |
+| Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | the same | the same | met |
+| Modes | func, shift at 50 MHz, mbist | one constraint set each, all timed at SS, TT, FF | one mode file each with the grade's period | one mode file each (`constraints/LEVEL_lp.MODE.sdc`) | met |
+| Skew across the hierarchy | 100 ps | 39.5 ps at SS, 23.4 ps at FF | 31.4 ps at SS, 20.0 ps at FF, over 3,440 port registers | see run r19 | met |
+| Port delays | 400 ps in, 450 ps out, 5 ns register port | in the top's constraints and the hand-off SDC | the same absolute budgets; the partition's inside shares 91 ps shorter | the same | met |
+| SLVT share | at most 32% | 2.6% of the hierarchy (2.8% partition, 1.7% top) | 7.7% of the hierarchy (8.9% partition, 1.5% top) | 6.4% of the hierarchy (6.7% partition, 4.7% top) | met |
+| Outline | 5:1, 52%, channels at most 10 um, fixed at RTL freeze | 544.05 x 108.81 um, partitions 52.164 x 98.550 um, channels 9.85 to 9.90 um | release 1.1's exactly (drop-in check) | release 1.1's exactly (drop-in check) | met |
+| Pins | symbols north and south over their partition, register port and test west | floorplan check passes | every pin at release 1.1's place and layer (drop-in check) | every pin at release 1.1's place and layer (drop-in check) | met |
+| Layers | partitions M1 to M5, top to M7, M8 and M9 power | routing check passes at both levels | the same | the same | met |
+| Static IR drop | 3% at 1.25 x power-virus power; 1.0 GHz: 0.6% partition, 1.8% top; 1.1 GHz: 0.7%, 1.7% | 0.538% and 1.106% VDD, 1.000% VSS; 2.06% at 1.25 x | 0.590% and 1.177% VDD, 1.130% VSS; 2.21% at 1.25 x | 0.537% / 0.419% partition, 1.016% / 0.884% top (VDD / VSS) | met (estimate) |
+| Power, power-virus workload | release 1.3 at most 20.90 mW a partition, 13.47 mW top's own, 180.7 mW in all | 190.17 mW (22.00 mW partition run, 14.97 mW top's own) | 209.85 mW | 178.40 mW (8 x 20.834 + 11.727) | met (estimate) |
+| Clock insertion for the chip's tree | release 1.3: mean `clk` arrival within 5 ps of release 1.1's | 421.1 / 304.4 / 236.3 ps (SS / TT / FF) | 466.6 / 337.9 / 262.4 ps, handed off | 436.8 / 317.1 / 247.2 ps, handed off | missed in release 1.3 (listed) |
+| Throughput | 32 symbols per cycle | 32.000 (32.0 Gsymbol/s) | 32.000 (35.2 Gsymbol/s) | 32.000 | met |
+| Estimate loop | at most 11 cycles | 9 | 9 | 9 | met |
+| Unwrap monitor | unwrap in one cycle, monitor off its path | unwrap path +330.8 ps, monitor +215.7 ps at SS | unwrap in one cycle, no RTL change (setup met on every path) | no change to the unwrap (RTL of release 1.1 but for the two delay lines) | met |
+| March C- BIST of all 16 macros from the TAP | passes on the final netlist | passes; a planted fault is flagged on its macro | passes on the grade's netlists; a planted fault is flagged | passes on the final netlists; a planted fault is flagged | met |
+| Size | about 223,000 placed instances | corrected to 143,018 placed cells at N_ANGLES = 20, derived per unit in the specification, section 9.2 | 140,827 placed cells (8 x 14,593 + 24,083) | 134,915 placed cells (8 x 14,378 + 19,891) | estimate not reached, planned size corrected |
+
+## Release 1.3
+
+Release 1.3 is release 1.1's function with less power, for the same chip.
+Release 1.1's sign-off power was first taken apart by kind, unit and
+hold-buffer endpoint (`make lp-breakdown-1.1`, run r18). The fixes are
+settings of `GRADE=lp` and one RTL patch, `lp/rtl.patch`, on a copy of
+release 1.1's patched sources: RVT scan flops and RVT cells where synthesis
+and the power recovery after the tree find slack; the top's 20 ps hold
+margin only on paths into partition pins; the partition's phase delay and
+the top's estimate window as rings behind clock gates in place of shift
+registers; and a partition clock tree of 72 buffers in place of 185. `make
+lp-proof` proves each ring equal to release 1.1's unit from reset over more
+cycles than its depth (bounded, at narrowed widths), and `make
+lp-proof-bad` sees four wrong copies fail. The testbench is locked and
+passes unchanged.
+
+| Figure | Release 1.1 | Release 1.3 | Goal |
+|---|---|---|---|
+| partition power | 22.00 mW | 20.834 mW | at most 20.90 mW |
+| top's own cells | 14.97 mW | 11.727 mW | at most 13.47 mW |
+| hierarchy | 190.17 mW | 178.40 mW | at most 180.7 mW |
+| hold buffers, partition / top | 947 / 5,033 | 602 / 1,115 | |
+| top's clock arrival, SS / TT / FF | 421.1 / 304.4 / 236.3 ps | 436.8 / 317.1 / 247.2 ps | within 5 ps, missed |
+
+The power, IR and clock figures rest on the SRAM's typical-only view and are
+estimates. Releases 1.1 and 1.2 rebuild to their released final DEF digests
+with the release's changes to the scripts (working folder, checked after
+commit 7c86756). The release's tree is later than release 1.1's, because
+the window's gated branches make the builder balance the whole tree later;
+four trees were tried (run r19), none met all three corners, and the
+hand-off (`build/handoff_lp/dropin.rst`) and doc/integration.rst section 11
+say that the release is not a drop-in for the clock tree and give its
+figures. runs/r18_power_breakdown.rst records the breakdown and plan, and
+runs/r19_lp_layouts.rst the trials and sign-offs.
+
+![Routed top of release 1.3: placed cells by unit, with the sixteen SRAMs in blue](doc/images/slioch_cpr_lp_layout.png)
+
+The picture is drawn by flow/common/layout_picture.py from release 1.3's
+routed DEFs of run r19 (`make slioch_cpr_lp-picture`). The phase delay
+(purple) is smaller than in release 1.1's partitions.
 
 ## Release 1.2
 
@@ -201,7 +251,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of release 1.1 in build/handoff (doc/integration.rst) |
 | `make handoff-release` | the same for release 1.0, in build/handoff_1.0 |
 | `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps, and its timed endpoints against the sign-off's |
-| `make signoff` | `make signoff-1.1` then `make signoff-1100`; `RELEASE=1` adds the release bars |
+| `make signoff` | `make signoff-1.1`, `make signoff-1100` and `make signoff-lp`; `RELEASE=1` adds the release bars |
 | `make signoff-1.1` | both levels of release 1.0 to GDS and views, the change order, the whole sign-off of the partition and of both tops, the own checks on both tops, the before-and-after report, the hand-off and its constraint check |
 | `make signoff-1100` | both levels of the 1.1 GHz grade from synthesis, their whole sign-off, the own checks on the grade's top, the drop-in check and the grade's hand-off with its constraint check |
 | `make cpr_subcarrier_1100-TARGET`, `make slioch_cpr_1100-TARGET` | any target of a level (synth, gpl, place, final, views, check, timing, early, bench, function, signoff) in the 1.1 GHz grade |
@@ -209,6 +259,14 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make grade-dropin`, `make grade-dropin-bad` | the grade's outline, pins, partition and SRAM places and bumps against release 1.1's (`-bad`: fails on a moved pin) |
 | `make grade-config`, `make grade-config-check` | writes the grade's sign-off configurations and partition design file, or checks that they are up to date |
 | `make handoff-1100`, `make handoff-sdc-check-1100` | the grade's hand-off in build/handoff_1100, and its constraint check |
+| `make signoff-lp` | release 1.3: the delay-line proofs, both levels from synthesis, their whole sign-off, the own checks, the drop-in check with the clock arrivals and its bad inputs, the hand-off with its constraint check, and the power breakdown |
+| `make cpr_subcarrier_lp-TARGET`, `make slioch_cpr_lp-TARGET` | any target of a level in release 1.3 |
+| `make lp-signoff`, `make lp-own-checks` | release 1.3's partition sign-off, its views from that run and the top's sign-off; the own checks on its top |
+| `make lp-proof`, `make lp-proof-bad` | the delay-line rings against release 1.1's units (`-bad`: four wrong copies fail) |
+| `make lp-dropin`, `make lp-dropin-bad` | release 1.3 against release 1.1 in outline, pins, places, bumps and mean clock arrival (`-bad`: a moved pin, a pin on another layer and an arrival 6 ps later fail) |
+| `make lp-breakdown-1.1`, `make lp-breakdown`, `make lp-vt-estimate-1.1` | power by kind, unit and hold-buffer endpoint of release 1.1's or release 1.3's sign-off runs, and release 1.1's power with cells swapped to RVT |
+| `make lp-config`, `make lp-config-check` | writes release 1.3's sign-off configurations, or checks that they are up to date |
+| `make handoff-lp`, `make handoff-sdc-check-lp` | release 1.3's hand-off in build/handoff_lp with the drop-in note, and its constraint check |
 | `make check-mutant-proof` | proofs for the surviving mutants (also in CI) |
 | `make mode-power` | power of the shift and BIST modes from the netlist benches |
 | `make size-report` | synthesized cells by unit and what the layout adds, as in the specification's section 9.2 |
@@ -251,6 +309,7 @@ the content of its inputs changes.
 | handoff/ | writers of the hand-off constraints, IR results, test views and manifest |
 | eco/ | release 1.1: the patches to RTL, testbench and model, the frozen table and goals, the ECO's make targets and checks (its layout scripts are in flow/eco/) |
 | grade/ | release 1.2: the 1.1 GHz grade's make targets, the bench patch, the configuration writer, the estimate, pin table and drop-in scripts |
+| lp/ | release 1.3: its make targets, the RTL patch and its proofs, the configuration writer, the power breakdown, threshold estimate and drop-in note |
 | runs/ | table and records of the runs |
 | tools/ | the tool layer |
 
