@@ -359,9 +359,31 @@ the content of its inputs changes.
   unchanged RTL (27 of 30 at the top, the same survivors); the locked bench
   at 0.909 ns was run only for the monitor test, whose check the grade patch
   replaces.
-* CI's time at four threads a lane was not measured for this release (see
-  above).
-* `grade-own-checks-bad` was not run on the grade's top, and the grade's test
-  view gives the BIST wait at 1 GHz, which is longer than the grade needs.
+* Release 1.3 is not a drop-in for release 1.1's clock tree: its mean `clk`
+  arrival is 15.7, 12.7 and 10.9 ps later at SS, TT and FF against the 5 ps
+  allowed (run r19, four trees tried). Its hand-off says so and gives the
+  figures.
+* Release 1.3 was signed off in the working folder only (run r19). The
+  clean-checkout `make signoff RELEASE=1` of all three releases, or the two
+  runs of one commit that the issue allows past five hours, has not been
+  made, so the release bars were not applied to release 1.3. Releases 1.1
+  and 1.2 rebuilt to their released final DEF digests with the release's
+  script changes in the working folder, but were not signed off again.
+* The proofs of release 1.3's delay lines are bounded (50 and 24 cycles) and
+  run at narrowed data widths (2 phase bits, 2 angles); induction did not
+  close. A mid-run reset shorter than eight cycles gives the window other
+  values than release 1.1's, which the specification's 100-cycle minimum
+  reset excludes, and the phase delay returns other words from before a
+  reset for 40 - tap cycles after it, which no valid word reads.
+* Release 1.3's mutant checks (run r19, without the release bars) caught 30
+  of 30 at the partition and 18 of 20 control mutants; the two survivors
+  (101 and 108) hold the angle array's clock gate enable at 1, in RTL that
+  release 1.3 does not change, which keeps the gated clock running and
+  changes no output. The top caught 27 of 30 with release 1.1's three
+  survivors, which `make check-mutant-proof` proves. No mutant survived in
+  the two changed units. The power of the shift and BIST modes was not
+  measured again.
+* The grade's test view gives the BIST wait at 1 GHz; doc/integration.rst
+  section 10.1 states which figure applies at 0.909 ns.
 
 doc/integration.rst section 8 lists the same items for chip integration.
