@@ -497,6 +497,12 @@ treat the figures that they affect as such.
   added, and the grade's partition passes the mutant check with 27 of 30
   (run r16).
 
+* Release 1.3 is not a drop-in for release 1.1's clock tree (section
+  11.2), and it was signed off in the working folder only (run r19); its
+  clean-checkout release run has not been made.
+* The proofs of release 1.3's two delay lines are bounded and run at
+  narrowed data widths. Its shift and BIST power were not measured again.
+
 9. Changes in release 1.1
 =========================
 

@@ -93,3 +93,70 @@ At the tree stage release 1.1 read 427.9 ps (SS) and 241.8 ps (FF), 6.8 and
 by 7 ps, so no delay added at the root can bring all three corners within
 5 ps, since such a delay grows with the corner as the LVT tree does. The
 release keeps the LVT tree and lists the miss.
+
+The top's whole sign-off (``signoff run signoff/slioch_cpr_lp.toml -j 12
+--record``) on the LVT tree gave SIGNOFF PASS with 29 checks passed, the
+partitions counted at their run's 20.834 mW.
+
+.. code-block:: text
+
+   figures: power_mw=178.4 setup_slack_ns=0.05129 hold_slack_ns=0.002563 own_power_mw=11.727
+   ir: drop/VDD 1.0156 % (at most 1.8), drop/VSS 0.88429 % (at most 1.8)
+   SIGNOFF PASS slioch_cpr_lp: 29 passed
+
+3. Own checks, drop-in and hand-off
+===================================
+
+``make lp-own-checks`` passed every check on the release's top: scan shift
+through all 4 and 38 chains, four-state, BIST on the final netlists with a
+planted fault flagged on its macro, SLVT 6.7% (partition), 4.7% (top) and
+6.4% (hierarchy of 134,915 cells), the estimate loop of 9 cycles, flat
+timing in every mode at SS and FF, and skew across the hierarchy.
+
+.. code-block:: text
+
+   PASS: flat timing func SS: setup WNS 30.3 ps (TNS 0.0), hold WNS 32.7 ps (TNS 0.0)
+   PASS: flat timing func FF: setup WNS 405.5 ps (TNS 0.0), hold WNS 2.6 ps (TNS 0.0)
+   PASS: flat timing shift FF: setup WNS 4695.2 ps (TNS 0.0), hold WNS 7.3 ps (TNS 0.0)
+   PASS: hierarchy skew func SS: 37.5 ps over 3440 port registers (limit 100.0)
+   PASS: hierarchy skew func FF: 28.6 ps over 3440 port registers (limit 100.0)
+
+The scan and SLVT checks and the hand-off's test view first failed on the
+release's RVT cells, whose names their patterns did not take; they now take
+the RVT flavor. ``make lp-dropin`` passed the ten outline, pin, place and
+bump items and failed the three clock arrivals, as section 2 gives.
+``make lp-dropin-bad`` failed, as it must, on a top pin moved by one track,
+on a partition pin moved to another layer, and on release 1.1's own report
+with the SS arrival moved by 6 ps (the release's own arrivals already
+miss). The hand-off's constraint writer first stopped on the phase delay's
+word gates, which sit behind its group gates and pass no rising edge in the
+shift mode until the group gate is opened too. It now opens every gate
+before it checks their outputs.
+
+4. Findings of release 1.2
+==========================
+
+``make grade-own-checks-bad`` ran on the 1.1 GHz grade's top: every bad
+input failed its check, as it must.
+
+.. code-block:: text
+
+   check-scan fails on a broken chain, as it must
+   check-xprop fails on an unknown rx_valid, as it must
+   check-mbist-netlist fails on a fault flag that differs from the planted fault, as it must
+   check-slvt fails on a partition at 40% SLVT, as it must
+   check-loop fails on three more registers in the loop, as it must
+   both checks fail on their bad inputs, as they must
+
+The grade's test view gives the BIST wait at 1 GHz; the integration notes
+(section 10.1) now say which figure applies at 0.909 ns.
+
+5. Not done
+===========
+
+The clean-checkout release run of all three releases has not been made, so
+the release bars were not applied to release 1.3. Releases 1.1 and 1.2 were
+rebuilt in the working folder with the release's script changes to the
+same final DEF digests (848d38925174b3ff, 6f1d7c41ebfcb8ad, 68948bfff784be7f,
+4b9d4b3ff0f15c70, bcfcadc0f5cf38c6) but not signed off again. The shift and
+BIST power of release 1.3 was not measured.
