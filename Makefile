@@ -166,8 +166,9 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # from synthesis, their whole sign-off, the own checks on its top, the
 # drop-in check with the clock arrivals and its bad input, its hand-off with
 # the constraint check, and its power breakdown. Its drop-in check reads
-# release 1.1's top sign-off report, which signoff-1.1 writes; run alone,
-# signoff-lp signs release 1.1's top off first where that report is missing.
+# release 1.1's layouts, which signoff-lp builds, and release 1.1's clock
+# arrivals from lp/reference_arrivals.json, which it compares with release
+# 1.1's top sign-off report where signoff-1.1 has written one.
 # The drop-in check fails on the clock arrivals, an open item, and the run
 # goes on; the hand-off's note of it stops the run if any other item fails.
 signoff:
@@ -196,7 +197,7 @@ signoff-1100:
 
 signoff-lp:
 	$(MAKE) $(PARTITION)-views eco-final eco-views
-	[ -f build/signoff/$(TOP)_eco/report.json ] || $(MAKE) eco-signoff
+	$(MAKE) lp-reference-check
 	$(MAKE) lp-proof
 	$(MAKE) lp-signoff
 	$(MAKE) lp-own-checks

@@ -27,7 +27,7 @@ set sdc_file   [env_or HANDOFF_SDC_DIR build/handoff/sdc]/$design.$mode.$corner.
 set netlist    [env_or NETLIST build/$design$grade/final.v]
 set parasitics [env_or SPEF $run/parasitics/$corner_tag.spef]
 set layout     [env_or LAYOUT build/$design$grade/final.def]
-set views      [expr {$grade ne "" ? "build/grade$grade/partition_views" : "build/cpr_subcarrier"}]
+set views      [env_or HANDOFF_PARTITION_VIEWS [expr {$grade ne "" ? "build/grade$grade/partition_views" : "build/cpr_subcarrier"}]]
 set tolerance  1.0
 
 foreach file [list $sdc_file $netlist $parasitics $run/report.json $layout] {

@@ -95,6 +95,7 @@ $(HANDOFF_SDC_DIR)/$(1).$(2).$(3).sdc: handoff/write_sdc.tcl flow/common/platfor
 	@mkdir -p $(HANDOFF_LOGS)
 	@LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 	  LAYOUT=$(call handoff_build,$(1))/final.def SIGNOFF_RUN=$(call handoff_signoff,$(1)) \
+	  HANDOFF_PARTITION_VIEWS=$(HANDOFF_SIGNED_VIEWS) \
 	  $(HANDOFF_OPENROAD) handoff/write_sdc.tcl > $(HANDOFF_LOGS)/write_$(1).$(2).$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/write_$(1).$(2).$(3).log; exit 1; }
 	@grep -h '^handoff sdc:' $(HANDOFF_LOGS)/write_$(1).$(2).$(3).log
@@ -129,6 +130,7 @@ handoff-sdc-check: $(HANDOFF_SDC_FILES) handoff/check_sdc.tcl
 	  else build=build/$(handoff_check_level); run=build/signoff/$(handoff_check_level); fi; \
 	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 	    LAYOUT=$$build/final.def NETLIST=$$build/final.v SIGNOFF_RUN=$$run \
+	    HANDOFF_PARTITION_VIEWS=$(HANDOFF_SIGNED_VIEWS) \
 	    $(HANDOFF_STA) handoff/check_sdc.tcl > $$log 2>&1 || failed=1; \
 	  grep -h '^\(PASS\|FAIL\)' $$log || { tail -5 $$log; failed=1; }; \
 	done; done; done; \

@@ -55,6 +55,9 @@ set handoff_views build/cpr_subcarrier
 if {$handoff_grade ne ""} {
   set handoff_views build/grade$handoff_grade/partition_views
 }
+if {[info exists ::env(HANDOFF_PARTITION_VIEWS)] && $::env(HANDOFF_PARTITION_VIEWS) ne ""} {
+  set handoff_views $::env(HANDOFF_PARTITION_VIEWS)
+}
 read_timing_views
 read_physical_views
 if {$handoff_design eq "slioch_cpr"} {
@@ -83,7 +86,9 @@ set_propagated_clock [all_clocks]
 # behind it go untimed. The held input is therefore set to 0 in the file
 # while the other stays free. No condition then holds, and the gate passes
 # both edges with the same delays.
-set handoff_gate_pins {}
+set handoff_gate_pins    {}
+set handoff_gate_outputs {}
+set handoff_held_pins    {}
 foreach handoff_gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
   set handoff_held {}
   set handoff_free 0
@@ -103,14 +108,18 @@ foreach handoff_gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
   if {[llength $handoff_held] != 1 || $handoff_free != 1} {
     error "clock gate [get_full_name $handoff_gate] is held open with no free enable"
   }
-  set_case_analysis 0 $handoff_held
+  lappend handoff_held_pins $handoff_held
   lappend handoff_gate_pins [get_full_name $handoff_held]
   lappend handoff_gate_outputs [get_pins -of_objects $handoff_gate -filter "direction == output"]
 }
 
-# Gates may sit behind other gates (release 1.3's phase delay), so every
-# output is checked once all of them are open.
-foreach handoff_output [concat {*}[expr {[info exists handoff_gate_outputs] ? $handoff_gate_outputs : {}}]] {
+# The held inputs are read before any is set, and every output is checked
+# once all the gates are open, because gates may sit behind other gates
+# (release 1.3's phase delay).
+foreach handoff_held $handoff_held_pins {
+  set_case_analysis 0 $handoff_held
+}
+foreach handoff_output $handoff_gate_outputs {
   sta::redirect_string_begin
   report_arrival -digits 6 $handoff_output
   set handoff_report [sta::redirect_string_end]

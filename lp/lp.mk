@@ -175,8 +175,11 @@ lp-own-checks-bad:
 # Drop-in check against release 1.1
 # ----------------------------------------------------------------------------
 # Outline, pins, places and bumps as for the 1.1 GHz grade, and the mean clk
-# arrival at the port registers at each corner from the sign-off reports.
-LP_DROPIN = DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
+# arrival at the top's registers at each corner from the sign-off report,
+# against release 1.1's in lp/reference_arrivals.json (written from its top
+# sign-off report, which lp-reference-check compares where it is present).
+LP_DROPIN = DROPIN_REF_REPORT=lp/reference_arrivals.json \
+  DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
   DROPIN_NEW_PARTITION_DEF=build/$(PARTITION)_lp/final.def \
   DROPIN_NEW_TOP_DEF=build/$(TOP)_lp/final.def \
   DROPIN_NEW_BUMPS=build/$(TOP)_lp/bumps.toml \
@@ -184,18 +187,23 @@ LP_DROPIN = DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
   DROPIN_REPORT=$(LP)/dropin.txt \
   DROPIN_BAD=$(LP)/dropin_bad
 
+lp-reference-check:
+	@if [ -f build/signoff/$(TOP)_eco/report.json ]; then \
+	  python3 lp/reference_arrivals.py --check build/signoff/$(TOP)_eco/report.json; \
+	else echo "lp: no sign-off report of release 1.1's top to compare lp/reference_arrivals.json with"; fi
+
 lp-dropin:
 	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin
 
 # The bad inputs: a moved pin and a pin on another layer in copies of the
 # release's files, and clk's SS arrival moved by 6 ps. The release's own
-# arrivals already miss, so that copy starts from release 1.1's report,
-# which agrees with itself.
+# arrivals already miss, so that copy starts from release 1.1's figures,
+# which agree with themselves.
 lp-dropin-bad:
 	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT= grade-dropin-bad
 	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT=$(DROPIN_REF_REPORT) dropin-arrival-bad
 
-.PHONY: lp-dropin lp-dropin-bad
+.PHONY: lp-dropin lp-dropin-bad lp-reference-check
 
 # ----------------------------------------------------------------------------
 # Hand-off of the release

@@ -104,6 +104,11 @@ partitions counted at their run's 20.834 mW.
    ir: drop/VDD 1.0156 % (at most 1.8), drop/VSS 0.88429 % (at most 1.8)
    SIGNOFF PASS slioch_cpr_lp: 29 passed
 
+The top keeps release 1.1's 17 timing exceptions, and the sign-off counts
+5,038 excepted endpoints against 2,496; the specification's table of
+exceptions (section 11.1) gives release 1.1's counts, and release 1.3's were
+not broken down by exception.
+
 3. Own checks, drop-in and hand-off
 ===================================
 

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# ============================================================================
+# reference_arrivals.py : release 1.1's clock arrivals for the drop-in check
+# ============================================================================
+"""Write lp/reference_arrivals.json from release 1.1's top sign-off report.
+
+The drop-in check of release 1.3 compares its mean clk arrivals with
+release 1.1's. Release 1.1's figures are kept in the repository, so that
+release 1.3 can be checked without signing release 1.1's top off again.
+
+    reference_arrivals.py build/signoff/slioch_cpr_eco/report.json
+    reference_arrivals.py --check build/signoff/slioch_cpr_eco/report.json
+"""
+
+import json
+import sys
+from pathlib import Path
+
+TARGET = Path("lp/reference_arrivals.json")
+RUN = "r17"
+
+
+def arrivals(report_path):
+    report = json.load(open(report_path))
+    figures = {key: value for key, value in report["figures"].items()
+               if key.startswith("clock_arrival_clk_")}
+    if len(figures) != 9:
+        sys.exit(f"reference_arrivals: {report_path} holds {len(figures)} clk arrivals, not 9")
+    return {
+        "note": f"written by lp/reference_arrivals.py from release 1.1's top sign-off report (run {RUN})",
+        "name": report["name"],
+        "verdict": report["verdict"],
+        "figures": dict(sorted(figures.items())),
+    }
+
+
+def main(arguments):
+    check = arguments[:1] == ["--check"]
+    paths = arguments[1:] if check else arguments
+    if len(paths) != 1:
+        sys.exit(__doc__)
+    text = json.dumps(arrivals(paths[0]), indent=1) + "\n"
+    if check:
+        if not TARGET.exists() or TARGET.read_text() != text:
+            print(f"reference_arrivals: {TARGET} differs from {paths[0]}")
+            return 1
+        print(f"reference_arrivals: {TARGET} agrees with {paths[0]}")
+        return 0
+    TARGET.write_text(text)
+    print(f"reference_arrivals: wrote {TARGET}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
