@@ -4,7 +4,8 @@
 
 HANDOFF_TEST     ?= $(HANDOFF)/test
 HANDOFF_TEST_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) build/cpr_subcarrier$(G)/cpr_subcarrier.lef
+  asap7sc7p5t_28_SL_1x_220121a.lef $(if $(filter lp,$(GRADE)),asap7sc7p5t_28_R_1x_220121a.lef) \
+  fakeregfile_64x64.lef) build/cpr_subcarrier$(G)/cpr_subcarrier.lef
 HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/final.def \
   $(call handoff_build,$(level))/final.v $(call handoff_build,$(level))/scan_chains.txt)
 

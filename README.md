@@ -280,15 +280,18 @@ global placement with its equivalence check, `--early` at both levels, the
 floorplan checks and the quick own checks. For the 1.1 GHz grade it checks
 the generated configurations, runs the grade top's bench at the grade's
 period, the grade's partition through global placement and `--early` at both
-of the grade's levels. The mutants and coverage of release 1.0's top, the
-layouts and every whole sign-off run only in `make signoff`. The patched
-copies are written first, then the steps run in three lanes side by side at
-four threads each, each lane in order, and the logs are printed in step order
-at the end. CI passed all 26 steps on a clean clone of commit 9e64feb in
-an empty environment, with one thread a lane beside the release run r17, in
-2,250 s. Its time at four threads a lane was not measured for this release.
-At four threads lane 1 took 759 s in run r14, and the grade's steps, which
-lanes 2 and 3 take on, took 0 to 370 s each at one thread.
+of the grade's levels. For release 1.3 it checks the generated
+configurations, proves the two delay lines and sees their wrong copies fail,
+and takes the release's partition through global placement with its
+equivalence check and `--early` at both levels. The mutants and coverage of
+release 1.0's top, the layouts and every whole sign-off run only in `make
+signoff`. The patched copies are written first, then the steps run in three
+lanes side by side at four threads each, each lane in order, and the logs
+are printed in step order at the end. `bash .ci/run` on a clean clone of
+commit 24a8607, with only `PATH` and an empty `HOME`, passed all 34 steps in
+837 s (831 s for the steps): lane 1 took 719 s, lane 2 711 s and lane 3
+829 s, of which release 1.3's four steps took 311 s. The hand-off of release
+1.3 ran beside it on one thread.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
