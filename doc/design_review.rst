@@ -231,5 +231,5 @@ figures are those of the release's sign-off runs in run r19 against release
    * - P3
      - The chip's tree is balanced to release 1.1's mean ``clk`` arrival (421.1 ps SS, 304.4 ps TT, 236.3 ps FF). A tree 30 ps shorter at SS and 20 ps at FF makes the equalizer's symbols arrive late against the 400 ps budget and takes hold margin from the FEC decoder, and the unchanged ID register tells the chip nothing.
      - medium
-     - The drop-in check compares the three mean arrivals from the sign-off reports with release 1.1's, within 5 ps, beside outline, pins, places and bumps. The release's tree came out later, not shorter: the window's gated branches make the builder balance every branch later. Four trees were tried (run r19), and none met all three corners, so the release is not a drop-in for the clock tree. Its hand-off says so in ``dropin.rst`` and gives the figures, and the integration notes (section 11) give the chip's balance.
-     - ``make lp-dropin``: 436.8 ps, 317.1 ps and 247.2 ps, 15.7, 12.7 and 10.9 ps later than release 1.1's, each item FAIL. ``make lp-dropin-bad`` moves the SS arrival of a passing report by 6 ps and sees that item fail.
+     - The drop-in check compares the three mean arrivals of the release's top sign-off report with release 1.1's (``lp/reference_arrivals.json``, written from run r17's report), within 5 ps, beside outline, pins, places and bumps. The release's tree came out later, not shorter: the window's gated branches make the builder balance every branch later. Four trees were tried (run r19), and none met all three corners, so the release is not a drop-in for the clock tree. Its hand-off says so in ``dropin.rst`` and gives the figures, and the integration notes (section 11) give the chip's balance.
+     - ``make lp-dropin``: 436.8 ps, 317.1 ps and 247.2 ps, 15.7, 12.7 and 10.9 ps later than release 1.1's, each item FAIL. ``make lp-dropin-bad`` moves the SS arrival of release 1.1's own figures, which pass against themselves, by 6 ps and sees that item fail, beside a moved pin and a pin on another layer.

@@ -178,7 +178,8 @@ lp-own-checks-bad:
 # arrival at the top's registers at each corner from the sign-off report,
 # against release 1.1's in lp/reference_arrivals.json (written from its top
 # sign-off report, which lp-reference-check compares where it is present).
-LP_DROPIN = DROPIN_REF_REPORT=lp/reference_arrivals.json \
+LP_REFERENCE = lp/reference_arrivals.json
+LP_DROPIN    = DROPIN_REF_REPORT=$(LP_REFERENCE) \
   DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
   DROPIN_NEW_PARTITION_DEF=build/$(PARTITION)_lp/final.def \
   DROPIN_NEW_TOP_DEF=build/$(TOP)_lp/final.def \
@@ -201,7 +202,7 @@ lp-dropin:
 # which agree with themselves.
 lp-dropin-bad:
 	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT= grade-dropin-bad
-	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT=$(DROPIN_REF_REPORT) dropin-arrival-bad
+	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT=$(LP_REFERENCE) dropin-arrival-bad
 
 .PHONY: lp-dropin lp-dropin-bad lp-reference-check
 
