@@ -498,8 +498,9 @@ treat the figures that they affect as such.
   (run r16).
 
 * Release 1.3 is not a drop-in for release 1.1's clock tree (section
-  11.2), and it was signed off in the working folder only (run r19); its
-  clean-checkout release run has not been made.
+  11.2). It was signed off with the release bars from a clean clone of its
+  own (run r20), but the release run of all three releases at one commit has
+  not been made.
 * The proofs of release 1.3's two delay lines are bounded and run at
   narrowed data widths. Its shift and BIST power were not measured again.
 
@@ -783,7 +784,8 @@ procedures are release 1.1's, and its outline, pins, layers, partition and
 SRAM places and bumps are release 1.1's exactly (``make lp-dropin``). The
 views are in ``build/handoff_lp`` with their own MANIFEST, written by ``make
 handoff-lp``; release 1.1's hand-off is unchanged. The figures are the
-release's sign-off runs (run r19) against release 1.1's (runs r14 and r17).
+release's sign-off runs (runs r19 and r20, the same layouts) against
+release 1.1's (runs r14 and r17).
 
 11.1 What changes for integration
 ---------------------------------

@@ -55,6 +55,8 @@ r19_lp_layouts, lp0         7c86756  cpr_subc._lp      route      +21.4  0.0    
 r19_lp_layouts, E5          7afc5c3  cpr_subc._lp      route      +24.3  0.0    \-      \-    \-
 r19_lp_layouts              7afc5c3  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
 r19_lp_layouts              7afc5c3  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
+r20_lp_release              93e0f39  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
+r20_lp_release              93e0f39  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
@@ -124,3 +126,5 @@ the top in r03 (target 0.10).
 * r19_lp_layouts.rst: release 1.3's trial layouts judged by the sign-off's
   power step, the clock trees tried for the insertion delay, and the first
   whole sign-offs of both levels.
+* r20_lp_release.rst: release 1.3 from a clean clone with the release bars,
+  its own checks, drop-in check and hand-off.

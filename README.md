@@ -24,10 +24,11 @@ partitions east of the center are mirrored.
 
 Release 1.3 takes power out of the 1.0 GHz grade for the same chip: 178.40 mW
 on the power-virus workload against release 1.1's 190.17 mW, with partitions
-of 20.834 mW and the top's own cells at 11.727 mW. Both of its levels give
-SIGNOFF PASS in the working folder (run r19); its clean-checkout release run
-has not been made, and its clock tree is not a drop-in for release 1.1's
-(section "Release 1.3").
+of 20.834 mW and the top's own cells at 11.727 mW. `make signoff-lp
+RELEASE=1` from a clean clone gave SIGNOFF PASS with the release bars at
+both of its levels in 45 minutes (run r20). The single release run of all
+three releases has not been made, and the release's clock tree is not a
+drop-in for release 1.1's (section "Release 1.3").
 
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1: the same function,
 implemented again from synthesis with `clk` at 0.909 ns, as a drop-in for the
@@ -48,7 +49,9 @@ an estimate. The size estimate of 223,000 instances is not reached.
 The figures of the 1.0 GHz grade are release 1.1's from runs r14 and r17,
 and those of the 1.1 GHz grade from runs r16 and r17, which gave the same
 layouts and figures, unless the row names another run. Release 1.3's are
-from its sign-off runs in the working folder (run r19, commit 7afc5c3). Timing is at the slow corner (SS, 0.63 V, 100 C)
+from its sign-off runs in the working folder (run r19, commit 7afc5c3) and
+from a clean clone with the release bars (run r20, commit 93e0f39), which
+gave the same layouts and figures. Timing is at the slow corner (SS, 0.63 V, 100 C)
 and hold also at the fast corner, with 5% derate, 30 ps setup and 10 ps hold
 uncertainty, on extracted parasitics, worst over the modes func, shift and
 mbist.
@@ -366,19 +369,20 @@ the content of its inputs changes.
   arrival is 15.7, 12.7 and 10.9 ps later at SS, TT and FF against the 5 ps
   allowed (run r19, four trees tried). Its hand-off says so and gives the
   figures.
-* Release 1.3 was signed off in the working folder only (run r19). The
-  clean-checkout `make signoff RELEASE=1` of all three releases, or the two
-  runs of one commit that the issue allows past five hours, has not been
-  made, so the release bars were not applied to release 1.3. Releases 1.1
-  and 1.2 rebuilt to their released final DEF digests with the release's
-  script changes in the working folder, but were not signed off again.
+* The clean-checkout `make signoff RELEASE=1` of all three releases, or two
+  clean runs of one commit (release 1.3, and releases 1.1 and 1.2), has not
+  been made. Release 1.3 ran alone from a clean clone of 93e0f39 (run r20),
+  whose last four steps ran again after commit a159821 fixed the drop-in's
+  bad input. Releases 1.1 and 1.2 rebuilt to their released final DEF
+  digests with the release's script changes (working folder, and release
+  1.1's layouts in run r20), but were not signed off again.
 * The proofs of release 1.3's delay lines are bounded (50 and 24 cycles) and
   run at narrowed data widths (2 phase bits, 2 angles); induction did not
   close. A mid-run reset shorter than eight cycles gives the window other
   values than release 1.1's, which the specification's 100-cycle minimum
   reset excludes, and the phase delay returns other words from before a
   reset for 40 - tap cycles after it, which no valid word reads.
-* Release 1.3's mutant checks (run r19, without the release bars) caught 30
+* Release 1.3's mutant checks (runs r19 and r20) caught 30
   of 30 at the partition and 18 of 20 control mutants; the two survivors
   (101 and 108) hold the angle array's clock gate enable at 1, in RTL that
   release 1.3 does not change, which keeps the gated clock running and
