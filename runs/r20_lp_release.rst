@@ -37,3 +37,21 @@ and changes nothing else. The clone was moved to that commit and the
 remaining steps ran in it (``lp-dropin-bad``, ``handoff-lp``,
 ``handoff-sdc-check-lp``, ``lp-breakdown``), with no layout or sign-off
 redone.
+
+The remaining steps ran from 07:11:21 to 07:32:33 UTC (21 min 12 s) and
+passed. ``lp-dropin-bad`` failed, as it must, on a top pin moved by one
+track, on a partition pin moved to another layer and on release 1.1's
+arrival at SS moved by 6 ps. ``handoff-lp`` wrote ``build/handoff_lp`` with
+a MANIFEST of 54 files at commit a159821, each signed-off file matching the
+digest that the sign-off read, and ``handoff-sdc-check-lp`` found every
+slack within 1 ps of the sign-off's and every endpoint as at sign-off.
+``lp-breakdown`` gave 20.834 mW and 11.727 mW, as in r19.
+
+.. code-block:: text
+
+   manifest: 54 files, commit a159821, build/handoff_lp/MANIFEST
+   handoff sdc check: every slack within 1 ps and every endpoint as at sign-off
+
+Releases 1.1 and 1.2 were not signed off in this run. The single release
+run of all three releases, or two clean runs of one commit, is still to be
+made.
