@@ -29,7 +29,7 @@ GRADE ?=
 G      = $(if $(GRADE),_$(GRADE))
 export GRADE
 
-.PHONY: FORCE all synth function early ci signoff signoff-1.1 signoff-1100 signoff-lp handoff clean
+.PHONY: FORCE all synth function early ci signoff signoff-1.1 signoff-1100 signoff-lp release-digests release-digests-bad handoff clean
 FORCE:
 
 all: synth $(PARTITION)-gpl
@@ -165,7 +165,8 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # Release 1.3 adds signoff-lp: the proofs of its delay lines, both levels
 # from synthesis, their whole sign-off, the own checks on its top, the
 # drop-in check with the clock arrivals and its bad input, its hand-off with
-# the constraint check, and its power breakdown. Its drop-in check reads
+# the constraint check, and its power breakdown. Last, every release's
+# final DEFs are checked against their released digests. Its drop-in check reads
 # release 1.1's layouts, which signoff-lp builds, and release 1.1's clock
 # arrivals from lp/reference_arrivals.json, which it compares with release
 # 1.1's top sign-off report where signoff-1.1 has written one.
@@ -175,6 +176,23 @@ signoff:
 	$(MAKE) signoff-1.1
 	$(MAKE) signoff-1100
 	$(MAKE) signoff-lp
+	$(MAKE) release-digests
+	$(MAKE) release-digests-bad
+
+# Every released layout rebuilt to its released final DEF, by the digests in
+# flow/released_layouts.sha256; a missing DEF fails. The bad input is a copy
+# of the list with one digest changed, which must fail.
+RELEASED_LAYOUTS = flow/released_layouts.sha256
+
+release-digests:
+	sha256sum --check --strict $(RELEASED_LAYOUTS)
+
+release-digests-bad:
+	@mkdir -p build/checks
+	@sed '/build\/cpr_subcarrier\/final.def/s/^848d/948d/' $(RELEASED_LAYOUTS) >build/checks/released_layouts_bad.sha256
+	@if sha256sum --check --strict build/checks/released_layouts_bad.sha256; then \
+	  echo "release-digests-bad: a changed digest passed"; exit 1; \
+	else echo "release-digests-bad: a changed digest fails, as it must"; fi
 
 signoff-1.1:
 	$(MAKE) $(PARTITION)-signoff
