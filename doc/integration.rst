@@ -502,7 +502,7 @@ treat the figures that they affect as such.
   own (run r20), but the release run of all three releases at one commit has
   not been made.
 * The proofs of release 1.3's two delay lines are bounded and run at
-  narrowed data widths. Its shift and BIST power were not measured again.
+  narrowed data widths.
 
 9. Changes in release 1.1
 =========================
@@ -806,13 +806,18 @@ mean ``clk`` arrival, TT            304.4 ps                317.1 ps
 mean ``clk`` arrival, FF            236.3 ps                247.2 ps
 =================================== ======================= =======================
 
-The power of the shift and BIST modes was not measured again for release
-1.3 (section 5.1 gives release 1.1's). The scan chains keep their ports and
+In the test modes the block draws 12.349 mW in ``shift`` and 126.847 mW
+in ``mbist`` at the typical corner, against 12.865 mW and 135.537 mW for
+release 1.1's final netlists by the same method (section 5.1; run r21,
+specification section 13.5). The scan chains keep their ports and
 count, 4 in each partition and 38 at the top. Their order follows the new
 placement, and ``build/handoff_lp/test`` gives it. A chain now holds RVT scan
 flops, so shift timing at 50 MHz has more slack than it needs. The March C-
 procedure of section 6.3 is unchanged and passes on the release's final
-netlists (``make lp-own-checks``).
+netlists (``make lp-own-checks``). The hand-off constraints hold release
+1.1's exceptions; in ``shift`` the bound on ``rst_n`` now reaches 1,920
+endpoints, the rows of the estimate window among them, against 649
+(specification section 13.5).
 
 11.2 Clock insertion delay
 --------------------------

@@ -945,3 +945,55 @@ with the corner as an LVT tree does, so no tree tried met all three corners
 (run r19). The release is not a drop-in for the clock tree: its hand-off
 says so and gives the figures, and the chip's tree must be balanced to
 release 1.3's own (doc/integration.rst, section 11).
+
+13.5 Test modes and timing exceptions
+-------------------------------------
+
+The power of the scan shift and memory BIST modes was read from both
+releases' final netlists at the typical corner, by the method of run r09b
+(``make lp-mode-power-1.1`` and ``make lp-mode-power``, run r21): random bits
+shifted through all 38 chains at 50 MHz, and the 656 cycles of a March C-
+run on all sixteen SRAMs.
+
+=============================== ============ ============ ============ ============
+Level, mW                       shift 1.1    shift 1.3    mbist 1.1    mbist 1.3
+=============================== ============ ============ ============ ============
+one partition                   1.454-1.470  1.398-1.410  16.052       15.232
+its two SRAMs                   0.80         0.80         11.06        11.06
+top's own cells                 1.172        1.110        7.121        4.991
+block                           12.865       12.349       135.537      126.847
+=============================== ============ ============ ============ ============
+
+The BIST figure falls most at the top (2.13 mW), whose window release 1.1
+clocks in every cycle as a shift register and release 1.3 one row at a
+time. Both tops have pins that the dump does not annotate (93.5% of release
+1.1's pins annotated, 95.8% of release 1.3's; 97.7% and 98.3% in the
+partitions).
+
+The top keeps release 1.1's 17 exceptions (section 11.1), and each covers
+the same endpoints in both releases but one: the bound on ``rst_n`` in
+``shift`` reaches 1,920 endpoints in release 1.3 against 649 in release 1.1
+(597 in release 1.0, and 52 of the monitor's registers in release 1.1). Its
+hold false path covers the same 1,920, so the sign-off counts 5,038 excepted
+endpoints against 2,496. ``make lp-reset-reach`` lists the bound's endpoints
+by unit in sta from each release's hand-off constraints at SS, and checks
+the count against the sign-off's (run r21):
+
+=================================== ============ ============
+Unit                                Release 1.1  Release 1.3
+=================================== ============ ============
+``u_estimator.u_window``            428          1,699
+``u_estimator``, other units        28           28
+``u_regfile`` and its monitor       173          173
+``u_mbist``                         17           17
+reset synchronizer and top's cell   3            3
+total                               649          1,920
+=================================== ============ ============
+
+Every row of the window's ring loads zeros while ``rst_n`` is low, so the
+reset reaches the D pins of all eight rows and the enable pins of their
+eight clock gates (1,271 endpoints more, 8 of them enable pins), where
+release 1.1's shift register took zeros at its first stage only. As in release 1.0, ``scan_en`` at 1 selects the scan
+input of each reached flip-flop while shifting, and in ``shift`` the
+window's gates are opened by ``scan_en``, so neither the bound nor the
+missing hold check changes what a chain captures.

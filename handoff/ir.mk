@@ -45,8 +45,13 @@ handoff-ir: $(IR_HANDOFF)/summary.rst
 # one window: shift once every chain holds known bits, BIST while the first
 # partition's bist_active is high. Power is then read at the typical corner,
 # for the top's own cells and for each partition from the same dump.
-MODE_POWER       = build/mode_power
-MODE_NETLISTS    = build/$(TOP)/final.v build/$(PARTITION)/final.v
+# The top under check is CHECK_TOP_BUILD (checks/checks.mk), which
+# eco/own_checks.mk and lp/lp.mk set for release 1.1's and release 1.3's
+# tops; the partition is the grade's.
+MODE_POWER      ?= build/mode_power
+MODE_TOP_BUILD   = $(CHECK_TOP_BUILD)
+MODE_PART_BUILD  = build/$(PARTITION)$(G)
+MODE_NETLISTS    = $(MODE_TOP_BUILD)/final.v $(MODE_PART_BUILD)/final.v
 POWER_PARTITIONS = 0 1 2 3 4 5 6 7
 
 # Clock period of checks/scan_shift_tb.sv
@@ -54,12 +59,12 @@ SCAN_PERIOD_NS   = 20
 
 # $(call mode_power_level,DIR,MODE,BENCH): sets failed=1 on a miss
 define mode_power_level
-POWER_DB=build/$(TOP)/final.odb POWER_SPEF=build/$(TOP)/final.spef POWER_SDC=constraints/$(TOP).$(2).sdc \
-  POWER_LIBS=build/$(PARTITION)/$(PARTITION)_tt.lib POWER_VCD=$(1)/activity.vcd POWER_SCOPE=$(3)/dut \
+POWER_DB=$(MODE_TOP_BUILD)/final.odb POWER_SPEF=$(MODE_TOP_BUILD)/final.spef POWER_SDC=constraints/$(TOP)$(G).$(2).sdc \
+  POWER_LIBS=$(MODE_PART_BUILD)/$(PARTITION)_tt.lib POWER_VCD=$(1)/activity.vcd POWER_SCOPE=$(3)/dut \
   POWER_NAME="$(TOP) $(2) own cells" $(PNR_RUN) handoff/mode_power.tcl > $(1)/power_$(TOP).log 2>&1 || failed=1; \
 for k in $(POWER_PARTITIONS); do \
-  POWER_DB=build/$(PARTITION)/final.odb POWER_SPEF=build/$(PARTITION)/final.spef \
-    POWER_SDC=constraints/$(PARTITION).$(2).sdc POWER_VCD=$(1)/activity.vcd POWER_SCOPE=$(3)/dut/u_sc$$k \
+  POWER_DB=$(MODE_PART_BUILD)/final.odb POWER_SPEF=$(MODE_PART_BUILD)/final.spef \
+    POWER_SDC=constraints/$(PARTITION)$(G).$(2).sdc POWER_VCD=$(1)/activity.vcd POWER_SCOPE=$(3)/dut/u_sc$$k \
     POWER_NAME="$(PARTITION) $(2) u_sc$$k" $(PNR_RUN) handoff/mode_power.tcl > $(1)/power_u_sc$$k.log 2>&1 || failed=1; \
 done; \
 grep -h '^mode power' $(1)/power_*.log

@@ -169,7 +169,17 @@ lp-own-checks:
 lp-own-checks-bad:
 	@$(call lp_checks,own-checks-bad hierarchy-checks-bad)
 
-.PHONY: lp-own-checks lp-own-checks-bad
+# Power of the scan shift and memory BIST modes on the release's final
+# netlists (handoff/ir.mk), and on release 1.1's for the comparison
+lp-mode-power:
+	@[ -f $(LP)/design.json ] || { echo "lp checks: $(LP)/design.json is missing (make lp-src)"; exit 1; }
+	@$(MAKE) --no-print-directory mode-power $(LP_CHECK_SETTINGS) MODE_POWER=$(LP)/mode_power
+
+lp-mode-power-1.1:
+	@[ -f $(ECO_BUILD)/design.json ] || { echo "eco checks: $(ECO_BUILD)/design.json is missing (make eco-src)"; exit 1; }
+	@$(MAKE) --no-print-directory mode-power $(ECO_CHECK_SETTINGS) MODE_POWER=$(ECO_CHECKS)/mode_power
+
+.PHONY: lp-own-checks lp-own-checks-bad lp-mode-power lp-mode-power-1.1
 
 # ----------------------------------------------------------------------------
 # Drop-in check against release 1.1
@@ -243,3 +253,33 @@ lp-vt-estimate-1.1:
 	done
 
 .PHONY: lp-vt-estimate-1.1
+
+# ----------------------------------------------------------------------------
+# Reach of the reset bound in shift
+# ----------------------------------------------------------------------------
+# The endpoints that the bound on rst_n reaches in shift at SS, counted by
+# unit in sta from each release's hand-off constraints, against the
+# sign-off's count of the bound (runs r17 and r20). The bad run expects one
+# endpoint fewer and must fail.
+LP_REACH     = $(LP)/reach
+LP_REACH_1.1 = CORNER=ss SDC=build/handoff/sdc/$(TOP).shift.ss.sdc NETLIST=$(ECO_TOP)/final.v \
+  SPEF=build/signoff/$(TOP)_eco/parasitics/SS.spef PARTITION_LIB=build/$(PARTITION)/$(PARTITION)_ss.lib
+LP_REACH_LP  = GRADE=lp CORNER=ss SDC=build/handoff_lp/sdc/$(TOP).shift.ss.sdc NETLIST=build/$(TOP)_lp/final.v \
+  SPEF=build/signoff/$(TOP)_lp/parasitics/SS.spef PARTITION_LIB=$(LP_VIEWS)/$(PARTITION)_ss.lib
+reach_run = { LEVEL=$(TOP) MODE=shift REACH_PORT=rst_n $(1) REACH_EXPECT=$(2) \
+  $(HANDOFF_STA) checks/reset_reach.tcl > $(LP_REACH)/$(3).log 2>&1; rc=$$?; \
+  grep '^reach\|^PASS\|^FAIL' $(LP_REACH)/$(3).log; [ $$rc -eq 0 ]; }
+
+lp-reset-reach:
+	@mkdir -p $(LP_REACH); failed=0; \
+	$(call reach_run,$(LP_REACH_1.1),649,release_1.1) || failed=1; \
+	$(call reach_run,$(LP_REACH_LP),1920,release_1.3) || failed=1; \
+	exit $$failed
+
+lp-reset-reach-bad:
+	@mkdir -p $(LP_REACH); \
+	if $(call reach_run,$(LP_REACH_LP),1919,bad); then \
+	  echo "lp-reset-reach-bad: a wrong count passed"; exit 1; \
+	else echo "lp-reset-reach-bad: a wrong count fails, as it must"; fi
+
+.PHONY: lp-reset-reach lp-reset-reach-bad

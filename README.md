@@ -254,7 +254,8 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of release 1.1 in build/handoff (doc/integration.rst) |
 | `make handoff-release` | the same for release 1.0, in build/handoff_1.0 |
 | `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps, and its timed endpoints against the sign-off's |
-| `make signoff` | `make signoff-1.1`, `make signoff-1100` and `make signoff-lp`; `RELEASE=1` adds the release bars |
+| `make signoff` | `make signoff-1.1`, `make signoff-1100` and `make signoff-lp`, then `make release-digests` and its bad input; `RELEASE=1` adds the release bars |
+| `make release-digests`, `make release-digests-bad` | every released layout's final DEF against flow/released_layouts.sha256 (`-bad`: a changed digest fails) |
 | `make signoff-1.1` | both levels of release 1.0 to GDS and views, the change order, the whole sign-off of the partition and of both tops, the own checks on both tops, the before-and-after report, the hand-off and its constraint check |
 | `make signoff-1100` | both levels of the 1.1 GHz grade from synthesis, their whole sign-off, the own checks on the grade's top, the drop-in check and the grade's hand-off with its constraint check |
 | `make cpr_subcarrier_1100-TARGET`, `make slioch_cpr_1100-TARGET` | any target of a level (synth, gpl, place, final, views, check, timing, early, bench, function, signoff) in the 1.1 GHz grade |
@@ -268,6 +269,8 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make lp-proof`, `make lp-proof-bad` | the delay-line rings against release 1.1's units (`-bad`: four wrong copies fail) |
 | `make lp-dropin`, `make lp-dropin-bad` | release 1.3 against release 1.1 in outline, pins, places, bumps and mean clock arrival (`-bad`: a moved pin, a pin on another layer and an arrival 6 ps later fail) |
 | `make lp-breakdown-1.1`, `make lp-breakdown`, `make lp-vt-estimate-1.1` | power by kind, unit and hold-buffer endpoint of release 1.1's or release 1.3's sign-off runs, and release 1.1's power with cells swapped to RVT |
+| `make lp-mode-power`, `make lp-mode-power-1.1` | power of the shift and BIST modes of release 1.3's or release 1.1's final netlists |
+| `make lp-reset-reach`, `make lp-reset-reach-bad` | the endpoints that the bound on `rst_n` reaches in shift, by unit, in releases 1.1 and 1.3, against the sign-off's count (`-bad`: a wrong count fails) |
 | `make lp-config`, `make lp-config-check` | writes release 1.3's sign-off configurations, or checks that they are up to date |
 | `make handoff-lp`, `make handoff-sdc-check-lp` | release 1.3's hand-off in build/handoff_lp with the drop-in note, and its constraint check |
 | `make check-mutant-proof` | proofs for the surviving mutants (also in CI) |
