@@ -14,8 +14,9 @@ import time
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 PROOF      = os.path.dirname(os.path.abspath(__file__))
 
-ENGINE  = "smtbmc yices"
-TIMEOUT = 240
+ENGINE           = "smtbmc yices"
+INDUCTION_ENGINE = "smtbmc --syn yices"
+TIMEOUT          = 240
 
 # ============================================================================
 # Jobs
@@ -26,15 +27,24 @@ TIMEOUT = 240
 # icg_model.v, a latch that is open while CLK is low followed by an AND,
 # which is the cell's function, so a gated flop sees the edges that the cell
 # lets through. The proof runs with the clock as a signal (multiclock), two
-# proof steps to a clock cycle. Each job is a bounded check over the given
-# number of cycles from the start, more than the unit's depth.
+# proof steps to a clock cycle. A bmc job is a bounded check over the given
+# number of cycles from the start, more than the unit's depth. A prove job
+# sets the miter's INVARIANTS, which tie the ring's words or rows to the
+# reference's stages by the pointer, and proves them and the outputs by
+# k-induction, so its result holds for any number of cycles. Its cycles are
+# the base case, long enough for every wrong copy to fail there.
+#
+# The induction jobs synthesize the model to gates before the solver
+# (--syn), because yices did not finish the phase delay's induction step on
+# the word-level model within the time-out.
 #
 # The data are narrowed to keep each job within two minutes. Every bit of a
 # phase word takes the same path, selected by the pointer and the tap alone,
 # so two bits stand for PHASE_W. The window's angles are alike and
 # independent but for the shared pointer and valid line, so two angles at
 # the design's SUM_W stand for N_ANGLES. At the design's widths the phase
-# delay took more than four minutes for 50 cycles.
+# delay took more than four minutes for 50 cycles, and the synthesis of the
+# window's induction model alone more than two minutes.
 NARROW = {
     "cpr_phase_delay": {"PHASE_W": 2},
     "cpr_window":      {"N_ANGLES": 2},
@@ -45,9 +55,32 @@ UNITS = {
     "cpr_window":      "window_miter",
 }
 
+# Miter wires that the invariants read, and the flattened register or wire
+# of either unit that drives each
+PROBES = {
+    "cpr_phase_delay": {
+        "reference_line":      "u_reference.line",
+        "reference_tap_early": "u_reference.tap_early",
+        "reference_tap":       "u_reference.tap",
+        "ring_line":           "u_ring.line",
+        "ring_write_pointer":  "u_ring.write_pointer",
+        "ring_tap_early":      "u_ring.tap_early",
+        "ring_tap":            "u_ring.tap",
+    },
+    "cpr_window": {
+        "reference_history":       "u_reference.history",
+        "reference_valid_history": "u_reference.valid_history",
+        "ring_history":            "u_ring.history",
+        "ring_pointer":            "u_ring.pointer",
+        "ring_valid_history":      "u_ring.valid_history",
+    },
+}
+
 JOBS = [
-    {"name": "phase_delay_bmc", "unit": "cpr_phase_delay", "mode": "bmc", "cycles": 50},
-    {"name": "window_bmc",      "unit": "cpr_window",      "mode": "bmc", "cycles": 24},
+    {"name": "phase_delay_bmc",   "unit": "cpr_phase_delay", "mode": "bmc",   "cycles": 50},
+    {"name": "window_bmc",        "unit": "cpr_window",      "mode": "bmc",   "cycles": 24},
+    {"name": "phase_delay_prove", "unit": "cpr_phase_delay", "mode": "prove", "cycles": 6},
+    {"name": "window_prove",      "unit": "cpr_window",      "mode": "prove", "cycles": 12},
 ]
 
 # Wrong copies for --bad, one edit of the patched unit each. Every job of the
@@ -135,6 +168,10 @@ def new_unit(copy, unit, folder, bad):
 # One job
 # ============================================================================
 
+def engine(job):
+    return INDUCTION_ENGINE if job["mode"] == "prove" else ENGINE
+
+
 def sby_file(job, folder, base, copy, bad, settings):
     unit = job["unit"]
     miter = UNITS[unit]
@@ -147,7 +184,9 @@ def sby_file(job, folder, base, copy, bad, settings):
     ]
     reads = "\n".join(f"read -formal {os.path.basename(source)}" for source in sources)
     files = "\n".join(os.path.abspath(source) for source in sources)
-    chparams = "\n".join(f"chparam -set {name} {value} {miter}" for name, value in settings[unit].items())
+    values = dict(settings[unit], INVARIANTS=int(job["mode"] == "prove"))
+    chparams = "\n".join(f"chparam -set {name} {value} {miter}" for name, value in values.items())
+    probes = "\n".join(f"connect -set {wire} {target}" for wire, target in PROBES[unit].items())
     text = f"""[options]
 mode {job["mode"]}
 depth {2 * job["cycles"] + 1}
@@ -155,12 +194,18 @@ multiclock on
 timeout {TIMEOUT}
 
 [engines]
-{ENGINE}
+{engine(job)}
 
 [script]
 {reads}
 {chparams}
-prep -flatten -top {miter}
+hierarchy -check -top {miter}
+proc
+flatten
+cd {miter}
+{probes}
+cd ..
+prep -top {miter}
 
 [files]
 {files}
@@ -176,8 +221,10 @@ def run(job, output, base, copy, bad, settings):
     os.makedirs(folder)
     script = sby_file(job, folder, base, copy, bad, settings)
     start = time.monotonic()
+
+    # One solver at a time, so a prove job runs its base case and induction in turn
     try:
-        result = subprocess.run(["sby", "-f", "-d", os.path.join(folder, "work"), script],
+        result = subprocess.run(["sby", "-f", "-j", "1", "-d", os.path.join(folder, "work"), script],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=TIMEOUT + 60)
         log = result.stdout
@@ -194,7 +241,7 @@ def run(job, output, base, copy, bad, settings):
         with open(status_file) as handle:
             status = handle.read().split()[0]
     widths = ", ".join(f"{name} {value}" for name, value in settings[job["unit"]].items())
-    detail = f"{job['mode']}, {job['cycles']} cycles, {widths}, {ENGINE}, {seconds:.1f} s"
+    detail = f"{job['mode']}, {job['cycles']} cycles, {widths}, {engine(job)}, {seconds:.1f} s"
     failing = re.findall(r"Assert failed in .*|BMC failed!|Checking assertions in step (\d+)", log)
     steps = [step for step in failing if step]
     if status == "FAIL" and steps:

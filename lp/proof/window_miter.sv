@@ -3,8 +3,9 @@
 // ============================================================================
 
 module window_miter #(
-    parameter N_ANGLES = 20,
-    parameter SUM_W    = 9
+    parameter N_ANGLES   = 20,
+    parameter SUM_W      = 9,
+    parameter INVARIANTS = 0
 ) (
     input                       rst_n,
     input                       sum_valid,
@@ -80,6 +81,18 @@ module window_miter #(
     end
 
     // ------------------------------------------------------------------------
+    // Internal state
+    // ------------------------------------------------------------------------
+
+    // prove.py drives these from the units' registers after flattening,
+    // because the proof frontend takes no hierarchical names.
+    wire [8*ROW-1:0] reference_history;
+    wire [6:0]       reference_valid_history;
+    wire [8*ROW-1:0] ring_history;
+    wire [2:0]       ring_pointer;
+    wire [6:0]       ring_valid_history;
+
+    // ------------------------------------------------------------------------
     // Outputs
     // ------------------------------------------------------------------------
 
@@ -89,5 +102,56 @@ module window_miter #(
             assert (ring_window == reference_window);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Invariants
+    // ------------------------------------------------------------------------
+
+    // Only the induction jobs set INVARIANTS, because these assertions slow
+    // the bounded jobs' word-level solver past the time-out.
+    genvar stage;
+
+    generate
+        if (INVARIANTS) begin : g_invariants
+
+            // Reset counters
+            always @* begin
+                assert (cycle <= 4'd8);
+                assert (low_count <= 4'd8);
+                if (cycle != 4'd8) begin
+                    assert (low_count == cycle);
+                end
+            end
+
+            // Valid history and running sums, from the first edge
+            always @* begin
+                if (cycle != 4'd0) begin
+                    assert (ring_valid_history == reference_valid_history);
+                    assert (ring_valid == reference_valid);
+                    assert (ring_window == reference_window);
+                end
+            end
+
+            // Rows against history stages. In reset the ring clears every row
+            // at once and the reference one stage an edge. Out of reset the row
+            // written at the last edge is at pointer - 1 and matches stage 0.
+            for (stage = 0; stage < 8; stage = stage + 1) begin : g_stage
+                wire [2:0] index = ring_pointer - 3'd1 - stage;
+
+                always @* begin
+                    if (low_count != 4'd0) begin
+                        assert (ring_pointer == 3'd0);
+                        assert (ring_history[stage*ROW +: ROW] == {ROW{1'b0}});
+                        if (stage < low_count) begin
+                            assert (reference_history[stage*ROW +: ROW] == {ROW{1'b0}});
+                        end
+                    end else if (cycle == 4'd8) begin
+                        assert (ring_history[index*ROW +: ROW] == reference_history[stage*ROW +: ROW]);
+                    end
+                end
+            end
+
+        end
+    endgenerate
 
 endmodule
