@@ -501,8 +501,8 @@ treat the figures that they affect as such.
   11.2). It was signed off with the release bars from a clean clone of its
   own (run r20), but the release run of all three releases at one commit has
   not been made.
-* The proofs of release 1.3's two delay lines are bounded and run at
-  narrowed data widths.
+* The proofs of release 1.3's two delay lines run at narrowed data
+  widths.
 
 9. Changes in release 1.1
 =========================

@@ -891,8 +891,11 @@ are ``lp/rtl.patch`` on a copy of release 1.1's patched sources.
 Each ring keeps its unit's cycle behaviour at its ports from reset. ``make
 lp-proof`` proves each equal to release 1.1's unit by bounded model checking
 over 50 cycles (phase delay, more than its 40) and 24 cycles (window, more
-than its 8), at narrowed data widths, and ``make lp-proof-bad`` sees four
-wrong copies fail. Induction did not close, so the proofs are bounded.
+than its 8), and by k-induction for any number of cycles, with invariants
+that tie each ring word or row to the reference's stage at the same age.
+The proofs run at narrowed data widths (2 phase bits, 2 angles), since every
+bit and angle takes the same path. ``make lp-proof-bad`` sees four wrong
+copies fail every job.
 
 13.3 Results
 ------------

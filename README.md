@@ -88,9 +88,10 @@ and the power recovery after the tree find slack; the top's 20 ps hold
 margin only on paths into partition pins; the partition's phase delay and
 the top's estimate window as rings behind clock gates in place of shift
 registers; and a partition clock tree of 72 buffers in place of 185. `make
-lp-proof` proves each ring equal to release 1.1's unit from reset over more
-cycles than its depth (bounded, at narrowed widths), and `make
-lp-proof-bad` sees four wrong copies fail. The testbench is locked and
+lp-proof` proves each ring equal to release 1.1's unit from reset, by
+bounded model checking over more cycles than its depth and by k-induction
+for any number of cycles (at narrowed widths), and `make lp-proof-bad` sees
+four wrong copies fail. The testbench is locked and
 passes unchanged.
 
 | Figure | Release 1.1 | Release 1.3 | Goal |
@@ -266,7 +267,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make signoff-lp` | release 1.3: the delay-line proofs, both levels from synthesis, their whole sign-off, the own checks, the drop-in check with the clock arrivals and its bad inputs, the hand-off with its constraint check, and the power breakdown |
 | `make cpr_subcarrier_lp-TARGET`, `make slioch_cpr_lp-TARGET` | any target of a level in release 1.3 |
 | `make lp-signoff`, `make lp-own-checks` | release 1.3's partition sign-off, its views from that run and the top's sign-off; the own checks on its top |
-| `make lp-proof`, `make lp-proof-bad` | the delay-line rings against release 1.1's units (`-bad`: four wrong copies fail) |
+| `make lp-proof`, `make lp-proof-bad` | the delay-line rings against release 1.1's units, bounded and by k-induction (`-bad`: four wrong copies fail) |
 | `make lp-dropin`, `make lp-dropin-bad` | release 1.3 against release 1.1 in outline, pins, places, bumps and mean clock arrival (`-bad`: a moved pin, a pin on another layer and an arrival 6 ps later fail) |
 | `make lp-breakdown-1.1`, `make lp-breakdown`, `make lp-vt-estimate-1.1` | power by kind, unit and hold-buffer endpoint of release 1.1's or release 1.3's sign-off runs, and release 1.1's power with cells swapped to RVT |
 | `make lp-mode-power`, `make lp-mode-power-1.1` | power of the shift and BIST modes of release 1.3's or release 1.1's final netlists |
@@ -379,9 +380,9 @@ the content of its inputs changes.
   bad input. Releases 1.1 and 1.2 rebuilt to their released final DEF
   digests with the release's script changes (working folder, and release
   1.1's layouts in run r20), but were not signed off again.
-* The proofs of release 1.3's delay lines are bounded (50 and 24 cycles) and
-  run at narrowed data widths (2 phase bits, 2 angles); induction did not
-  close. A mid-run reset shorter than eight cycles gives the window other
+* The proofs of release 1.3's delay lines run at narrowed data widths (2
+  phase bits, 2 angles); at the design's widths they exceed the time-out. A
+  mid-run reset shorter than eight cycles gives the window other
   values than release 1.1's, which the specification's 100-cycle minimum
   reset excludes, and the phase delay returns other words from before a
   reset for 40 - tap cycles after it, which no valid word reads.
