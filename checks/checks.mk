@@ -219,12 +219,13 @@ check-loop-bad: $(CHECK_RTL) checks/loop_length_tb.sv tests/cases/negative/loop_
 # ----------------------------------------------------------------------------
 # Proofs of surviving mutants
 # ----------------------------------------------------------------------------
-# The derotator, the reset synchronizer and the deskew line against copies
-# that hold a surviving mutant, and the range of the phase delay's tap
-# index, proved on copies under build/checks. The synchronizer's kit cells
-# are read from the kit's models under FLOW_HOME.
+# The derotator, the reset synchronizer, the deskew line and the angle
+# array against copies that hold a surviving mutant, and the range of the
+# phase delay's tap index, proved on copies under build/checks. The
+# synchronizer's kit cells are read from the kit's models under FLOW_HOME.
 MUTANT_PROOF_RTL = rtl/cpr_derotator.v rtl/cpr_phase_delay.v rtl/cpr_reset_sync.v rtl/cpr_deskew.v \
-  rtl/cpr_line_ram.v rtl/macros/fakeregfile_64x64.v
+  rtl/cpr_line_ram.v rtl/macros/fakeregfile_64x64.v rtl/cpr_angle_array.v rtl/cpr_angle_unit.v \
+  rtl/cpr_clock_gate.v rtl/cpr_subcarrier.v checks/cell_models.v
 
 check-mutant-proof: checks/mutant_proof.py $(MUTANT_PROOF_RTL)
 	@python3 checks/mutant_proof.py --output $(CHECKS_BUILD)/mutant_proof
@@ -232,7 +233,7 @@ check-mutant-proof: checks/mutant_proof.py $(MUTANT_PROOF_RTL)
 check-mutant-proof-bad: checks/mutant_proof.py $(MUTANT_PROOF_RTL)
 	@caught=0; expected=1; \
 	python3 checks/mutant_proof.py --bad --output $(CHECKS_BUILD)/mutant_proof_bad && caught=1; \
-	$(call verdict_bad,check-mutant-proof,two bounds that the design crosses and two mutants that change its outputs)
+	$(call verdict_bad,check-mutant-proof,two bounds that the design crosses and four mutants that change its outputs)
 
 # ----------------------------------------------------------------------------
 # All checks

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -64,6 +65,24 @@ PROOFS = [
         "edited":   "6'd59 - deskew",
         "bad":      False,
     },
+    {
+        "name":     "angle_array_gate_enable",
+        "kind":     "miter",
+        "file":     "rtl/cpr_angle_array.v",
+        "module":   "cpr_angle_array",
+        "original": "enable || busy",
+        "edited":   "1'b1 || busy",
+        "bad":      False,
+    },
+    {
+        "name":     "angle_array_gate_busy",
+        "kind":     "miter",
+        "file":     "rtl/cpr_angle_array.v",
+        "module":   "cpr_angle_array",
+        "original": "(stage_valid != 5'd0)",
+        "edited":   "(1'b1)",
+        "bad":      False,
+    },
 
     # the derotator then gives -128 where it must give -127
     {
@@ -109,6 +128,28 @@ PROOFS = [
         "edited":   ".read_address  (read_pointer ^ 6'd4)",
         "bad":      True,
     },
+
+    # the gate then opens in reset alone, and no word reaches the output
+    {
+        "name":     "angle_array_gate_enable_bad",
+        "kind":     "miter",
+        "file":     "rtl/cpr_angle_array.v",
+        "module":   "cpr_angle_array",
+        "original": "enable || busy",
+        "edited":   "1'b0 && busy",
+        "bad":      True,
+    },
+
+    # busy held at 0, so a disabled gate stays closed on a valid word
+    {
+        "name":     "angle_array_gate_busy_bad",
+        "kind":     "miter",
+        "file":     "rtl/cpr_angle_array.v",
+        "module":   "cpr_angle_array",
+        "original": "symbol_valid || select_valid || (stage_valid != 5'd0)",
+        "edited":   "1'b0",
+        "bad":      True,
+    },
 ]
 
 
@@ -119,6 +160,12 @@ PROOFS = [
 def angle_count():
     with open(os.path.join(REPOSITORY, "rtl", "slioch_cpr.v")) as handle:
         match = re.search(r"parameter\s+N_ANGLES\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
+
+
+def partition_parameter(name):
+    with open(os.path.join(REPOSITORY, "rtl", "cpr_subcarrier.v")) as handle:
+        match = re.search(rf"parameter\s+{name}\s*=\s*(\d+)", handle.read())
     return int(match.group(1))
 
 
@@ -387,10 +434,183 @@ endmodule
     }
 
 
+# Stage registers of one angle unit and their widths, as its localparams
+# give them, by the valid bit that marks a word in them
+def angle_unit_stages(distance_width, shift):
+    limit = ((1 << distance_width) - 1) << shift
+    clip = math.isqrt(limit - 1) + 1
+    bound = 128 if clip > 128 else clip - 1
+    square = (bound * bound).bit_length()
+    raw = max(square + 1, distance_width + shift)
+    return [
+        {"rotated_i": 9, "rotated_q": 9},
+        {"error_i": 8, "error_q": 8},
+        {"clipped_i": 1, "clipped_q": 1, "square_i": square - 1, "square_q": square - 1},
+        {"raw": raw, "clipped": 1},
+    ]
+
+
+# The gated flops need the clock gate's latch, so the clock is a miter
+# register that toggles at every solver step (multiclock), two steps to a
+# cycle. The copies start in any state, each its own, and are compared from
+# the second clock edge on. Every reset lasts two edges at least, which the
+# specification's 100-cycle minimum covers: a single reset edge in traffic
+# can leave a distance in the last stage with its valid cleared, which a
+# closed gate keeps and an open one clears. The distances are compared in
+# every cycle, valid or not, because the partition registers them in every
+# cycle and the top's adder tree sums them without their valid.
+#
+# To close the induction in two steps, the select and valid registers of
+# the two copies and each stage that holds a valid word are probed after
+# flattening and asserted equal, and an invalid distance is asserted zero.
+#
+# The array is built with one angle unit, because the induction step took
+# 52 s for one unit and grows with each. Every unit is the same pipeline on
+# the same gated clock, symbol and valid_s4, and none feeds the gate or
+# another unit, so one unit stands for N_ANGLES. Widths are the design's.
+def angle_array_job(folder, mutant, angles):
+    units = 1
+    distance_width = partition_parameter("DIST_W")
+    shift = partition_parameter("DIST_SHIFT")
+    groups = (units + 3) // 4
+    stages = angle_unit_stages(distance_width, shift)
+    ports = """(
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .enable         (enable),
+        .scan_en        (scan_en),
+        .symbol_x0      (symbol_x0),
+        .symbol_y0      (symbol_y0),
+        .symbol_valid   (symbol_valid),
+        .distance       ({0}_distance),
+        .distance_valid ({0}_distance_valid)
+    );"""
+    parameters = f"""#(
+        .N_ANGLES     ({units}),
+        .DIST_W       ({distance_width}),
+        .DIST_SHIFT   ({shift}),
+        .COEFFICIENTS ({coefficient_literal(units)})
+    )"""
+    width = units * distance_width
+
+    declarations = []
+    checks = []
+    probes = []
+    for copy in ("rtl", "mutant"):
+        declarations += [f"    wire [{16 * groups - 1}:0] {copy}_symbol;"]
+        for register in ("select_y", "select_valid", "stage_valid", "symbol"):
+            probes.append(f"connect -set {copy}_{register} u_{copy}.{register}")
+        for stage, registers in enumerate(stages):
+            stride = sum(registers.values())
+            declarations.append(f"    wire [{units * stride - 1}:0] {copy}_stage{stage};")
+            for b in range(units):
+                low = b * stride
+                for register, bits in registers.items():
+                    probes.append(f"connect -set {copy}_stage{stage}[{low + bits - 1}:{low}] "
+                                  f"\\u_{copy}.g_angle[{b}].u_unit.{register}")
+                    low += bits
+    for stage in range(len(stages)):
+        checks.append(f"            if (rtl_stage_valid[{stage}])\n"
+                      f"                assert (rtl_stage{stage} == mutant_stage{stage});")
+    declarations = "\n".join(declarations)
+    checks = "\n".join(checks)
+
+    text = f"""module miter (
+    input        rst_n,
+    input        enable,
+    input        scan_en,
+    input [15:0] symbol_x0,
+    input [15:0] symbol_y0,
+    input        symbol_valid
+);
+
+    reg clk = 1'b0;
+
+    always @($global_clock) begin
+        clk <= !clk;
+    end
+
+    wire [{width - 1}:0] rtl_distance;
+    wire        rtl_distance_valid;
+    wire [{width - 1}:0] mutant_distance;
+    wire        mutant_distance_valid;
+
+    cpr_angle_array {parameters} u_rtl {ports.format("rtl")}
+
+    {mutant} {parameters} u_mutant {ports.format("mutant")}
+
+    // Reset
+    reg [1:0] edges     = 2'd0;
+    reg [1:0] low_count = 2'd0;
+
+    always @(posedge clk) begin
+        if (edges != 2'd2)
+            edges <= edges + 2'd1;
+        if (rst_n)
+            low_count <= 2'd0;
+        else if (low_count != 2'd2)
+            low_count <= low_count + 2'd1;
+    end
+
+    always @* begin
+        if (edges != 2'd2 || low_count == 2'd1)
+            assume (!rst_n);
+    end
+
+    // Probes
+    wire       rtl_select_y;
+    wire       mutant_select_y;
+    wire       rtl_select_valid;
+    wire       mutant_select_valid;
+    wire [4:0] rtl_stage_valid;
+    wire [4:0] mutant_stage_valid;
+{declarations}
+
+    // Outputs
+    always @* begin
+        if (edges == 2'd2) begin
+            assert (rtl_distance_valid == mutant_distance_valid);
+            assert (rtl_distance == mutant_distance);
+        end
+    end
+
+    // State
+    always @* begin
+        assert (edges != 2'd3);
+        assert (low_count != 2'd3);
+        if (edges != 2'd2)
+            assert (low_count == edges);
+        if (edges != 2'd0) begin
+            assert (rtl_select_y == mutant_select_y);
+            assert (rtl_select_valid == mutant_select_valid);
+            assert (rtl_stage_valid == mutant_stage_valid);
+            if (low_count != 2'd0)
+                assert (!rtl_select_valid && rtl_stage_valid == 5'd0);
+            if (rtl_select_valid)
+                assert (rtl_symbol == mutant_symbol);
+{checks}
+        end
+        if (edges == 2'd2 && low_count != 2'd1 && !rtl_distance_valid)
+            assert (rtl_distance == {width}'d0);
+    end
+
+endmodule
+"""
+    return {
+        "sources":    [os.path.join(REPOSITORY, "rtl/cpr_angle_unit.v"),
+                       os.path.join(REPOSITORY, "rtl/cpr_clock_gate.v"),
+                       os.path.join(REPOSITORY, "checks/cell_models.v"),
+                       write(folder, "miter.sv", text)],
+        "passes":     probes,
+        "multiclock": True,
+    }
+
+
 MITERS = {
-    "cpr_derotator":  derotator_job,
-    "cpr_reset_sync": reset_sync_job,
-    "cpr_deskew":     deskew_job,
+    "cpr_derotator":   derotator_job,
+    "cpr_reset_sync":  reset_sync_job,
+    "cpr_deskew":      deskew_job,
+    "cpr_angle_array": angle_array_job,
 }
 
 

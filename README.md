@@ -387,13 +387,13 @@ the content of its inputs changes.
   reset excludes, and the phase delay returns other words from before a
   reset for 40 - tap cycles after it, which no valid word reads.
 * Release 1.3's mutant checks (runs r19 and r20) caught 30
-  of 30 at the partition and 18 of 20 control mutants; the two survivors
-  (101 and 108) hold the angle array's clock gate enable at 1, in RTL that
-  release 1.3 does not change, which keeps the gated clock running and
-  changes no output. The top caught 27 of 30 with release 1.1's three
-  survivors, which `make check-mutant-proof` proves. No mutant survived in
-  the two changed units. The power of the shift and BIST modes was not
-  measured again.
+  of 30 at the partition and 18 of 20 control mutants. The two survivors
+  (101 and 108) hold the angle array's clock gate open, in RTL that release
+  1.3 does not change, and `make check-mutant-proof` proves the array equal
+  to each at its outputs in every cycle for resets of two cycles or more, with
+  one angle unit standing for twenty (checks/README.rst, section 4.3). The top
+  caught 27 of 30 with release 1.1's three survivors, which the same target
+  proves. No mutant survived in the two changed units.
 * The grade's test view gives the BIST wait at 1 GHz; doc/integration.rst
   section 10.1 states which figure applies at 0.909 ns.
 
