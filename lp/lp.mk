@@ -220,9 +220,11 @@ lp-dropin-bad:
 # Hand-off of the release
 # ----------------------------------------------------------------------------
 # The release ships the drop-in check's report with a statement of whether
-# it is a drop-in for release 1.1's clock tree.
+# it is a drop-in for release 1.1's clock tree. Its test view reads the cell
+# models of its own checks, which hold the RVT cells that release 1.1's
+# lack.
 LP_HANDOFF = GRADE=lp HANDOFF_TOP_SOURCE=grade HANDOFF=build/handoff_lp \
-  HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_NOTES=$(LP)/dropin.rst
+  HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_NOTES=$(LP)/dropin.rst CHECKS_BUILD=$(LP)/checks
 
 $(LP)/dropin.rst: lp/dropin_note.py $(wildcard $(LP)/dropin.txt)
 	@[ -f $(LP)/dropin.txt ] || { echo "lp: $(LP)/dropin.txt is missing (make lp-dropin)"; exit 1; }
