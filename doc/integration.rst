@@ -498,9 +498,10 @@ treat the figures that they affect as such.
   (run r16).
 
 * Release 1.3 is not a drop-in for release 1.1's clock tree (section
-  11.2). It was signed off with the release bars from a clean clone of its
-  own (run r20), but the release run of all three releases at one commit has
-  not been made.
+  11.2). It was signed off with the release bars from a clean clone beside
+  releases 1.1 and 1.2 (run r21, commit 4bd8820). That run stopped in
+  release 1.3's hand-off, whose last steps ran in the same clone at commit
+  fe2f29c, so no single run of one commit went from start to end.
 * The proofs of release 1.3's two delay lines run at narrowed data
   widths.
 
@@ -784,8 +785,8 @@ procedures are release 1.1's, and its outline, pins, layers, partition and
 SRAM places and bumps are release 1.1's exactly (``make lp-dropin``). The
 views are in ``build/handoff_lp`` with their own MANIFEST, written by ``make
 handoff-lp``; release 1.1's hand-off is unchanged. The figures are the
-release's sign-off runs (runs r19 and r20, the same layouts) against
-release 1.1's (runs r14 and r17).
+release's sign-off runs (runs r19 to r21, the same layouts) against
+release 1.1's (runs r14, r17 and r21).
 
 11.1 What changes for integration
 ---------------------------------

@@ -57,6 +57,13 @@ r19_lp_layouts              7afc5c3  cpr_subc._lp      sign-off   +30.3  0.0    
 r19_lp_layouts              7afc5c3  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
 r20_lp_release              93e0f39  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
 r20_lp_release              93e0f39  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
+r21_release                 4bd8820  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
+r21_release                 4bd8820  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
+r21_release                 4bd8820  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
+r21_release                 4bd8820  cpr_subc._1100    sign-off   +29.3  0.0    +7.8    0     2,247
+r21_release                 4bd8820  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
+r21_release                 4bd8820  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
+r21_release                 4bd8820  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
@@ -128,3 +135,6 @@ the top in r03 (target 0.10).
   whole sign-offs of both levels.
 * r20_lp_release.rst: release 1.3 from a clean clone with the release bars,
   its own checks, drop-in check and hand-off.
+* r21_release.rst: every release from one clean clone with the release
+  bars, its last steps at the commit that fixes release 1.3's hand-off, the
+  test-mode power and reset reach of release 1.3, and CI's time.

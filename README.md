@@ -24,10 +24,13 @@ partitions east of the center are mirrored.
 
 Release 1.3 takes power out of the 1.0 GHz grade for the same chip: 178.40 mW
 on the power-virus workload against release 1.1's 190.17 mW, with partitions
-of 20.834 mW and the top's own cells at 11.727 mW. `make signoff-lp
-RELEASE=1` from a clean clone gave SIGNOFF PASS with the release bars at
-both of its levels in 45 minutes (run r20). The single release run of all
-three releases has not been made, and the release's clock tree is not a
+of 20.834 mW and the top's own cells at 11.727 mW. One `make signoff
+RELEASE=1 THREADS=12` from a clean clone of commit 4bd8820, in an empty
+environment, rebuilt all three releases and gave SIGNOFF PASS with the
+release bars on all seven levels in 4 hours 1 minute (run r21). It stopped
+in release 1.3's hand-off, after every sign-off and own check had passed,
+and the hand-off and the last checks then ran in the same clone at commit
+fe2f29c, which fixes only that step. Release 1.3's clock tree is not a
 drop-in for release 1.1's (section "Release 1.3").
 
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1: the same function,
@@ -47,11 +50,11 @@ an estimate. The size estimate of 223,000 instances is not reached.
 ## Targets and results
 
 The figures of the 1.0 GHz grade are release 1.1's from runs r14 and r17,
-and those of the 1.1 GHz grade from runs r16 and r17, which gave the same
-layouts and figures, unless the row names another run. Release 1.3's are
-from its sign-off runs in the working folder (run r19, commit 7afc5c3) and
-from a clean clone with the release bars (run r20, commit 93e0f39), which
-gave the same layouts and figures. Timing is at the slow corner (SS, 0.63 V, 100 C)
+and those of the 1.1 GHz grade from runs r16 and r17, unless the row names
+another run. Release 1.3's are from its sign-off runs in the working folder
+(run r19, commit 7afc5c3) and from clean clones with the release bars (run
+r20, commit 93e0f39, and run r21, commit 4bd8820). Run r21 rebuilt every
+release to the same layouts and figures. Timing is at the slow corner (SS, 0.63 V, 100 C)
 and hold also at the fast corner, with 5% derate, 30 ps setup and 10 ps hold
 uncertainty, on extracted parasitics, worst over the modes func, shift and
 mbist.
@@ -104,8 +107,10 @@ passes unchanged.
 
 The power, IR and clock figures rest on the SRAM's typical-only view and are
 estimates. Releases 1.1 and 1.2 rebuild to their released final DEF digests
-with the release's changes to the scripts (working folder, checked after
-commit 7c86756). The release's tree is later than release 1.1's, because
+with the release's changes to the scripts, which `make release-digests`
+checks at the end of `make signoff` (run r21). In shift and BIST the block
+draws 12.349 mW and 126.847 mW against release 1.1's 12.865 mW and
+135.537 mW (`make lp-mode-power`, specification section 13.5). The release's tree is later than release 1.1's, because
 the window's gated branches make the builder balance the whole tree later;
 four trees were tried (run r19), none met all three corners, and the
 hand-off (`build/handoff_lp/dropin.rst`) and doc/integration.rst section 11
@@ -295,10 +300,11 @@ release 1.0's top, the layouts and every whole sign-off run only in `make
 signoff`. The patched copies are written first, then the steps run in three
 lanes side by side at four threads each, each lane in order, and the logs
 are printed in step order at the end. `bash .ci/run` on a clean clone of
-commit 24a8607, with only `PATH` and an empty `HOME`, passed all 34 steps in
-837 s (831 s for the steps): lane 1 took 719 s, lane 2 711 s and lane 3
-829 s, of which release 1.3's four steps took 311 s. The hand-off of release
-1.3 ran beside it on one thread.
+commit fe2f29c, with only `PATH` and an empty `HOME`, passed all 34 steps in
+843 s (run r21): lane 1 took 749 s, lane 2 840 s and lane 3 837 s, with the
+proofs of the delay lines by induction and of the angle array's two
+mutants. For its first eight minutes it ran beside the last steps of the
+release run.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -373,13 +379,14 @@ the content of its inputs changes.
   arrival is 15.7, 12.7 and 10.9 ps later at SS, TT and FF against the 5 ps
   allowed (run r19, four trees tried). Its hand-off says so and gives the
   figures.
-* The clean-checkout `make signoff RELEASE=1` of all three releases, or two
-  clean runs of one commit (release 1.3, and releases 1.1 and 1.2), has not
-  been made. Release 1.3 ran alone from a clean clone of 93e0f39 (run r20),
-  whose last four steps ran again after commit a159821 fixed the drop-in's
-  bad input. Releases 1.1 and 1.2 rebuilt to their released final DEF
-  digests with the release's script changes (working folder, and release
-  1.1's layouts in run r20), but were not signed off again.
+* The clean-checkout `make signoff RELEASE=1` of all three releases (run
+  r21, commit 4bd8820) did not run to its end in one piece. It signed off all
+  seven levels and passed every own check, then stopped in release 1.3's
+  hand-off, whose test view read cell models without the RVT cells. Commit
+  fe2f29c fixes that step, and the hand-off, its constraint check, the power
+  breakdown and the digest check ran in the same clone at that commit, with
+  no layout or sign-off redone. No single run of one commit went from start
+  to end.
 * The proofs of release 1.3's delay lines run at narrowed data widths (2
   phase bits, 2 angles); at the design's widths they exceed the time-out. A
   mid-run reset shorter than eight cycles gives the window other
