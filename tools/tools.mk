@@ -35,14 +35,17 @@ EQUIV_RUN    = $(PIN_CMD) eqcheck --config
 # Libraries of synthesis and equivalence
 # ----------------------------------------------------------------------------
 # Slow corner, LVT first so that synthesis prefers it, then SLVT, and RVT
-# in release 1.3 (GRADE lp); no SRAM-cell libraries. The macro comes last,
-# because the first file sets the units.
+# in releases 1.3 and 1.4 (GRADE lp or spare); no SRAM-cell libraries. The
+# macro comes last, because the first file sets the units. LP_SLOW_LIBS is
+# release 1.3's list, which release 1.4's synthesis of the top reads too.
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_VTS      = LVT SLVT $(if $(filter lp,$(GRADE)),RVT)
-SLOW_LIBS     = $(foreach vt,$(SLOW_VTS),\
+slow_libs     = $(foreach vt,$(1),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+SLOW_VTS      = LVT SLVT $(if $(filter lp spare,$(GRADE)),RVT)
+SLOW_LIBS     = $(call slow_libs,$(SLOW_VTS))
+LP_SLOW_LIBS  = $(call slow_libs,LVT SLVT RVT)
