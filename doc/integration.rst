@@ -825,7 +825,9 @@ endpoints, the rows of the estimate window among them, against 649
 
 Release 1.3 is not a drop-in for release 1.1's clock tree. The mean
 ``clk`` arrival at the top's registers is 15.7 ps later at SS, 12.7 ps at TT
-and 10.9 ps at FF, beyond the 5 ps that the drop-in allows, and
+and 10.9 ps at FF, beyond the 5 ps that the drop-in allows. The miss is an
+open item of the release's sign-off, so the drop-in check reports the three
+arrivals as listed and fails on any other difference, and
 ``build/handoff_lp/dropin.rst`` says so with the check's items. The chip's
 tree must be balanced to release 1.3's figures above. A tree left at release
 1.1's would bring ``rx_data`` 15.7 ps late against the block's registers at

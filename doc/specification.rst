@@ -947,7 +947,11 @@ tree came out 30.8, 16.1 and 7.3 ps early, and a delay at the root grows
 with the corner as an LVT tree does, so no tree tried met all three corners
 (run r19). The release is not a drop-in for the clock tree: its hand-off
 says so and gives the figures, and the chip's tree must be balanced to
-release 1.3's own (doc/integration.rst, section 11).
+release 1.3's own (doc/integration.rst, section 11). The miss stands in
+signoff/pending under ``lp-dropin-clock-arrival``, a row that covers the
+three ``clk`` arrival items. ``make lp-dropin`` reports them as listed and
+passes, and it fails on any other item that differs, and on the row once
+none of the three misses.
 
 13.5 Test modes and timing exceptions
 -------------------------------------

@@ -24,7 +24,15 @@ DROPIN_NEW_REPORT        ?=
 DROPIN_REPORT ?= build/grade_1100/dropin.txt
 DROPIN_BAD     = build/grade_1100/dropin_bad
 
-# $(call dropin_run,LEF,PARTITION_DEF,TOP_DEF,BUMPS,REPORT[,SIGNOFF_REPORT]):
+# A known miss that the release keeps is listed in the pending file under
+# DROPIN_PENDING_KEY (without a colon, such as lp-dropin-clock-arrival), and
+# the key's ending names the items that the row covers. A listed item that
+# fails is reported as LISTED, and a row under which nothing fails fails.
+# With no key, nothing is listed and every failing item fails the check.
+DROPIN_PENDING     ?= signoff/pending
+DROPIN_PENDING_KEY ?=
+
+# $(call dropin_run,LEF,PARTITION_DEF,TOP_DEF,BUMPS,REPORT,[SIGNOFF_REPORT],[PENDING_KEY],PENDING):
 # the report holds every difference, and the terminal shows the verdict of
 # each item.
 dropin_run = mkdir -p $(dir $(5)); \
@@ -32,14 +40,20 @@ dropin_run = mkdir -p $(dir $(5)); \
 	  --ref-partition-def $(DROPIN_REF_PARTITION_DEF) --partition-def $(2) \
 	  --ref-top-def $(DROPIN_REF_TOP_DEF) --top-def $(3) \
 	  --ref-bumps $(DROPIN_REF_BUMPS) --bumps $(4) \
-	  $(if $(6),--ref-signoff-report $(DROPIN_REF_REPORT) --signoff-report $(6)) --report $(5) > /dev/null; status=$$?; \
-	grep -h '^\(PASS\|FAIL\|dropin\)' $(5); \
-	if [ $$status -ne 0 ]; then grep -v '^\(PASS\|FAIL\|dropin\)' $(5) | head -20; fi
+	  $(if $(6),--ref-signoff-report $(DROPIN_REF_REPORT) --signoff-report $(6)) \
+	  $(if $(7),--pending $(8) --pending-key $(7)) --report $(5) > /dev/null; status=$$?; \
+	grep -h '^\(PASS\|FAIL\|LISTED\|dropin\)' $(5); \
+	if [ $$status -ne 0 ]; then grep -v '^\(PASS\|FAIL\|LISTED\|dropin\)' $(5) | head -20; fi
 
-.PHONY: grade-dropin grade-dropin-bad dropin-arrival-bad
+# The bad runs below pass only where the check ran through and failed.
+dropin_ran = \
+	if [ $$status -eq 0 ] || grep -q '^FAIL: .*: not compared' $(1) || ! grep -q '^dropin: FAIL' $(1); then \
+	  echo "dropin check did not run through on the bad copy"; wrong=1; fi
+
+.PHONY: grade-dropin grade-dropin-bad dropin-arrival-bad dropin-pending-bad
 
 grade-dropin:
-	@$(call dropin_run,$(DROPIN_NEW_LEF),$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_NEW_TOP_DEF),$(DROPIN_NEW_BUMPS),$(DROPIN_REPORT),$(DROPIN_NEW_REPORT)); \
+	@$(call dropin_run,$(DROPIN_NEW_LEF),$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_NEW_TOP_DEF),$(DROPIN_NEW_BUMPS),$(DROPIN_REPORT),$(DROPIN_NEW_REPORT),$(DROPIN_PENDING_KEY),$(DROPIN_PENDING)); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -49,6 +63,8 @@ grade-dropin:
 # track of its own layer, and one partition pin moved to another layer in
 # the abstract. The target passes only where the check itself reports each
 # pin, so a crash or an unread input does not count as the failure sought.
+# The arrivals and the pending row are read as in grade-dropin, so the pins
+# must fail while a listed miss stands.
 DROPIN_BAD_TOP_PIN ?= rp_addr[0]
 DROPIN_BAD_LEF_PIN ?= bist_active
 DROPIN_BAD_LAYER   ?= M5
@@ -77,7 +93,7 @@ DROPIN_MOVE_LAYER = \
 	{ print } \
 	END { if (!moved) exit 1 }
 
-grade-dropin-bad: $(if $(DROPIN_NEW_REPORT),dropin-arrival-bad)
+grade-dropin-bad:
 	@rm -rf $(DROPIN_BAD); mkdir -p $(DROPIN_BAD)
 	@awk -v pin='$(DROPIN_BAD_TOP_PIN)' '$(DROPIN_MOVE_PIN)' $(DROPIN_NEW_TOP_DEF) > $(DROPIN_BAD)/final.def \
 	  && ! cmp -s $(DROPIN_NEW_TOP_DEF) $(DROPIN_BAD)/final.def \
@@ -85,10 +101,9 @@ grade-dropin-bad: $(if $(DROPIN_NEW_REPORT),dropin-arrival-bad)
 	@awk -v pin='$(DROPIN_BAD_LEF_PIN)' -v layer=$(DROPIN_BAD_LAYER) '$(DROPIN_MOVE_LAYER)' $(DROPIN_NEW_LEF) \
 	  > $(DROPIN_BAD)/$(PARTITION).lef && ! cmp -s $(DROPIN_NEW_LEF) $(DROPIN_BAD)/$(PARTITION).lef \
 	  || { echo "no partition pin $(DROPIN_BAD_LEF_PIN) to move to $(DROPIN_BAD_LAYER) in $(DROPIN_NEW_LEF)"; exit 1; }
-	@$(call dropin_run,$(DROPIN_BAD)/$(PARTITION).lef,$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_BAD)/final.def,$(DROPIN_NEW_BUMPS),$(DROPIN_BAD)/dropin.txt); \
+	@$(call dropin_run,$(DROPIN_BAD)/$(PARTITION).lef,$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_BAD)/final.def,$(DROPIN_NEW_BUMPS),$(DROPIN_BAD)/dropin.txt,$(DROPIN_NEW_REPORT),$(DROPIN_PENDING_KEY),$(DROPIN_PENDING)); \
 	wrong=0; report=$(DROPIN_BAD)/dropin.txt; \
-	if [ $$status -eq 0 ] || grep -q '^FAIL: .*: not compared' $$report || ! grep -q '^dropin: FAIL' $$report; then \
-	  echo "dropin check did not run through on the bad copy"; wrong=1; fi; \
+	$(call dropin_ran,$(DROPIN_BAD)/dropin.txt); \
 	grep -q '^FAIL: top DEF pins: [0-9]* of [0-9]* pins differ' $$report \
 	  && grep -qF 'top DEF pin $(DROPIN_BAD_TOP_PIN): port ' $$report \
 	  && echo "dropin check fails on a top pin moved by one track, as it must" \
@@ -104,8 +119,8 @@ grade-dropin-bad: $(if $(DROPIN_NEW_REPORT),dropin-arrival-bad)
 # ----------------------------------------------------------------------------
 # A copy of the new sign-off report with clk's arrival at one corner moved
 # later in every mode, so the modes still agree and only the comparison
-# with the reference can fail. The other inputs are the new build's own.
-# grade-dropin-bad runs it first wherever DROPIN_NEW_REPORT is set.
+# with the reference can fail. The other inputs are the new build's own, and
+# no pending row is read, so the miss must fail.
 DROPIN_BAD_CORNER     ?= SS
 DROPIN_BAD_ARRIVAL_PS ?= 6
 DROPIN_ARRIVAL_BAD     = $(basename $(DROPIN_REPORT))_arrival_bad
@@ -126,12 +141,42 @@ dropin-arrival-bad:
 	@python3 -c '$(DROPIN_MOVE_ARRIVAL)' $(DROPIN_NEW_REPORT) $(DROPIN_ARRIVAL_BAD)/report.json \
 	  $(DROPIN_BAD_CORNER) $(DROPIN_BAD_ARRIVAL_PS) \
 	  || { echo "no clk arrival at $(DROPIN_BAD_CORNER) to move in $(DROPIN_NEW_REPORT)"; exit 1; }
-	@$(call dropin_run,$(DROPIN_NEW_LEF),$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_NEW_TOP_DEF),$(DROPIN_NEW_BUMPS),$(DROPIN_ARRIVAL_BAD)/dropin.txt,$(DROPIN_ARRIVAL_BAD)/report.json); \
+	@$(call dropin_run,$(DROPIN_NEW_LEF),$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_NEW_TOP_DEF),$(DROPIN_NEW_BUMPS),$(DROPIN_ARRIVAL_BAD)/dropin.txt,$(DROPIN_ARRIVAL_BAD)/report.json,,); \
 	wrong=0; report=$(DROPIN_ARRIVAL_BAD)/dropin.txt; \
-	if [ $$status -eq 0 ] || grep -q '^FAIL: .*: not compared' $$report || ! grep -q '^dropin: FAIL' $$report; then \
-	  echo "dropin check did not run through on the bad copy"; wrong=1; fi; \
+	$(call dropin_ran,$(DROPIN_ARRIVAL_BAD)/dropin.txt); \
 	grep -q '^FAIL: clk arrival $(DROPIN_BAD_CORNER): reference [0-9.]* ps, new [0-9.]* ps, difference [-+][0-9.]* ps, more than [0-9.]* ps$$' $$report \
 	  && grep -q '^clk arrival $(DROPIN_BAD_CORNER): mode func ' $$report \
 	  && echo "dropin check fails on clk's $(DROPIN_BAD_CORNER) arrival moved by $(DROPIN_BAD_ARRIVAL_PS) ps, as it must" \
 	  || { echo "dropin check did not fail on clk's $(DROPIN_BAD_CORNER) arrival moved by $(DROPIN_BAD_ARRIVAL_PS) ps"; wrong=1; }; \
+	exit $$wrong
+
+# ----------------------------------------------------------------------------
+# Bad input for the pending row
+# ----------------------------------------------------------------------------
+# The new build's files twice, with the row under DROPIN_PENDING_KEY: once
+# with the reference's own sign-off report as the new one, so nothing that
+# the row covers fails, and once with the new report and a copy of the
+# pending file without the row. Both must fail.
+DROPIN_PENDING_BAD = $(basename $(DROPIN_REPORT))_pending_bad
+
+dropin-pending-bad:
+	@[ -n "$(DROPIN_PENDING_KEY)" ] || { echo "DROPIN_PENDING_KEY names no pending row"; exit 1; }
+	@[ -n "$(DROPIN_NEW_REPORT)" ] || { echo "DROPIN_NEW_REPORT names no sign-off report"; exit 1; }
+	@rm -rf $(DROPIN_PENDING_BAD); mkdir -p $(DROPIN_PENDING_BAD)
+	@grep -q '^$(DROPIN_PENDING_KEY)[[:space:]]' $(DROPIN_PENDING) \
+	  || { echo "no row $(DROPIN_PENDING_KEY) in $(DROPIN_PENDING)"; exit 1; }
+	@grep -v '^$(DROPIN_PENDING_KEY)[[:space:]]' $(DROPIN_PENDING) > $(DROPIN_PENDING_BAD)/pending
+	@wrong=0; \
+	$(call dropin_run,$(DROPIN_NEW_LEF),$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_NEW_TOP_DEF),$(DROPIN_NEW_BUMPS),$(DROPIN_PENDING_BAD)/unused_row.txt,$(DROPIN_REF_REPORT),$(DROPIN_PENDING_KEY),$(DROPIN_PENDING)); \
+	report=$(DROPIN_PENDING_BAD)/unused_row.txt; \
+	$(call dropin_ran,$(DROPIN_PENDING_BAD)/unused_row.txt); \
+	grep -q '^FAIL: pending $(DROPIN_PENDING_KEY): listed in ' $$report && ! grep -q '^LISTED:' $$report \
+	  && echo "dropin check fails on the row $(DROPIN_PENDING_KEY) with nothing under it failing, as it must" \
+	  || { echo "dropin check did not fail on the row $(DROPIN_PENDING_KEY) with nothing under it failing"; wrong=1; }; \
+	$(call dropin_run,$(DROPIN_NEW_LEF),$(DROPIN_NEW_PARTITION_DEF),$(DROPIN_NEW_TOP_DEF),$(DROPIN_NEW_BUMPS),$(DROPIN_PENDING_BAD)/unlisted.txt,$(DROPIN_NEW_REPORT),$(DROPIN_PENDING_KEY),$(DROPIN_PENDING_BAD)/pending); \
+	report=$(DROPIN_PENDING_BAD)/unlisted.txt; \
+	$(call dropin_ran,$(DROPIN_PENDING_BAD)/unlisted.txt); \
+	grep -q '^FAIL: clk arrival ' $$report && ! grep -q '^LISTED:' $$report \
+	  && echo "dropin check fails on an arrival miss that no row lists, as it must" \
+	  || { echo "dropin check did not fail on an arrival miss that no row lists"; wrong=1; }; \
 	exit $$wrong

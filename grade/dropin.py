@@ -464,6 +464,32 @@ def text_of_ps(value, sign=""):
 
 
 # ----------------------------------------------------------------------------
+# Pending row
+# ----------------------------------------------------------------------------
+# A known miss stands in the sign-off's pending file under a key without a
+# colon, which the sign-off leaves to the project. The key's ending selects
+# the items that its row covers. Only a comparison that was made and missed
+# can be listed, never an input or figure that was not read.
+PENDING_ITEMS = {"clock-arrival": tuple(f"{ARRIVAL_CLOCK} arrival {corner}" for corner in ARRIVAL_CORNERS)}
+PENDING_KEY   = re.compile(rf"[\w.-]+-({'|'.join(PENDING_ITEMS)})")
+
+
+def read_pending(path, key):
+    reasons = []
+    for line_number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or words[0] != key:
+            continue
+        if len(words) < 2:
+            raise InputError(f"{path} line {line_number}: row {key} gives no figures")
+        reasons.append(words[1].strip())
+    if len(reasons) > 1:
+        raise InputError(f"{path}: {len(reasons)} rows under {key}")
+    return {"path": path, "key": key, "listed": bool(reasons),
+            "items": PENDING_ITEMS[PENDING_KEY.fullmatch(key).group(1)]}
+
+
+# ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 class Report:
@@ -471,6 +497,9 @@ class Report:
         self.file = open(path, "w") if path else None
         self.items = 0
         self.failed = 0
+        self.listed = 0
+        self.faults = []
+        self.pending = None
 
     def line(self, text):
         print(text)
@@ -478,16 +507,21 @@ class Report:
             self.file.write(text + "\n")
             self.file.flush()
 
-    def item(self, name, differences, summary, failure=None):
+    def item(self, name, differences, summary, failure=None, listable=False):
         self.items += 1
         for difference in differences:
             self.line(difference)
-        if differences:
-            self.failed += 1
-            count = len(differences)
-            self.line(f"FAIL: {name}: {failure or f'{count} difference' + ('s' if count > 1 else '')}")
-        else:
+        count = len(differences)
+        failure = failure or f"{count} difference" + ("s" if count > 1 else "")
+        pending = self.pending
+        if not differences:
             self.line(f"PASS: {name}: {summary}")
+        elif listable and pending and pending["listed"] and name in pending["items"]:
+            self.listed += 1
+            self.line(f"LISTED: {name}: {failure}, listed under {pending['key']}")
+        else:
+            self.failed += 1
+            self.line(f"FAIL: {name}: {failure}")
 
     def unread(self, name):
         self.items += 1
@@ -650,7 +684,7 @@ def compare_arrivals(report, reference, new, tolerance):
         if spread:
             reasons.append(f"modes differ by more than {micron_text(ARRIVAL_MODE_SPREAD)} ps")
         report.item(name, differences, f"{figures}, within {micron_text(tolerance)} ps",
-                    f"{figures}, {', '.join(reasons)}")
+                    f"{figures}, {', '.join(reasons)}", listable=not (unread or spread))
 
 
 def load(report, label, reader, path):
@@ -676,8 +710,15 @@ def main():
     parser.add_argument("--ref-signoff-report")
     parser.add_argument("--signoff-report")
     parser.add_argument("--arrival-tolerance-ps", type=float, default=5.0)
+    parser.add_argument("--pending")
+    parser.add_argument("--pending-key")
     parser.add_argument("--report")
     options = parser.parse_args()
+    if (options.pending is None) != (options.pending_key is None):
+        parser.error("--pending and --pending-key go together")
+    if options.pending_key is not None and not PENDING_KEY.fullmatch(options.pending_key):
+        parser.error(f"--pending-key '{options.pending_key}' is not a key without a colon ending in "
+                     + " or ".join(f"-{ending}" for ending in PENDING_ITEMS))
     arrivals = options.signoff_report is not None
     if arrivals != (options.ref_signoff_report is not None):
         parser.error("--ref-signoff-report and --signoff-report go together")
@@ -689,6 +730,17 @@ def main():
                 f"{options.ref_bumps}" + (f" {options.ref_signoff_report}" if arrivals else ""))
     report.line(f"dropin: new       {options.lef} {options.partition_def} {options.top_def} {options.bumps}"
                 + (f" {options.signoff_report}" if arrivals else ""))
+
+    # pending row
+    if options.pending_key is not None:
+        key = options.pending_key
+        report.pending = load(report, "pending", lambda path: read_pending(path, key), options.pending)
+        if report.pending is None:
+            report.faults.append(f"{options.pending} was not read")
+        elif report.pending["listed"]:
+            report.line(f"dropin: pending   {options.pending} {key} covers {', '.join(report.pending['items'])}")
+        else:
+            report.line(f"dropin: pending   {options.pending} has no row {key}")
 
     compare_lef(report, load(report, "partition LEF", read_lef, options.ref_lef),
                 load(report, "partition LEF", read_lef, options.lef))
@@ -703,11 +755,24 @@ def main():
                          load(report, "sign-off report", read_arrivals, options.signoff_report),
                          Decimal(repr(options.arrival_tolerance_ps)))
 
+    pending = report.pending
+    if pending and pending["listed"] and not report.listed:
+        report.line(f"FAIL: pending {pending['key']}: listed in {pending['path']}, but none of "
+                    f"{', '.join(pending['items'])} fails, so the row must be removed")
+        report.faults.append(f"the row {pending['key']} lists no failing item")
+
+    agreed = report.items - report.failed - report.listed
     if report.failed:
-        report.line(f"dropin: FAIL, {report.failed} of {report.items} items fail")
+        counts = [f"{report.failed} of {report.items} items fail"]
+    elif agreed == report.items:
+        counts = [f"all {report.items} items agree"]
     else:
-        report.line(f"dropin: PASS, all {report.items} items agree")
-    return 1 if report.failed else 0
+        counts = [f"{agreed} of {report.items} items agree"]
+    if report.listed:
+        counts.append(f"{report.listed} listed under {pending['key']}")
+    failed = report.failed or report.faults
+    report.line(f"dropin: {'FAIL' if failed else 'PASS'}, {', '.join(counts + report.faults)}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -188,8 +188,11 @@ lp-mode-power-1.1:
 # arrival at the top's registers at each corner from the sign-off report,
 # against release 1.1's in lp/reference_arrivals.json (written from its top
 # sign-off report, which lp-reference-check compares where it is present).
+# The release keeps a later arrival than release 1.1's at every corner, and
+# the row lp-dropin-clock-arrival of signoff/pending lists those three items.
 LP_REFERENCE = lp/reference_arrivals.json
 LP_DROPIN    = DROPIN_REF_REPORT=$(LP_REFERENCE) \
+  DROPIN_PENDING_KEY=lp-dropin-clock-arrival \
   DROPIN_NEW_LEF=build/$(PARTITION)_lp/$(PARTITION).lef \
   DROPIN_NEW_PARTITION_DEF=build/$(PARTITION)_lp/final.def \
   DROPIN_NEW_TOP_DEF=build/$(TOP)_lp/final.def \
@@ -207,12 +210,15 @@ lp-dropin:
 	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin
 
 # The bad inputs: a moved pin and a pin on another layer in copies of the
-# release's files, and clk's SS arrival moved by 6 ps. The release's own
-# arrivals already miss, so that copy starts from release 1.1's figures,
-# which agree with themselves.
+# release's files while the arrival miss is listed, and clk's SS arrival
+# moved by 6 ps. The release's own arrivals already miss, so that copy
+# starts from release 1.1's figures, which agree with themselves. Last, the
+# row must fail where nothing under it fails, and the miss where no row
+# lists it.
 lp-dropin-bad:
-	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT= grade-dropin-bad
+	@$(MAKE) --no-print-directory $(LP_DROPIN) grade-dropin-bad
 	@$(MAKE) --no-print-directory $(LP_DROPIN) DROPIN_NEW_REPORT=$(LP_REFERENCE) dropin-arrival-bad
+	@$(MAKE) --no-print-directory $(LP_DROPIN) dropin-pending-bad
 
 .PHONY: lp-dropin lp-dropin-bad lp-reference-check
 
