@@ -1,0 +1,499 @@
+.. ===========================================================================
+.. release_notes.rst : releases and open items of Slioch-CPR
+.. ===========================================================================
+
+========================
+Slioch-CPR release notes
+========================
+
+Slioch-CPR is one hard block with four releases of one function for the same
+chip. Release 1.0 is the first signed-off layout of both levels. Release 1.1
+adds two unwrap counters to the top by a change order on release 1.0's routed
+top. Release 1.2 is a 1.1 GHz speed grade of release 1.1, and release 1.3 is
+release 1.1's function at 1.0 GHz with less power.
+
+1. Release 1.3
+==============
+
+Release 1.3 is release 1.1's function with less power, for the same chip. On
+the power-virus workload it draws 178.40 mW against release 1.1's 190.17 mW,
+with partitions of 20.834 mW and the top's own cells at 11.727 mW.
+
+Release 1.1's sign-off power was first taken apart by kind, unit and
+hold-buffer endpoint (``make lp-breakdown-1.1``, run r18). The fixes are
+settings of ``GRADE=lp`` and one RTL patch, ``lp/rtl.patch``, on a copy of
+release 1.1's patched sources. They are listed below.
+
+* RVT scan flops, and RVT cells where synthesis and the power recovery after
+  the tree find slack
+* the top's 20 ps hold margin only on paths into partition pins
+* the partition's phase delay and the top's estimate window as rings behind
+  clock gates in place of shift registers
+* a partition clock tree of 72 buffers in place of 185
+
+``make lp-proof`` proves each ring equal to release 1.1's unit from reset, by
+bounded model checking over more cycles than its depth and by k-induction for
+any number of cycles (at narrowed widths). ``make lp-proof-bad`` sees four
+wrong copies fail. The testbench is locked and passes unchanged.
+
+The figures of release 1.3 are compared with release 1.1's below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+     - Goal
+   * - partition power
+     - 22.00 mW
+     - 20.834 mW
+     - at most 20.90 mW
+   * - top's own cells
+     - 14.97 mW
+     - 11.727 mW
+     - at most 13.47 mW
+   * - hierarchy
+     - 190.17 mW
+     - 178.40 mW
+     - at most 180.7 mW
+   * - hold buffers, partition / top
+     - 947 / 5,033
+     - 602 / 1,115
+     - \
+   * - top's clock arrival, SS / TT / FF
+     - 421.1 / 304.4 / 236.3 ps
+     - 436.8 / 317.1 / 247.2 ps
+     - within 5 ps, missed
+
+The power, IR and clock figures rest on the SRAM's typical-only view and are
+estimates. In shift and BIST the block draws 12.349 mW and 126.847 mW against
+release 1.1's 12.865 mW and 135.537 mW (``make lp-mode-power``, specification
+section 13.5).
+
+The release's clock tree is later than release 1.1's, because the window's
+gated branches make the builder balance the whole tree later. Four trees were
+tried (run r19), and none met all three corners. The hand-off
+(``build/handoff_lp/dropin.rst``) and doc/integration.rst section 11 say that
+the release is not a drop-in for the clock tree and give its figures.
+
+.. image:: images/slioch_cpr_lp_layout.png
+   :alt: Routed top of release 1.3: placed cells by unit, with the sixteen SRAMs in blue
+
+The picture is drawn by flow/common/layout_picture.py from release 1.3's
+routed DEFs of run r19 (``make slioch_cpr_lp-picture``), in the colors of
+section 4. The phase delay (purple) is smaller than in release 1.1's
+partitions.
+
+Release 1.3 was signed off in the working folder in run r19 (commit 7afc5c3)
+and from clean clones with the release bars in run r20 (commit 93e0f39) and
+run r21 (commit 4bd8820). Run r21 was one ``make signoff RELEASE=1
+THREADS=12`` from a clean clone of commit 4bd8820 in an empty environment. It
+rebuilt all three releases to the same layouts and figures and gave SIGNOFF
+PASS with the release bars on all seven levels in 4 hours 1 minute. It
+stopped in release 1.3's hand-off, after every sign-off and own check had
+passed, and the hand-off and the last checks then ran in the same clone at
+commit fe2f29c, which fixes only that step (section 6.4). Releases 1.1 and
+1.2 rebuild to their released final DEF digests with the release's changes
+to the scripts, which ``make release-digests`` checks at the end of ``make
+signoff`` (run r21).
+
+For release 1.3 CI checks the generated configurations, proves the two delay
+lines and sees their wrong copies fail, and takes the release's partition
+through global placement with its equivalence check and ``--early`` at both
+levels. In CI's run on a clean clone of commit fe2f29c (run r21), lane 1
+took 749 s, lane 2 840 s and lane 3 837 s, with the proofs of the delay lines
+by induction and of the angle array's two mutants. For its first eight
+minutes it ran beside the last steps of the release run.
+
+The folder lp/ holds the release's make targets, the RTL patch and its
+proofs, the configuration writer, the power breakdown, the threshold
+estimate and the drop-in note. runs/r18_power_breakdown.rst records the
+breakdown and plan, and runs/r19_lp_layouts.rst the trials and sign-offs.
+The release's own make targets are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make signoff-lp``
+     - the delay-line proofs, both levels from synthesis, their whole
+       sign-off, the own checks, the drop-in check with the clock arrivals
+       and its bad inputs, the hand-off with its constraint check, and the
+       power breakdown
+   * - ``make lp-signoff``, ``make lp-own-checks``
+     - the partition's sign-off, its views from that run and the top's
+       sign-off; the own checks on the top
+   * - ``make lp-proof``, ``make lp-proof-bad``
+     - the delay-line rings against release 1.1's units, bounded and by
+       k-induction (``-bad``: four wrong copies fail)
+   * - ``make lp-dropin``, ``make lp-dropin-bad``
+     - release 1.3 against release 1.1 in outline, pins, places, bumps and
+       mean clock arrival (``-bad``: a moved pin, a pin on another layer and
+       an arrival 6 ps later fail)
+   * - ``make lp-breakdown-1.1``, ``make lp-breakdown``,
+       ``make lp-vt-estimate-1.1``
+     - power by kind, unit and hold-buffer endpoint of release 1.1's or
+       release 1.3's sign-off runs, and release 1.1's power with cells
+       swapped to RVT
+   * - ``make lp-mode-power``, ``make lp-mode-power-1.1``
+     - power of the shift and BIST modes of release 1.3's or release 1.1's
+       final netlists
+   * - ``make lp-reset-reach``, ``make lp-reset-reach-bad``
+     - the endpoints that the bound on ``rst_n`` reaches in shift, by unit,
+       in releases 1.1 and 1.3, against the sign-off's count (``-bad``: a
+       wrong count fails)
+   * - ``make lp-config``, ``make lp-config-check``
+     - writes the release's sign-off configurations, or checks that they are
+       up to date
+   * - ``make handoff-lp``, ``make handoff-sdc-check-lp``
+     - the hand-off in build/handoff_lp with the drop-in note, and its
+       constraint check
+
+2. Release 1.2
+==============
+
+Release 1.2 adds a 1.1 GHz speed grade of release 1.1. It has the same
+function, implemented again from synthesis with ``clk`` at 0.909 ns, and is a
+drop-in for the same chip in outline, pins, layers and bumps.
+
+The grade is a set of settings, not a copy of the flow. Every mode file of
+the constraints sets the period of ``clk`` and sources the level's shared
+constraints. ``GRADE=1100`` gives the same stage scripts the grade's mode
+files (``constraints/LEVEL_1100.MODE.sdc``), build folders
+(``build/LEVEL_1100``) and sign-off configurations
+(``signoff/cpr_subcarrier_1100.toml``, ``signoff/slioch_cpr_1100.toml``).
+``grade/grade_config.py`` writes the configurations from release 1.1's, and
+they include the grade's locked limits. ``make cpr_subcarrier_1100-final`` is
+``make cpr_subcarrier-final`` of the grade, and so on for every target of a
+level. The partition keeps its frozen sources, and the top is synthesized
+from release 1.1's patched copy. For the drop-in the grade keeps release
+1.1's outline, channel and west-edge pins (``fixed_die``, ``fixed_channel``
+and flow/slioch_cpr/pins_1100.tcl in the settings).
+
+Before any layout of the grade, release 1.1's routed partition and top were
+timed at 0.909 ns on their sign-off parasitics (run r15). 82 endpoints of the
+partition and 18 of the top's own missed, by at most 45.5 ps, all on
+register-to-register paths 16 to 28 cells deep in the rotations, the
+derotator and the arg-min tree. Synthesis at 0.909 ns and the flow's repair,
+with SLVT cells where it picks them, closed them with no RTL change.
+
+The testbench, its monitor patch and the phase-noise case are locked. The one
+grade patch (grade/tb.patch) changes only the monitor test's latency check,
+which assumed a 10:1 clock ratio and fails at the grade's period. Each read
+is now checked at the latency that it measured, 7 or 8 ``clk`` cycles across
+the asynchronous crossing, and the sweep runs from six start phases.
+
+The grade's clock insertion delay is not release 1.1's. ``clk`` reaches the
+registers 466.6 ps after the pin at SS against 421.1 ps, and the chip's tree
+is balanced to the grade's own figures (doc/integration.rst section 10). The
+deskew line holds 40 cycles, 36.4 ns at 1.1 GHz. ``make handoff-1100`` writes
+the grade's views into build/handoff_1100 with its own manifest.
+
+.. image:: images/slioch_cpr_1100_layout.png
+   :alt: Routed top of the 1.1 GHz grade: placed cells by unit, with the sixteen SRAMs in blue
+
+The picture is drawn by flow/common/layout_picture.py from the grade's routed
+DEFs of run r17 (the ``layout.png`` of ``make slioch_cpr_1100-picture``). The
+partitions, SRAMs and center stand where release 1.1 has them.
+
+One ``make signoff RELEASE=1 THREADS=12`` from a clean clone of commit
+9e64feb, in an empty environment, rebuilt release 1.1 to its released
+layouts and the grade from synthesis (run r17). The ``signoff`` command gave
+SIGNOFF PASS with the release bars on all five levels: release 1.1's
+partition, release 1.0's top and the top after release 1.1's change order,
+and the grade's partition and top. The own checks passed on the three tops.
+The drop-in check found the grade's outline, pins, partition and SRAM places
+and bumps equal to release 1.1's, and both hand-offs were written and
+checked.
+
+For the grade CI checks the generated configurations, runs the grade top's
+bench at the grade's period, and takes the grade's partition through global
+placement and ``--early`` at both of the grade's levels.
+
+The folder grade/ holds the grade's make targets, the bench patch, the
+configuration writer, the estimate, the pin table and the drop-in scripts.
+runs/r15_grade_estimate.rst records the estimate and plan, r16_grade.rst the
+grade's first layouts and sign-offs, and r17_release.rst the release run of
+both grades from a clean clone. The grade's own make targets are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make signoff-1100``
+     - both levels of the grade from synthesis, their whole sign-off, the own
+       checks on the grade's top, the drop-in check and the grade's hand-off
+       with its constraint check
+   * - ``make grade-signoff``, ``make grade-own-checks``
+     - the grade's partition sign-off, its views from that run and the top's
+       sign-off; the own checks on the grade's top, flat timing in every mode
+   * - ``make grade-dropin``, ``make grade-dropin-bad``
+     - the grade's outline, pins, partition and SRAM places and bumps against
+       release 1.1's (``-bad``: fails on a moved pin)
+   * - ``make grade-config``, ``make grade-config-check``
+     - writes the grade's sign-off configurations and partition design file,
+       or checks that they are up to date
+   * - ``make handoff-1100``, ``make handoff-sdc-check-1100``
+     - the grade's hand-off in build/handoff_1100, and its constraint check
+
+3. Release 1.1
+==============
+
+Release 1.1 maps two counters of the unwrap at the free register addresses
+0x06 (``UNWRAP``, steps up and down) and 0x07 (``SLIPS``, resolved steps of
+at least N/4 angles), as doc/interface.rst section 3.4 gives, and raises the
+ID register to 0x4350_5202. The frozen sources of release 1.0 stay as they
+were, so ``make`` still rebuilds both release 1.0 databases. The change lives
+in eco/ as patches to the RTL, the testbench and the reference model, which
+make applies to a copy in build/eco/src. The change order flow/eco/eco.tcl
+copies the changed cones of the resynthesized top into release 1.0's routed
+top with every start cell held, then routes, fills, extracts and writes DEF,
+GDS and views. The monitor's 59 registers join top chain 32, which grows from
+900 to 959 flops.
+
+.. image:: images/slioch_cpr_eco_layout.png
+   :alt: Routed top of release 1.1: the 435 cells of the change order in magenta, all in the center region
+
+The change order placed its 435 cells (the monitor's 59 registers and 376
+copied logic cells, drawn in magenta by ``make eco-picture``) in the center
+region, most beside the register port and file and 65 among the estimator's
+cells, so the partitions are release 1.0's. images/slioch_cpr_eco_center.png
+enlarges the center region.
+
+The sign-off configuration signoff/slioch_cpr_eco.toml is written by ``make
+eco-config`` from the top's configuration and eco/frozen.toml, and includes
+the top's locked limits unchanged. Its ``[frozen]`` table starts from release
+1.0's routed top and keeps pins, outline, placement and clock tree, with the
+removed cells and the monitor's new clock sinks listed. The goals come from
+the change order's estimate, written before its first run. The frozen
+figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Frozen figure
+     - Estimate
+     - Sign-off
+     - Goal, at most
+   * - cells added
+     - 435
+     - 435
+     - 520
+   * - cells removed
+     - 106
+     - 106
+     - 128
+   * - cells moved
+     - \
+     - 0
+     - 0
+   * - cells resized
+     - \
+     - 0
+     - 0
+   * - nets rerouted
+     - 926
+     - 863
+     - 1,110
+
+The hand-off now times every endpoint that the sign-off times in the shift
+mode too, and its partition views come from the sign-off's extraction
+(doc/integration.rst section 9.5). ``make handoff`` writes release 1.1 and
+``make handoff-release`` release 1.0.
+
+CI runs the function checks of the top of release 1.1 (lock, design, bench,
+mutants and coverage on the patched sources) and the monitor's wrap check.
+
+The folder eco/ holds the patches to RTL, testbench and model, the frozen
+table and goals, and the change order's make targets and checks. Its layout
+scripts are in flow/eco/. runs/r12_eco.rst records the change order, its
+failures and the figures before and after, runs/r13_release.rst the full
+rebuild in the working folder and runs/r14_release.rst the release run from a
+clean clone. The release's own make targets are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make signoff-1.1``
+     - both levels of release 1.0 to GDS and views, the change order, the
+       whole sign-off of the partition and of both tops, the own checks on
+       both tops, the before-and-after report, the hand-off and its
+       constraint check
+   * - ``make eco-src``, ``make eco-synth``
+     - the patched copy of the sources in build/eco/src, and its synthesis
+   * - ``make eco-patch``, ``make eco-route``, ``make eco-final``,
+       ``make eco-views``
+     - the change order's estimate, the change order on release 1.0's routed
+       top, fill, extraction, GDS and views
+   * - ``make eco-config``, ``make eco-config-check``
+     - writes signoff/slioch_cpr_eco.toml, or checks that it is up to date
+   * - ``make eco-function``, ``make eco-signoff``
+     - the function checks and the whole sign-off of the top after the
+       change order
+   * - ``make eco-check-wrap``
+     - the monitor's counters past 0xFFFF (``-bad``: fails on saturating
+       counters)
+   * - ``make eco-own-checks``, ``make eco-report``
+     - the own checks on the top of release 1.1, and its path slack and IR
+       before and after
+   * - ``make eco-picture``
+     - the layout picture with the change order's cells marked
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit 970636c (run r11). One ``make signoff RELEASE=1
+THREADS=8`` from a clean checkout of it rebuilt both levels from RTL to GDS
+and gave SIGNOFF PASS at both levels in 43 minutes, with the own checks and
+the hand-off. Its final DEF digests begin with 848d38925174b3ff (partition)
+and 6f1d7c41ebfcb8ad (top), and release 1.1's build rebuilds the same files
+before the change order.
+
+.. image:: images/slioch_cpr_layout.png
+   :alt: Routed top: placed cells of the eight partitions and the center region, shaded by unit, with the sixteen SRAMs in blue
+
+The picture is drawn by flow/common/layout_picture.py from the routed DEFs of
+runs r08 and r11, which are identical. In each partition the symbols enter on
+the north edge through the deskew line (blue, SRAM A at the top of the macro
+column), pass the angle array (orange) and its distance port (yellow), and
+leave on the south edge through the phase delay (purple) and the re-skew line
+and derotator (green, SRAM B at the bottom). The center region (red outline)
+holds the estimator (red), the register port (cyan) and the BIST and TAP
+(white). Cells without a unit in their names (logic and buffers) are grey.
+The partitions east of the center are mirrored.
+
+5. RTL freeze
+=============
+
+The RTL is frozen at commit 742f332 with the outline below (run r03). A later
+change to the RTL needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Outline
+     - Utilization
+   * - die
+     - 544.050 x 108.810 um
+     - \
+   * - partition, eight
+     - 52.164 x 98.550 um
+     - 52.0% sized, 55.5% routed
+   * - center region
+     - 37.7 x 98.6 um
+     - 52% sized
+   * - channels
+     - 9.85 to 9.90 um, end gaps 5.0 um
+     - \
+
+6. Open items
+=============
+
+The items below are open. doc/integration.rst section 8 lists the same items
+for chip integration.
+
+6.1 Size and estimates
+----------------------
+
+* The size estimate of 223,000 instances is not reached (runs r01, r08, r14
+  and r16). The block places 143,018 cells at the largest accepted number of
+  test angles in release 1.1 and 140,827 in the 1.1 GHz grade, and the
+  specification gives the corrected planned size.
+* The SRAM view is typical only and the macro has no GDS, so its timing,
+  power and IR figures are estimates, and DRC and LVS see it as a black box.
+* The DRC deck runs on a sample of windows (36 of 60 at the partition, 121 of
+  605 at the top), and markers in rules that stock blocks also break are not
+  judged.
+
+6.2 Surviving mutants
+---------------------
+
+* Mutants survive the sign-off's mutant check. Three survive at the top (27
+  of 30, in both releases and in the grade). At the partition two survive at
+  1.0 GHz (28 of 30 in runs r16 and r17, where earlier records give 29 of
+  30) and three in the grade (27 of 30).
+* Mutant 8 of the partition, the clock gate's test enable inverted at its SE
+  pin, makes the gated clock run in every cycle. The sign-off neither catches
+  nor sets it aside, and no proof of it was made.
+* Mutant 25, the angle unit's clip compare, is caught at 1.0 GHz by
+  ``test=resets`` and survives at the grade's period, because the locked
+  testbench's traffic falls on other cycles. The testbench is locked, so no
+  test was added.
+* Each of the other survivors is proved equivalent on its own unit by ``make
+  check-mutant-proof`` (the derotator's saturation bound, the deskew read
+  pointer's reset value and the reset synchronizer's ``test_mode`` input at
+  its inverter) or proved unreachable (the phase delay's index sign bit,
+  which the four-state testbench catches). The deskew proof assumes a deskew
+  of at most 40 and no BIST read and write in one cycle, which the register
+  file and the BIST controller give but the proof does not.
+* The grade's mutants and coverage ran again in its whole sign-off on the
+  unchanged RTL (27 of 30 at the top, the same survivors). The locked bench
+  at 0.909 ns was run only for the monitor test, whose check the grade patch
+  replaces.
+* Release 1.3's mutant checks (runs r19 and r20) caught 30 of 30 at the
+  partition and 18 of 20 control mutants. The two survivors (101 and 108)
+  hold the angle array's clock gate open, in RTL that release 1.3 does not
+  change. ``make check-mutant-proof`` proves the array equal to each at its
+  outputs in every cycle for resets of two cycles or more, with one angle
+  unit standing for twenty (checks/README.rst, section 4.3). The top caught
+  27 of 30 with release 1.1's three survivors, which the same target proves.
+  No mutant survived in the two changed units.
+
+6.3 Identification, views and hand-off
+--------------------------------------
+
+* The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
+* The frozen check of release 1.1 starts from release 1.0's routed DEF,
+  because the sign-off cannot read the router's database.
+* Release 1.1's top signs off on the partition views written from the
+  router's extraction, and its handed-off views come from the sign-off's
+  (FF setup 416.748 ps against 415.691 ps, every other figure the same). The
+  1.1 GHz grade's top signs off on the views from the sign-off's extraction.
+* The hand-off constraints were read in OpenSTA and OpenROAD only. OpenROAD
+  warns (STA-1521) on the clock gate input that the shift files state as 0,
+  and pulse-width checks through that gate were not compared.
+* The grade's test view gives the BIST wait at 1 GHz. doc/integration.rst
+  section 10.1 states which figure applies at 0.909 ns.
+
+6.4 Release 1.3
+---------------
+
+* Release 1.3 is not a drop-in for release 1.1's clock tree. Its mean
+  ``clk`` arrival is 15.7, 12.7 and 10.9 ps later at SS, TT and FF against
+  the 5 ps allowed (run r19, four trees tried). Its hand-off says so and
+  gives the figures.
+* The clean-checkout ``make signoff RELEASE=1`` of all three releases (run
+  r21, commit 4bd8820) did not run to its end in one piece. It signed off all
+  seven levels and passed every own check, then stopped in release 1.3's
+  hand-off, whose test view read cell models without the RVT cells. Commit
+  fe2f29c fixes that step, and the hand-off, its constraint check, the power
+  breakdown and the digest check ran in the same clone at that commit, with
+  no layout or sign-off redone. No single run of one commit went from start
+  to end.
+* The proofs of release 1.3's delay lines run at narrowed data widths (2
+  phase bits, 2 angles), because at the design's widths they exceed the
+  time-out. A mid-run reset shorter than eight cycles gives the window other
+  values than release 1.1's, which the specification's 100-cycle minimum
+  reset excludes. The phase delay returns other words from before a reset
+  for 40 - tap cycles after it, which no valid word reads.
+
+6.5 Repeated code
+-----------------
+
+* Only the ECO's testbench uses the shared tb/cpr_bench_tasks.svh. The check
+  benches, the hand-off BIST bench and release 1.0's frozen testbench keep
+  their own copies of the DUT hookup and the register port and TAP tasks,
+  which ``duplicates`` lists, and flow/eco/eco_final.tcl repeats part of the
+  frozen top's final stage.
