@@ -29,7 +29,8 @@ GRADE ?=
 G      = $(if $(GRADE),_$(GRADE))
 export GRADE
 
-.PHONY: FORCE all synth function early ci signoff signoff-1.1 signoff-1100 signoff-lp release-digests release-digests-bad handoff clean
+.PHONY: FORCE all synth function early ci signoff signoff-layouts signoff-1.1 signoff-1100 signoff-lp signoff-spare \
+  release-digests release-digests-bad handoff clean
 FORCE:
 
 all: synth $(PARTITION)-gpl
@@ -58,12 +59,14 @@ TOP_RTL       = $(if $(wildcard $(TOP_DESIGN)),$(call json_files,$(TOP_DESIGN)))
 # build/LEVEL/STAGE.inputs.sha, which is rewritten only when the content of
 # FILES or the SETTINGS text changes. A stage that depends on it is redone
 # on a change of content, never on dates alone, so a checkout or a touch
-# that leaves the content as it was redoes nothing.
+# that leaves the content as it was redoes nothing. Each make writes its
+# own temporary file and renames it, so that the release run's lanes can
+# hash the same inputs at once.
 define stage_inputs
 build/$(1)/$(2).inputs.sha: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(sort $(3)) /dev/null; printf '%s\n' '$(4)'; } | sha256sum | cut -c1-64 > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(sort $(3)) /dev/null; printf '%s\n' '$(4)'; } | sha256sum | cut -c1-64 > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
 
 # ----------------------------------------------------------------------------
@@ -159,25 +162,56 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # either top, the ECO's before-and-after report and the hand-off of the
 # ECO'd top with the partition. Release 1.2 adds the 1.1 GHz grade: both
 # levels from synthesis, their whole sign-off, the own checks on its top,
-# the drop-in check against release 1.1 and its hand-off. signoff-1.1 and
-# signoff-1100 run either grade alone; the drop-in check needs release
-# 1.1's layouts, which signoff-1100 builds without signing them off.
-# Release 1.3 adds signoff-lp: the proofs of its delay lines, both levels
-# from synthesis, their whole sign-off, the own checks on its top, the
-# drop-in check with the clock arrivals and its bad input, its hand-off with
-# the constraint check, and its power breakdown. Last, every release's
-# final DEFs are checked against their released digests. Its drop-in check reads
-# release 1.1's layouts, which signoff-lp builds, and release 1.1's clock
-# arrivals from lp/reference_arrivals.json, which it compares with release
-# 1.1's top sign-off report where signoff-1.1 has written one.
-# The drop-in check fails on the clock arrivals, an open item, and the run
-# goes on; the hand-off's note of it stops the run if any other item fails.
+# the drop-in check against release 1.1 and its hand-off. Release 1.3 adds
+# the proofs of its delay lines, both levels from synthesis, their whole
+# sign-off, the own checks on its top, the drop-in check against release
+# 1.1 (its clock-arrival miss listed in signoff/pending) with its bad
+# inputs, its hand-off with the constraint check, and its power breakdown.
+# Release 1.4 adds both levels by change order on release 1.3's layouts,
+# their whole sign-off, the own checks on its top, the spare-distance and
+# revision checks, the drop-in check against release 1.3 with its bad
+# inputs, and its hand-off with the constraint check.
+#
+# make signoff builds every release's layouts first, in order, because
+# each later release starts from an earlier one's. The four releases' runs
+# then go side by side, a lane each with the threads that RELEASE_LANES
+# gives it, each lane's make output in build/release_run/LANE.log with its
+# start and end. Last, the reference clock arrivals are compared with the
+# top reports of releases 1.1 and 1.3, and every released final DEF is
+# checked against its digest. A lane that fails fails the run once every
+# lane has ended.
+RELEASE_RUN   = build/release_run
+RELEASE_LANES = signoff-1.1:4 signoff-1100:3 signoff-lp:4 signoff-spare:4
+
 signoff:
-	$(MAKE) signoff-1.1
-	$(MAKE) signoff-1100
-	$(MAKE) signoff-lp
+	@mkdir -p $(RELEASE_RUN); rm -f $(RELEASE_RUN)/*.log $(RELEASE_RUN)/*.rc
+	@start=$$(date +%s); echo "release run: layouts from $$(date -u +%T)"; \
+	$(MAKE) signoff-layouts > $(RELEASE_RUN)/layouts.log 2>&1 \
+	  || { tail -40 $(RELEASE_RUN)/layouts.log; exit 1; }; \
+	echo "release run: layouts took $$(( $$(date +%s) - start )) s"
+	@for entry in $(RELEASE_LANES); do \
+	  lane=$${entry%%:*}; threads=$${entry##*:}; \
+	  ( begin=$$(date +%s); echo "release run: $$lane with $$threads threads from $$(date -u +%T)"; \
+	    $(MAKE) --no-print-directory THREADS=$$threads $$lane > $(RELEASE_RUN)/$$lane.log 2>&1; rc=$$?; \
+	    echo $$rc > $(RELEASE_RUN)/$$lane.rc; \
+	    echo "release run: $$lane ended at $$(date -u +%T) with exit $$rc after $$(( $$(date +%s) - begin )) s" ) & \
+	done; wait; \
+	failed=0; for entry in $(RELEASE_LANES); do \
+	  lane=$${entry%%:*}; grep -h '^SIGNOFF\|^CHECK\|^dropin:\|^manifest:' $(RELEASE_RUN)/$$lane.log | sed "s/^/$$lane: /"; \
+	  [ "$$(cat $(RELEASE_RUN)/$$lane.rc 2>/dev/null)" = 0 ] || { echo "release run: $$lane failed"; tail -30 $(RELEASE_RUN)/$$lane.log; failed=1; }; \
+	done; exit $$failed
+	$(MAKE) lp-reference-check
+	$(MAKE) spare-reference-check
 	$(MAKE) release-digests
 	$(MAKE) release-digests-bad
+
+# Layouts, views and bump maps of every release, in order
+signoff-layouts:
+	$(MAKE) $(PARTITION)-views $(TOP)-final $(TOP)-bumps
+	$(MAKE) eco-final eco-views
+	$(MAKE) $(PARTITION)_1100-views $(TOP)_1100-final $(TOP)_1100-bumps
+	$(MAKE) $(PARTITION)_lp-views $(TOP)_lp-final $(TOP)_lp-bumps
+	$(MAKE) spare-partition spare-top-layout
 
 # Every released layout rebuilt to its released final DEF, by the digests in
 # flow/released_layouts.sha256; a missing DEF fails. The bad input is a copy
@@ -215,15 +249,27 @@ signoff-1100:
 
 signoff-lp:
 	$(MAKE) $(PARTITION)-views eco-final eco-views
-	$(MAKE) lp-reference-check
 	$(MAKE) lp-proof
 	$(MAKE) lp-signoff
 	$(MAKE) lp-own-checks
-	-$(MAKE) lp-dropin
+	$(MAKE) lp-dropin
 	$(MAKE) lp-dropin-bad
 	$(MAKE) handoff-lp
 	$(MAKE) handoff-sdc-check-lp
 	$(MAKE) lp-breakdown
+
+signoff-spare:
+	$(MAKE) spare-partition spare-top-layout
+	$(MAKE) spare-signoff
+	$(MAKE) spare-own-checks
+	$(MAKE) spare-distance
+	$(MAKE) spare-distance-bad
+	$(MAKE) spare-revision
+	$(MAKE) spare-revision-bad
+	$(MAKE) spare-dropin
+	$(MAKE) spare-dropin-bad
+	$(MAKE) handoff-spare
+	$(MAKE) handoff-sdc-check-spare
 
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration
@@ -255,6 +301,11 @@ include eco/eco.mk
 # ----------------------------------------------------------------------------
 include grade/grade.mk
 include lp/lp.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.4: spare cells and a metal-programmable revision
+# ----------------------------------------------------------------------------
+include spare/spare.mk
 
 handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))

@@ -7,27 +7,32 @@
 The drop-in check of release 1.3 compares its mean clk arrivals with
 release 1.1's. Release 1.1's figures are kept in the repository, so that
 release 1.3 can be checked without signing release 1.1's top off again.
+Release 1.4 keeps release 1.3's in spare/reference_arrivals.json, by
+--release 1.3.
 
-    reference_arrivals.py build/signoff/slioch_cpr_eco/report.json
-    reference_arrivals.py --check build/signoff/slioch_cpr_eco/report.json
+    reference_arrivals.py [--release 1.3] REPORT
+    reference_arrivals.py [--release 1.3] --check REPORT
 """
 
 import json
 import sys
 from pathlib import Path
 
-TARGET = Path("lp/reference_arrivals.json")
-RUN = "r17"
+# Reference release: its file, and the run whose top report it holds
+RELEASES = {
+    "1.1": (Path("lp/reference_arrivals.json"), "r17"),
+    "1.3": (Path("spare/reference_arrivals.json"), "r21"),
+}
 
 
-def arrivals(report_path):
+def arrivals(report_path, release, run):
     report = json.load(open(report_path))
     figures = {key: value for key, value in report["figures"].items()
                if key.startswith("clock_arrival_clk_")}
     if len(figures) != 9:
         sys.exit(f"reference_arrivals: {report_path} holds {len(figures)} clk arrivals, not 9")
     return {
-        "note": f"written by lp/reference_arrivals.py from release 1.1's top sign-off report (run {RUN})",
+        "note": f"written by lp/reference_arrivals.py from release {release}'s top sign-off report (run {run})",
         "name": report["name"],
         "verdict": report["verdict"],
         "figures": dict(sorted(figures.items())),
@@ -35,11 +40,15 @@ def arrivals(report_path):
 
 
 def main(arguments):
+    release = "1.1"
+    if arguments[:1] == ["--release"] and len(arguments) > 1 and arguments[1] in RELEASES:
+        release, arguments = arguments[1], arguments[2:]
+    TARGET, run = RELEASES[release]
     check = arguments[:1] == ["--check"]
     paths = arguments[1:] if check else arguments
     if len(paths) != 1:
         sys.exit(__doc__)
-    text = json.dumps(arrivals(paths[0]), indent=1) + "\n"
+    text = json.dumps(arrivals(paths[0], release, run), indent=1) + "\n"
     if check:
         if not TARGET.exists() or TARGET.read_text() != text:
             print(f"reference_arrivals: {TARGET} differs from {paths[0]}")
