@@ -338,14 +338,17 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # both of its levels. Release 1.3 adds its configuration check, the proofs
 # of its two delay lines and their wrong copies, its partition through
 # global placement with the equivalence check, and --early at both levels.
+# Release 1.4 adds its configuration check, the revision check and its bad
+# input on its synthesized top, and its top's bench.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
-CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad lp-proof-bad
+CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad lp-proof-bad \
+  spare-config-check spare-revision-synth
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
   check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
   grade-config-check $(TOP)_1100-bench $(TOP)_1100-early \
-  lp-config-check lp-proof
+  lp-config-check lp-proof spare-bench
 CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \
@@ -354,7 +357,7 @@ CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)_lp-gpl $(PARTITION)_lp-equiv $(PARTITION)_lp-early $(TOP)_lp-early
 # The patched copies that several lanes read are written first, so that no
 # two lanes write them at once.
-CI_FIRST = eco-src grade-src lp-src
+CI_FIRST = eco-src grade-src lp-src spare-src
 CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 CI_LOGS  = build/ci
 

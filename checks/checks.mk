@@ -4,17 +4,19 @@
 
 # Top under check: its RTL, its build folder (final.v, final.def and
 # scan_chains.txt) and the value of its ID register. They hold release 1.0
-# by default, and eco/own_checks.mk sets them for the ECO'd top.
-CHECK_TOP_RTL   = $(TOP_RTL)
-CHECK_TOP_BUILD = build/$(TOP)
-CHECK_TOP_ID    = 43505201
+# by default, and eco/own_checks.mk sets them for the ECO'd top. The
+# partition's build folder is the grade's unless a release names another.
+CHECK_TOP_RTL         = $(TOP_RTL)
+CHECK_TOP_BUILD       = build/$(TOP)
+CHECK_TOP_ID          = 43505201
+CHECK_PARTITION_BUILD = build/$(PARTITION)$(G)
 
 CHECKS_BUILD = build/checks
 CHECK_CELLS  = $(CHECKS_BUILD)/liberty_cells.v
 CHECK_LIBS   = $(filter-out %fakeregfile_64x64.lib,$(SLOW_LIBS))
 CHECK_MODELS = $(CHECK_CELLS) checks/cell_models.v rtl/macros/fakeregfile_64x64.v
 CHECK_RTL    = $(CHECK_TOP_RTL) rtl/macros/fakeregfile_64x64.v checks/cell_models.v $(CHECK_CELLS)
-SC_RECORD    = build/cpr_subcarrier$(G)/scan_chains.txt
+SC_RECORD    = $(CHECK_PARTITION_BUILD)/scan_chains.txt
 TL_RECORD    = $(CHECK_TOP_BUILD)/scan_chains.txt
 
 # Planted SRAM fault of the netlist run (partition 5, SRAM B), the level
@@ -44,7 +46,7 @@ define pick_netlists
 mkdir -p $(CHECKS_BUILD); \
 partition_netlist=; \
 for stage in final detail_place; do \
-  candidate=build/cpr_subcarrier$(G)/$$stage.v; \
+  candidate=$(CHECK_PARTITION_BUILD)/$$stage.v; \
   [ -z "$$partition_netlist" ] && [ -f $$candidate ] && partition_netlist=$$candidate; \
 done; \
 top_netlist=; \
@@ -89,12 +91,19 @@ endef
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
+# Scan flops whose instance names match SCAN_OFF_CHAIN may stay off the
+# chains for the written reason, provided that their clock, data, scan input
+# and scan enable are tied low. Empty before release 1.4.
+SCAN_OFF_CHAIN        =
+SCAN_OFF_CHAIN_REASON =
+scan_off_chain        = $(if $(SCAN_OFF_CHAIN),--off-chain '$(SCAN_OFF_CHAIN)' --off-chain-reason '$(SCAN_OFF_CHAIN_REASON)')
+
 # $(call scan_level,LEVEL,NETLISTS,RECORDS,OPTIONS): chain trace and shift
 # simulation of one level; sets failed=1 on a miss
 define scan_level
 mkdir -p $(CHECKS_BUILD)/scan_$(1); \
 python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top $(1) $(addprefix --netlist ,$(2)) \
-  $(addprefix --record ,$(3)) --expect $(CHECKS_BUILD)/scan_$(1)/scan_expect.svh \
+  $(addprefix --record ,$(3)) $(scan_off_chain) --expect $(CHECKS_BUILD)/scan_$(1)/scan_expect.svh \
   > $(CHECKS_BUILD)/scan_$(1)/structure.log 2>&1 || failed=1; \
 grep -v ': ok$$' $(CHECKS_BUILD)/scan_$(1)/structure.log; \
 $(call check_sim,$(CHECKS_BUILD)/scan_$(1),scan_shift_tb,$(CHECK_MODELS) $(2) checks/scan_shift_tb.sv,\
@@ -123,7 +132,7 @@ check-scan-bad: $(CHECK_CELLS)
 	  $(break_records) --break-chain $(SCAN_BREAK) --broken $$dir/$(SCAN_BREAK_LEVEL).v || exit 1; \
 	caught=0; expected=2; \
 	python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top $(SCAN_BREAK_LEVEL) $(addprefix --netlist ,$(break_netlists)) \
-	  $(break_records) --expect $$dir/scan_expect.svh > $$dir/structure.log 2>&1 \
+	  $(break_records) $(scan_off_chain) --expect $$dir/scan_expect.svh > $$dir/structure.log 2>&1 \
 	  || caught=$$((caught + 1)); \
 	grep -v ': ok$$' $$dir/structure.log; \
 	$(call check_sim_fails,$$dir,scan_shift_tb,$(CHECK_MODELS) $(break_netlists) checks/scan_shift_tb.sv,\
@@ -189,7 +198,7 @@ check-mbist-netlist-bad: $(CHECK_CELLS)
 # SLVT share
 # ----------------------------------------------------------------------------
 check-slvt:
-	@python3 checks/slvt_share.py --build $(TOP)=$(CHECK_TOP_BUILD) --build $(PARTITION)=build/$(PARTITION)$(G)
+	@python3 checks/slvt_share.py --build $(TOP)=$(CHECK_TOP_BUILD) --build $(PARTITION)=$(CHECK_PARTITION_BUILD)
 
 check-slvt-bad: tests/cases/negative/slvt_high.def
 	@caught=0; expected=1; \

@@ -75,7 +75,8 @@ proc open_flat {corner} {
 
   # TOP_RUN and PARTITION_RUN name other runs. TOP_SIGNOFF and TOP_LAYOUT
   # lead to a top that the sign-off runs under another name, such as the
-  # ECO'd top.
+  # ECO'd top, and PARTITION_SIGNOFF and PARTITION_LAYOUT to such a
+  # partition.
   set top_run [env_or TOP_RUN ""]
   if {$top_run eq ""} {
     set top_run [latest_run [env_or TOP_SIGNOFF $::top_design] \
@@ -83,7 +84,8 @@ proc open_flat {corner} {
   }
   set partition_run [env_or PARTITION_RUN ""]
   if {$partition_run eq ""} {
-    set partition_run [latest_run $::partition_design$::check_grade build/$::partition_design$::check_grade/final.def]
+    set partition_run [latest_run [env_or PARTITION_SIGNOFF $::partition_design$::check_grade] \
+      [env_or PARTITION_LAYOUT build/$::partition_design$::check_grade/final.def]]
   }
   puts "flat: $::top_design from $top_run, $::partition_design from $partition_run"
 

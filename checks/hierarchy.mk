@@ -4,16 +4,18 @@
 
 # Both checks read the newest whole sign-off run of each level on its
 # present layout (TOP_RUN and PARTITION_RUN name others) and run in sta,
-# one corner a session. The top's run is found by its sign-off name and
-# the final DEF in CHECK_TOP_BUILD.
-HIERARCHY_BUILD       = build/slioch_cpr/checks
-HIERARCHY_TOP_SIGNOFF = $(TOP)
-HIERARCHY_CORNERS     = SS FF
+# one corner a session. Each level's run is found by its sign-off name and
+# the final DEF in CHECK_TOP_BUILD or CHECK_PARTITION_BUILD.
+HIERARCHY_BUILD             = build/slioch_cpr/checks
+HIERARCHY_TOP_SIGNOFF       = $(TOP)
+HIERARCHY_PARTITION_SIGNOFF = $(PARTITION)$(G)
+HIERARCHY_CORNERS           = SS FF
 # Modes of the flat timing check; the skew check runs in func
-HIERARCHY_MODES       = func
-HIERARCHY_STA         = TOP_SIGNOFF=$(HIERARCHY_TOP_SIGNOFF) TOP_LAYOUT=$(CHECK_TOP_BUILD)/final.def \
+HIERARCHY_MODES             = func
+HIERARCHY_STA               = TOP_SIGNOFF=$(HIERARCHY_TOP_SIGNOFF) TOP_LAYOUT=$(CHECK_TOP_BUILD)/final.def \
+  PARTITION_SIGNOFF=$(HIERARCHY_PARTITION_SIGNOFF) PARTITION_LAYOUT=$(CHECK_PARTITION_BUILD)/final.def \
   $(PIN_CMD) sta -no_splash -exit
-HIERARCHY_FILES       = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
+HIERARCHY_FILES             = checks/flat_session.tcl constraints/slioch_cpr.func.sdc constraints/slioch_cpr.sdc \
   constraints/derates.sdc constraints/drivers.sdc
 
 # $(call hierarchy_run,SCRIPT,NAME,MODES): every mode and corner in a

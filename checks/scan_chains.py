@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -11,6 +12,8 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(S?L|R)$")
 INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(S?L|R)$")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(S?L|R)$")
+TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(S?L|R)$")
+TIED_PINS = ("CLK", "D", "SI", "SE")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -252,13 +255,26 @@ def read_record(path):
 
 
 def scan_flops(modules, module_name, prefix=""):
-    found = []
-    for cell, name, _ in modules[module_name].instances:
+    """Scan flops of a module and its submodules as {full name: (module,
+    instance name, pins)}."""
+    found = {}
+    for cell, name, pins in modules[module_name].instances:
         if SCAN_FLOP.match(cell):
-            found.append(prefix + name)
+            found[prefix + name] = (module_name, name, pins)
         elif cell in modules:
-            found.extend(scan_flops(modules, cell, prefix + name + "."))
+            found.update(scan_flops(modules, cell, prefix + name + "."))
     return found
+
+
+def untied_pins(level, pins):
+    """Pins of TIED_PINS that no tie-low cell drives."""
+    untied = []
+    for pin in TIED_PINS:
+        net = pins.get(pin, [None])[0]
+        driver = level.driver.get(net)
+        if net != "const:0" and (driver is None or not TIE_LOW.match(driver[0])):
+            untied.append(pin)
+    return untied
 
 
 def partition_instances(module, modules):
@@ -303,6 +319,8 @@ def main():
     parser.add_argument("--expect", help="SystemVerilog include to write")
     parser.add_argument("--break-chain", type=int, help="write a netlist with one flop bypassed")
     parser.add_argument("--broken", help="where the broken netlist goes")
+    parser.add_argument("--off-chain", help="instance name pattern of flops that may stay off the chains")
+    parser.add_argument("--off-chain-reason", help="why those flops stay off the chains")
     arguments = parser.parse_args()
 
     for path in arguments.netlist + [item.split("=", 1)[1] for item in arguments.record]:
@@ -360,8 +378,29 @@ def main():
         length = len(want) if want is not None else len(flops)
         expectation.append((length, inversions % 2))
 
-    # Every scan flop of the level and of its partitions is on some chain
-    off_chains = sorted(set(scan_flops(modules, arguments.top)) - on_chains)
+    # Every scan flop of the level and of its partitions is on some chain,
+    # but for listed flops that are tied low
+    if arguments.off_chain and not arguments.off_chain_reason:
+        print("scan structure: flops listed off the chains without a reason")
+        return 1
+    flops = scan_flops(modules, arguments.top)
+    off_chains, listed, untied_flops = [], 0, 0
+    for name in sorted(set(flops) - on_chains):
+        module_name, instance, pins = flops[name]
+        if not arguments.off_chain or not fnmatch.fnmatchcase(instance, arguments.off_chain):
+            off_chains.append(name)
+            continue
+        untied = untied_pins(levels[module_name], pins)
+        if untied:
+            print("scan structure: %s matches %s, but %s %s not tied low"
+                  % (name, arguments.off_chain, " ".join(untied), "is" if len(untied) == 1 else "are"))
+            untied_flops += 1
+        else:
+            print("scan structure: %s off the chains as listed: ok" % name)
+            listed += 1
+    if arguments.off_chain:
+        print("scan structure: %d flops off the chains as listed (%s, because %s)"
+              % (listed, arguments.off_chain, arguments.off_chain_reason))
     for name in off_chains[:10]:
         print("scan structure: %s is on no chain" % name)
     print("scan structure: %d scan flops off every chain" % len(off_chains))
@@ -373,7 +412,7 @@ def main():
             stream.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(str(length) for length, _ in expectation))
             stream.write("localparam bit INVERT [CHAINS] = '{%s};\n" % ", ".join(str(invert) for _, invert in expectation))
     print("scan structure: %d of %d chains as recorded" % (count - failures, count))
-    return 1 if failures or off_chains else 0
+    return 1 if failures or off_chains or untied_flops else 0
 
 
 if __name__ == "__main__":

@@ -269,3 +269,18 @@ spare-dropin-bad:
 	@$(MAKE) --no-print-directory $(SPARE_DROPIN) dropin-arrival-bad
 
 .PHONY: spare-reference-check spare-dropin spare-dropin-bad
+
+# ----------------------------------------------------------------------------
+# Checks without layouts
+# ----------------------------------------------------------------------------
+# The revision check on the synthesized top, which holds the same tie pairs
+# and cones as the final one, and the bench of the top on the patched
+# sources; both run in CI.
+spare-revision-synth: $(ST_BUILD)/synth.v
+	@$(MAKE) --no-print-directory spare-revision spare-revision-bad REVISION_NETLIST=$(ST_BUILD)/synth.v
+
+spare-bench: $(SPARE)/design.json
+	signoff run signoff/$(TOP)_spare.toml --only lock,design,bench -j $(THREADS) --out build/signoff_$(TOP)_spare_bench
+
+.PHONY: spare-revision-synth spare-bench
+include spare/checks.mk
