@@ -260,10 +260,13 @@ signoff-lp:
 
 signoff-spare:
 	$(MAKE) spare-partition spare-top-layout
+	$(MAKE) spare-size
 	$(MAKE) spare-signoff
+	$(MAKE) spare-report
 	$(MAKE) spare-own-checks
 	$(MAKE) spare-distance
 	$(MAKE) spare-distance-bad
+	$(MAKE) spare-list
 	$(MAKE) spare-revision
 	$(MAKE) spare-revision-bad
 	$(MAKE) spare-dropin

@@ -42,6 +42,21 @@ cpr_subcarrier_lp,setup_slack_ns,0.030287
 cpr_subcarrier_lp,synth_cells,12671
 cpr_subcarrier_lp,timed_endpoints,16993
 cpr_subcarrier_lp,wire_length_um,57366.8
+cpr_subcarrier_spare,bench_cycles,6864
+cpr_subcarrier_spare,bench_symbols_per_cycle,32
+cpr_subcarrier_spare,cell_area_um2,2266.46
+cpr_subcarrier_spare,core_area_um2,4979.16
+cpr_subcarrier_spare,die_area_um2,5140.76
+cpr_subcarrier_spare,excepted_endpoints,0
+cpr_subcarrier_spare,exceptions,4
+cpr_subcarrier_spare,hold_slack_ns,0.009796
+cpr_subcarrier_spare,logic_power_mw,9.67451
+cpr_subcarrier_spare,period_ns,1
+cpr_subcarrier_spare,power_mw,20.8348
+cpr_subcarrier_spare,setup_slack_ns,0.030277
+cpr_subcarrier_spare,synth_cells,12671
+cpr_subcarrier_spare,timed_endpoints,16993
+cpr_subcarrier_spare,wire_length_um,57663.4
 slioch_cpr,bench_cycles,6698
 slioch_cpr,bench_symbols_per_cycle,32
 slioch_cpr,cell_area_um2,3302.5
@@ -103,3 +118,19 @@ slioch_cpr_lp,setup_slack_ns,0.05129
 slioch_cpr_lp,synth_cells,9369
 slioch_cpr_lp,timed_endpoints,27038
 slioch_cpr_lp,wire_length_um,274776
+slioch_cpr_spare,bench_cycles,6864
+slioch_cpr_spare,bench_symbols_per_cycle,32
+slioch_cpr_spare,cell_area_um2,3244.15
+slioch_cpr_spare,core_area_um2,58880.9
+slioch_cpr_spare,die_area_um2,59198.1
+slioch_cpr_spare,excepted_endpoints,5046
+slioch_cpr_spare,exceptions,17
+slioch_cpr_spare,hold_slack_ns,0.002553
+slioch_cpr_spare,max_delays_ns,31
+slioch_cpr_spare,own_power_mw,11.7295
+slioch_cpr_spare,period_ns,1
+slioch_cpr_spare,power_mw,178.402
+slioch_cpr_spare,setup_slack_ns,0.050431
+slioch_cpr_spare,synth_cells,9458
+slioch_cpr_spare,timed_endpoints,27042
+slioch_cpr_spare,wire_length_um,276454

@@ -593,8 +593,22 @@ reason = "BIST acknowledge and status, two-flop synchronizers on tck; the status
 [frozen]
 start  = "build/slioch_cpr_lp/final.def"
 keep   = ["pins", "pin_order", "outline", "ports", "placement", "clock_tree"]
-except = ["spare*_dff0", "spare*_dff1"]
-reason = "the spare flops are added with their clock pins tied low, so they join no clock net; the read multiplexer of u_regfile.hold_q[7:0] and the IDCODE capture of u_tap.dr_shift[31:28] are rebuilt from the new netlist with the kept tie pairs, so their old gates are removed"
+except = [
+  "spare*_dff0", "spare*_dff1", "_11837_", "_11839_", "_11841_", "_11842_",
+  "_11855_", "_11856_", "_11858_", "_11859_", "_11860_", "_11861_",
+  "_11862_", "_11863_", "_11864_", "_11865_", "_11866_", "_11867_",
+  "_11868_", "_11870_", "_11871_", "_11873_", "_11874_", "_11875_",
+  "_11876_", "_11877_", "_11878_", "_11879_", "_11880_", "_11881_",
+  "_11882_", "_11883_", "_11884_", "_11885_", "_11886_", "_11887_",
+  "_11888_", "_11889_", "_11890_", "_11891_", "_11892_", "_11893_",
+  "_11894_", "_11895_", "_11896_", "_11897_", "_11898_", "_11899_",
+  "_11900_", "_11901_", "_11902_", "_11903_", "_11904_", "_11905_",
+  "_11906_", "_11907_", "_11908_", "_11909_", "_11910_", "_11911_",
+  "_16881_", "_16882_", "_16883_", "_16884_", "_16885_", "_16886_",
+  "_16887_", "_16888_", "load_slew12709", "load_slew12710", "rebuffer10006", "rebuffer10825",
+  "rebuffer9996"
+]
+reason = "the spare flops are added with their clock pins tied low, so they join no clock net and are not sinks of the tree; the read multiplexer of u_regfile.hold_q[7:0] and the IDCODE capture of u_tap.dr_shift[31:28] are rebuilt from the new netlist with the kept tie pairs, so their old gates are removed"
 
 # ----------------------------------------------------------------------------
 # Goals of the change order

@@ -213,6 +213,22 @@ spare-config-check:
 .PHONY: spare-config spare-config-check
 include spare/revision.mk
 
+# Cells and utilization of both levels against release 1.3's, with the
+# spares apart from the design's cells
+spare-size: $(SP_BUILD)/final.def $(ST_BUILD)/final.def
+	@$(foreach level,$(PARTITION) $(TOP),python3 spare/spare_size.py --label $(level) --def build/$(level)_spare/final.def \
+	  --start build/$(level)_lp/final.def $(addprefix --lef ,$(SPARE_LEFS)) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef --lef $(SP_BUILD)/$(PARTITION).lef &&) true
+
+.PHONY: spare-size
+
+# Main figures of both levels' whole sign-off runs against release 1.3's
+spare-report:
+	@$(foreach level,$(PARTITION) $(TOP),python3 spare/compare.py --label $(level) \
+	  --before build/signoff/$(level)_lp --after build/signoff/$(level)_spare &&) true
+
+.PHONY: spare-report
+
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------

@@ -44,7 +44,9 @@ def frozen_table(level):
     """The [frozen] table and the change order's goals of one level."""
     entry = tomllib.load(open(FROZEN, "rb"))[level]
     quoted = ", ".join(f'"{name}"' for name in entry["keep"])
-    excepted = ", ".join(f'"{name}"' for name in entry["except"])
+    names = [f'"{name}"' for name in entry["except"]]
+    rows = [", ".join(names[start:start + 6]) for start in range(0, len(names), 6)]
+    excepted = rows[0] if len(rows) == 1 else "\n  " + ",\n  ".join(rows) + "\n"
     return "\n".join([
         "",
         "# " + "-" * 76,

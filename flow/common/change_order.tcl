@@ -48,6 +48,24 @@ proc attach {inst pin net} {
   lappend ::touched [$net getName]
 }
 
+# An input port that drives a single buffer reaches the logic behind it, so
+# that copied cells keep the port's buffer ahead of them.
+proc port_load_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
 # ----------------------------------------------------------------------------
 # Patch of copied cones
 # ----------------------------------------------------------------------------
@@ -81,7 +99,7 @@ proc apply_patch {cells connections dead_cells} {
         }
       }
       port {
-        set net [[$block findBTerm $target] getNet]
+        set net [port_load_net $target]
       }
       new {
         set net [net_named $target]
