@@ -180,8 +180,17 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # top reports of releases 1.1 and 1.3, and every released final DEF is
 # checked against its digest. A lane that fails fails the run once every
 # lane has ended.
-RELEASE_RUN   = build/release_run
-RELEASE_LANES = signoff-1.1:4 signoff-1100:3 signoff-lp:4 signoff-spare:4
+#
+# A whole sign-off takes up to 22 GB and the flat checks of a top 16 GB, so
+# in the lanes each waits for its own slot: one whole sign-off at a time,
+# with SIGNOFF_THREADS threads, and one flat check or hand-off at a time.
+# The lighter steps of the other lanes run beside them.
+RELEASE_RUN     = build/release_run
+RELEASE_LANES   = signoff-1.1:3 signoff-1100:3 signoff-lp:3 signoff-spare:3
+RELEASE_SLOTS  ?=
+SIGNOFF_THREADS = 10
+signoff_slot    = $(if $(RELEASE_SLOTS),flock $(RELEASE_RUN)/signoff.slot) $(MAKE) $(if $(RELEASE_SLOTS),THREADS=$(SIGNOFF_THREADS))
+check_slot      = $(if $(RELEASE_SLOTS),flock $(RELEASE_RUN)/check.slot) $(MAKE)
 
 signoff:
 	@mkdir -p $(RELEASE_RUN); rm -f $(RELEASE_RUN)/*.log $(RELEASE_RUN)/*.rc
@@ -192,7 +201,7 @@ signoff:
 	@for entry in $(RELEASE_LANES); do \
 	  lane=$${entry%%:*}; threads=$${entry##*:}; \
 	  ( begin=$$(date +%s); echo "release run: $$lane with $$threads threads from $$(date -u +%T)"; \
-	    $(MAKE) --no-print-directory THREADS=$$threads $$lane > $(RELEASE_RUN)/$$lane.log 2>&1; rc=$$?; \
+	    $(MAKE) --no-print-directory THREADS=$$threads RELEASE_SLOTS=1 $$lane > $(RELEASE_RUN)/$$lane.log 2>&1; rc=$$?; \
 	    echo $$rc > $(RELEASE_RUN)/$$lane.rc; \
 	    echo "release run: $$lane ended at $$(date -u +%T) with exit $$rc after $$(( $$(date +%s) - begin )) s" ) & \
 	done; wait; \
@@ -229,41 +238,41 @@ release-digests-bad:
 	else echo "release-digests-bad: a changed digest fails, as it must"; fi
 
 signoff-1.1:
-	$(MAKE) $(PARTITION)-signoff
-	$(MAKE) $(TOP)-signoff
-	$(MAKE) eco-signoff
-	$(MAKE) hierarchy-checks
-	$(MAKE) own-checks
-	$(MAKE) eco-own-checks
-	$(MAKE) eco-report
-	$(MAKE) handoff
-	$(MAKE) handoff-sdc-check
+	$(signoff_slot) $(PARTITION)-signoff
+	$(signoff_slot) $(TOP)-signoff
+	$(signoff_slot) eco-signoff
+	$(check_slot) hierarchy-checks
+	$(check_slot) own-checks
+	$(check_slot) eco-own-checks
+	$(check_slot) eco-report
+	$(check_slot) handoff
+	$(check_slot) handoff-sdc-check
 
 signoff-1100:
 	$(MAKE) $(PARTITION)-views eco-final eco-views
-	$(MAKE) grade-signoff
-	$(MAKE) grade-own-checks
+	$(signoff_slot) grade-signoff
+	$(check_slot) grade-own-checks
 	$(MAKE) grade-dropin
-	$(MAKE) handoff-1100
-	$(MAKE) handoff-sdc-check-1100
+	$(check_slot) handoff-1100
+	$(check_slot) handoff-sdc-check-1100
 
 signoff-lp:
 	$(MAKE) $(PARTITION)-views eco-final eco-views
 	$(MAKE) lp-proof
-	$(MAKE) lp-signoff
-	$(MAKE) lp-own-checks
+	$(signoff_slot) lp-signoff
+	$(check_slot) lp-own-checks
 	$(MAKE) lp-dropin
 	$(MAKE) lp-dropin-bad
-	$(MAKE) handoff-lp
-	$(MAKE) handoff-sdc-check-lp
+	$(check_slot) handoff-lp
+	$(check_slot) handoff-sdc-check-lp
 	$(MAKE) lp-breakdown
 
 signoff-spare:
 	$(MAKE) spare-partition spare-top-layout
 	$(MAKE) spare-size
-	$(MAKE) spare-signoff
+	$(signoff_slot) spare-signoff
 	$(MAKE) spare-report
-	$(MAKE) spare-own-checks
+	$(check_slot) spare-own-checks
 	$(MAKE) spare-distance
 	$(MAKE) spare-distance-bad
 	$(MAKE) spare-list
@@ -271,8 +280,8 @@ signoff-spare:
 	$(MAKE) spare-revision-bad
 	$(MAKE) spare-dropin
 	$(MAKE) spare-dropin-bad
-	$(MAKE) handoff-spare
-	$(MAKE) handoff-sdc-check-spare
+	$(check_slot) handoff-spare
+	$(check_slot) handoff-sdc-check-spare
 
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration

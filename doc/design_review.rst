@@ -233,3 +233,36 @@ figures are those of the release's sign-off runs in run r19 against release
      - medium
      - The drop-in check compares the three mean arrivals of the release's top sign-off report with release 1.1's (``lp/reference_arrivals.json``, written from run r17's report), within 5 ps, beside outline, pins, places and bumps. The release's tree came out later, not shorter: the window's gated branches make the builder balance every branch later. Four trees were tried (run r19), and none met all three corners, so the release is not a drop-in for the clock tree. Its hand-off says so in ``dropin.rst`` and gives the figures, and the integration notes (section 11) give the chip's balance.
      - ``make lp-dropin``: 436.8 ps, 317.1 ps and 247.2 ps, 15.7, 12.7 and 10.9 ps later than release 1.1's, each item FAIL. ``make lp-dropin-bad`` moves the SS arrival of release 1.1's own figures, which pass against themselves, by 6 ps and sees that item fail, beside a moved pin and a pin on another layer.
+
+4. Findings of the spare cells and revision
+===========================================
+
+Findings SP1 to SP3 came from the change review of release 1.4, which adds
+spare cells to release 1.3's layouts and builds the revision fields from
+kept tie pairs. The table has the columns of section 1. The figures are
+those of run r23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - A spare flop clocked from the leaf net nearest its island can take a word clock of a delay line, which pulses once in 40 or 8 cycles, a leaf of another clock domain, or in a channel the net that drives a partition's ``clk`` pin, which runs early by the partition's insertion delay. Scan still passes, because ``scan_en`` opens the word gates.
+     - high
+     - A later change takes a spare flop's clock from a leaf of the clock and clock gate that the changed logic needs, chosen by name. The spare list gives for each island the nearest ungated leaf net of ``clk``, ``rp_clk`` and ``tck`` and its distance, leaving out gated word clocks and the nets that drive partition ``clk`` pins.
+     - ``make spare-distance``, which traces each clock from its port through buffers and inverters only and measures the leaves from each island, and the spare lists in the hand-off (``make spare-list``, ``make handoff-spare``). The channel islands have no usable leaf nearer than 7 to 194 um, and the list says so.
+   * - SP2
+     - The revision byte is a constant in release 1.3, so synthesis or the change order can fold the eight new terms of the read multiplexer. The folded netlist still reads 0x4350_5202, is equal to the RTL and passes the bench, and a later move of a bit's net changes nothing.
+     - medium
+     - Each bit comes from a tie pair that synthesis sees as a black box and ``spare/tie_pairs.py`` writes as its two cells, so nothing folds, and the change order copies the whole cone from the tie outputs to ``u_regfile.hold_q[7:0]``. A check moves each bit's net to the other cell of its pair in a copy of the final netlist.
+     - ``make spare-revision`` on the final top netlist: every one of the twelve copies returns exactly its bit changed in an ``ID`` read and an IDCODE scan. ``make spare-revision-bad`` folds the term of ``ID[0]`` into the read multiplexer and sees that bit's copy fail.
+   * - SP3
+     - IEEE 1149.1 fixes IDCODE bit 0 at 1, so the IDCODE is a constant apart from ``ID``. After a metal-only change of ``ID`` to revision 0x03 both revisions return the same IDCODE, and a tester cannot tell them apart through the TAP.
+     - low
+     - The version field (IDCODE bits 31:28) comes from four tie pairs in the same way, copied with the cone of ``u_tap.dr_shift[31:28]``.
+     - The same check, which moves the four version nets as well and sees the IDCODE scan return 0x0000_1001, 0x3000_1001, 0x5000_1001 and 0x9000_1001.

@@ -6,13 +6,135 @@
 Slioch-CPR release notes
 ========================
 
-Slioch-CPR is one hard block with four releases of one function for the same
+Slioch-CPR is one hard block with five releases of one function for the same
 chip. Release 1.0 is the first signed-off layout of both levels. Release 1.1
 adds two unwrap counters to the top by a change order on release 1.0's routed
-top. Release 1.2 is a 1.1 GHz speed grade of release 1.1, and release 1.3 is
-release 1.1's function at 1.0 GHz with less power.
+top. Release 1.2 is a 1.1 GHz speed grade of release 1.1, release 1.3 is
+release 1.1's function at 1.0 GHz with less power, and release 1.4 is
+release 1.3 with spare cells and a revision that metal alone can change.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is release 1.3 with islands of spare cells in both levels and
+with the revision fields built from kept tie cells, so that a later change
+of function needs new metal masks only. It does what release 1.3 does, meets
+every target and goal that release 1.3 meets, and drops in for it in
+outline, pins, layers, places, bumps and clock arrival.
+
+Both levels are change orders on release 1.3's routed databases, so release
+1.3's cells, clock tree, timing and power stay as signed off. Each island
+holds fourteen RVT cells with their inputs tied: two scan flops, two
+inverters, two NAND2, two NOR2, an AOI22, an OAI21, an XOR2, a buffer and a
+tie pair. The partition has 24 islands and the top 32, placed by unit where
+a change is likeliest (run r22). ``ID[7:0]`` and the IDCODE version field
+come from twelve tie pairs that synthesis keeps as black boxes, and the
+top's change order copies their cones into the routed top. The testbench is
+locked and passes unchanged.
+
+.. image:: images/slioch_cpr_spare_layout.png
+   :alt: Routed top of release 1.4 with the spare islands and revision ties in magenta
+
+The picture shows the spare islands and the revision ties in magenta on the
+routed top of run r23, with the unit colors of section 5.
+
+The figures of release 1.4 are compared with release 1.3's below (run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 1.3
+     - Release 1.4
+   * - Sign-off
+     - SIGNOFF PASS
+     - both levels
+     - both levels, ``[frozen]`` included
+   * - Setup at SS, partition and top
+     - 0
+     - +30.3 ps, +51.3 ps
+     - +30.3 ps, +50.4 ps
+   * - Hold, partition and top (flat at FF)
+     - 0
+     - +9.8 ps, +2.6 ps
+     - +9.8 ps, +2.6 ps
+   * - Power: partition, top's own, hierarchy
+     - 20.90, 13.47, 180.7 mW
+     - 20.834, 11.727, 178.40 mW
+     - 20.835, 11.730, 178.40 mW
+   * - IR drop VDD / VSS, partition and top
+     - 0.6%, 1.8%
+     - 0.537 / 0.419%, 1.016 / 0.884%
+     - 0.537 / 0.419%, 1.016 / 0.885%
+   * - Mean ``clk`` arrival SS / TT / FF
+     - within 5 ps of release 1.3's
+     - 436.8 / 317.1 / 247.2 ps
+     - 437.0 / 317.2 / 247.3 ps
+   * - Skew across the hierarchy, SS / FF
+     - 100 ps
+     - 37.5 / 28.6 ps
+     - 37.6 / 28.7 ps
+   * - SLVT share of the hierarchy
+     - 32%
+     - 6.4%
+     - 6.2% with the spares counted, 6.4% without
+   * - Spares: islands, cells
+     - about 24 and 32, about 2% of each level's cells
+     - none
+     - 24 and 336 a partition, 32 and 448 at the top (2.3% each)
+   * - Farthest register from an island
+     - 20 um (control units), 40 um (others)
+     - \
+     - 10.2 um, 18.1 um
+   * - Revision fields
+     - 0x4350_5202, 0x1000_1001, from kept tie pairs
+     - constants
+     - each of 12 bits moved in metal changes exactly its bit
+
+``make spare-revision`` moves each bit's net to the other cell of its pair
+in a copy of the final top netlist and sees an ``ID`` read and an IDCODE
+scan return exactly that bit changed, and its bad input, with ``ID[0]``
+folded into the read multiplexer, fails. ``make spare-distance`` measures
+every register's distance to the nearest island by unit and gives each
+island's nearest ungated leaf of ``clk``, ``rp_clk`` and ``tck``. The
+islands in the top's channels are 7 to 194 um from an ungated clock leaf,
+so a spare flop there needs a new clock branch. The hand-off adds the spare
+lists of both levels (instance, cell, place, island and the nearest leaf of
+each clock with its distance) and the drop-in report against release 1.3.
+
+Release 1.4 adds these make targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make spare-src``, ``make spare-synth``
+     - the patched copy of release 1.3's sources, and the top synthesized from it with the tie pairs as black boxes
+   * - ``make spare-partition``, ``make spare-top``
+     - both change orders with their final stages, GDS and views
+   * - ``make spare-signoff``
+     - the whole sign-off of both levels, partition first
+   * - ``make spare-report``, ``make spare-size``
+     - the sign-off figures against release 1.3's, and the cells with the spares apart
+   * - ``make spare-own-checks``
+     - flat timing, skew, scan shift (spare flops off the chains), four-state, BIST, SLVT and loop checks on the release's top
+   * - ``make spare-distance``, ``make spare-list``, ``make spare-revision``
+     - the spare-distance check, the spare lists and the revision check, each with a ``-bad`` target
+   * - ``make spare-dropin``
+     - the drop-in check against release 1.3, with a ``-bad`` target
+   * - ``make handoff-spare``, ``make handoff-sdc-check-spare``
+     - the hand-off in build/handoff_spare and its constraint check
+   * - ``make signoff-spare``
+     - all of the above in order, as one lane of ``make signoff``
+
+``make signoff`` builds every release's layouts in order and then runs the
+four releases' sign-offs, own checks and hand-offs side by side, a lane
+each, with one whole sign-off and one flat check or hand-off at a time
+(run r23, section 4).
+
+2. Release 1.3
 ==============
 
 Release 1.3 is release 1.1's function with less power, for the same chip. On
@@ -83,7 +205,7 @@ the release is not a drop-in for the clock tree and give its figures.
 
 The picture is drawn by flow/common/layout_picture.py from release 1.3's
 routed DEFs of run r19 (``make slioch_cpr_lp-picture``), in the colors of
-section 4. The phase delay (purple) is smaller than in release 1.1's
+section 5. The phase delay (purple) is smaller than in release 1.1's
 partitions.
 
 Release 1.3 was signed off in the working folder in run r19 (commit 7afc5c3)
@@ -94,7 +216,7 @@ rebuilt all three releases to the same layouts and figures and gave SIGNOFF
 PASS with the release bars on all seven levels in 4 hours 1 minute. It
 stopped in release 1.3's hand-off, after every sign-off and own check had
 passed, and the hand-off and the last checks then ran in the same clone at
-commit fe2f29c, which fixes only that step (section 6.4). Releases 1.1 and
+commit fe2f29c, which fixes only that step (section 7.4). Releases 1.1 and
 1.2 rebuild to their released final DEF digests with the release's changes
 to the scripts, which ``make release-digests`` checks at the end of ``make
 signoff`` (run r21).
@@ -153,7 +275,7 @@ The release's own make targets are given below.
      - the hand-off in build/handoff_lp with the drop-in note, and its
        constraint check
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1. It has the same
@@ -242,7 +364,7 @@ both grades from a clean clone. The grade's own make targets are given below.
    * - ``make handoff-1100``, ``make handoff-sdc-check-1100``
      - the grade's hand-off in build/handoff_1100, and its constraint check
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 maps two counters of the unwrap at the free register addresses
@@ -349,7 +471,7 @@ clean clone. The release's own make targets are given below.
    * - ``make eco-picture``
      - the layout picture with the change order's cells marked
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 970636c (run r11). One ``make signoff RELEASE=1
@@ -372,7 +494,7 @@ holds the estimator (red), the register port (cyan) and the BIST and TAP
 (white). Cells without a unit in their names (logic and buffers) are grey.
 The partitions east of the center are mirrored.
 
-5. RTL freeze
+6. RTL freeze
 =============
 
 The RTL is frozen at commit 742f332 with the outline below (run r03). A later
@@ -398,13 +520,13 @@ change to the RTL needs a reason from a report, a review or a failing test.
      - 9.85 to 9.90 um, end gaps 5.0 um
      - \
 
-6. Open items
+7. Open items
 =============
 
 The items below are open. doc/integration.rst section 8 lists the same items
 for chip integration.
 
-6.1 Size and estimates
+7.1 Size and estimates
 ----------------------
 
 * The size estimate of 223,000 instances is not reached (runs r01, r08, r14
@@ -417,7 +539,7 @@ for chip integration.
   605 at the top), and markers in rules that stock blocks also break are not
   judged.
 
-6.2 Surviving mutants
+7.2 Surviving mutants
 ---------------------
 
 * Mutants survive the sign-off's mutant check. Three survive at the top (27
@@ -451,7 +573,7 @@ for chip integration.
   27 of 30 with release 1.1's three survivors, which the same target proves.
   No mutant survived in the two changed units.
 
-6.3 Identification, views and hand-off
+7.3 Identification, views and hand-off
 --------------------------------------
 
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
@@ -467,7 +589,7 @@ for chip integration.
 * The grade's test view gives the BIST wait at 1 GHz. doc/integration.rst
   section 10.1 states which figure applies at 0.909 ns.
 
-6.4 Release 1.3
+7.4 Release 1.3
 ---------------
 
 * Release 1.3 is not a drop-in for release 1.1's clock tree. Its mean
@@ -489,7 +611,21 @@ for chip integration.
   reset excludes. The phase delay returns other words from before a reset
   for 40 - tap cycles after it, which no valid word reads.
 
-6.5 Repeated code
+7.5 Release 1.4
+---------------
+
+* No clean-checkout ``make signoff RELEASE=1`` of one commit has run
+  release 1.4 with the other releases, so the side-by-side run and its time
+  are not measured. Release 1.4's levels were signed off in the working
+  folder (run r23).
+* The islands in the top's channels have no ungated clock leaf within 7 um,
+  and most none within 60 um, because the only clock nets there drive the
+  partitions' ``clk`` pins. A spare flop in a channel needs a new clock
+  branch.
+* The top's excepted endpoints rose from 5,038 to 5,046 with the revision
+  patch, and the eight were not taken apart.
+
+7.6 Repeated code
 -----------------
 
 * Only the ECO's testbench uses the shared tb/cpr_bench_tasks.svh. The check
@@ -497,3 +633,7 @@ for chip integration.
   their own copies of the DUT hookup and the register port and TAP tasks,
   which ``duplicates`` lists, and flow/eco/eco_final.tcl repeats part of the
   frozen top's final stage.
+* flow/common/change_order.tcl, which release 1.4's change orders use,
+  repeats the patch, placement and routing steps of flow/eco/eco.tcl.
+  Release 1.1's script is kept as released, so that its layout rebuilds to
+  its released digest.

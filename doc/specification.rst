@@ -1004,3 +1004,136 @@ release 1.1's shift register took zeros at its first stage only. As in release 1
 input of each reached flip-flop while shifting, and in ``shift`` the
 window's gates are opened by ``scan_en``, so neither the bound nor the
 missing hold check changes what a chain captures.
+
+14. Release 1.4: spare cells and a metal-programmable revision
+==============================================================
+
+Release 1.4 is release 1.3 with islands of spare cells at both levels and
+with the revision fields built from kept tie cells, so that a later change
+of function can be made in metal alone. It does what release 1.3 does and
+drops in for it in outline, pins, layers, partition and SRAM places, bumps
+and mean ``clk`` arrival. Both levels are made by change order on release
+1.3's routed databases, so release 1.3's cells, clock tree, timing and power
+stay as signed off.
+
+14.1 Spare islands
+------------------
+
+An island holds fourteen cells, all RVT: two scan flops of the design's kind
+(SDFHx1), two inverters (INVx2), two NAND2, two NOR2, an AOI22, an OAI21, an
+XOR2, a buffer of drive 4 and a TIEHI and TIELO pair. The NAND2 inputs hold
+at the TIEHI and every other input, the flops' clock, data, scan input and
+scan enable included, at the TIELO. A spare therefore draws leakage only,
+adds no clock sink and stays off the scan chains. Islands are named
+``islandNN`` and their cells ``spareNN_ROLE`` (``spare07_nand1``).
+
+``spare/islands.py`` places the islands on release 1.3's final layout by
+unit (``spare/units.toml``), first where the control units' registers lie,
+then on a grid over the rest, then in the top's channels beside each
+partition's distance and phase pins, and last among the control registers
+farthest from any island (run r22). Every register of a control unit must
+lie within 20 um of an island and every other register within 40 um,
+measured as a Manhattan distance between centres:
+
+==================== ========= =====================================================
+Level                Islands   Control units
+==================== ========= =====================================================
+partition            24        deskew and re-skew pointers, configuration and
+                                enable registers, the SRAM wrappers' BIST
+                                multiplexers and comparators, phase-delay control
+top                  32        register port, register file and monitor, unwrap,
+                                BIST controller, TAP, configuration registers
+==================== ========= =====================================================
+
+Spares are no function. The size tables and utilization figures give them
+apart from the design's cells (``make spare-size``), and they do not count
+toward the size estimate of section 9.2. The outline stays the one frozen at
+RTL freeze.
+
+A later change that uses a spare flop takes its clock from a leaf net of
+the clock and clock gate that the changed logic needs, chosen by name. A net
+that drives a partition's ``clk`` pin runs early by the partition's
+insertion delay and is never used, and neither is a gated word clock of the
+delay lines for an ungated register (design review SP1). The spare list of
+the hand-off gives for each island the nearest ungated leaf net of ``clk``,
+``rp_clk`` and ``tck`` and its distance.
+
+14.2 Revision fields
+--------------------
+
+The revision byte ``ID[7:0]`` (0x02) and the version field of the TAP's
+IDCODE (bits 31:28, 0x1) come from tie pairs, one TIEHI and one TIELO for
+each bit side by side, with the bit's net on the cell that gives its value.
+A later metal-only change moves the nets of the bits that change. The pairs
+are the module ``cpr_tie_pair``, instantiated as ``u_regfile.u_revision_tieK``
+and ``u_tap.u_version_tieK``, and written as the cells ``NAME_high`` and
+``NAME_low``. ``spare/rtl.patch`` adds them to a copy of release 1.3's
+patched sources, and the values read stay 0x4350_5202 and 0x1000_1001.
+
+Synthesis reads each pair as a black box, so no constant folds through the
+revision fields, and ``spare/tie_pairs.py`` writes the two cells in its
+place. The top's change order copies the cones of ``u_regfile.hold_q[7:0]``
+and ``u_tap.dr_shift[31:28]`` from that netlist, with the tie cells and
+their twins, and sweeps the cells of release 1.3's cones that then drive
+nothing (design reviews SP2 and SP3). ``make spare-revision`` moves each of
+the twelve bit nets to the other cell of its pair in a copy of the final top
+netlist and sees an ``ID`` read and an IDCODE scan return exactly that bit
+changed. ``make spare-revision-bad`` folds the term of ``ID[0]`` into the
+read multiplexer and sees that bit's copy fail.
+
+14.3 Change orders
+------------------
+
+Each level's change order starts from release 1.3's routed database, holds
+every start cell where it is, places the new cells in the free sites near
+their targets, routes the new and touched nets incrementally, fills,
+extracts and writes the DEF, GDS, netlist and views
+(``flow/spare/change_order.tcl``, ``flow/spare/final.tcl``). Its
+``[frozen]`` table keeps placement, clock tree, pins, pin order, outline and
+ports against release 1.3's final DEF. The spare flops, whose clock pins are
+tied low, and the top's 71 swept cells are its exceptions, listed by name
+in ``spare/frozen.toml``. The goals come from the estimate of run r22:
+
+=================== ============ =========== ============ ===========
+Figure              Partition    Goal        Top          Goal
+=================== ============ =========== ============ ===========
+cells added         336          340         607          640
+cells removed       0            0           71           80
+cells moved         0            0           0            0
+cells resized       0            0           0            0
+nets rerouted       89           100         547          600
+=================== ============ =========== ============ ===========
+
+14.4 Results
+------------
+
+Release 1.4 is judged with release 1.3's limits and goals, and the top
+counts each partition at release 1.4's own partition figure. The figures
+below are the whole sign-off runs of run r23 against release 1.3's.
+
+================================== ============= ============= ============= =============
+Figure                             Partition 1.3 Partition 1.4 Top 1.3       Top 1.4
+================================== ============= ============= ============= =============
+setup slack at SS                  +30.3 ps      +30.3 ps      +51.3 ps      +50.4 ps
+hold slack (worst corner)          +9.8 ps       +9.8 ps       +2.6 ps       +2.6 ps
+power, power-virus workload        20.834 mW     20.835 mW     178.40 mW     178.40 mW
+top's own cells                                                11.727 mW     11.730 mW
+IR drop VDD / VSS                  0.537/0.419%  0.537/0.419%  1.016/0.884%  1.016/0.885%
+placed cells, spares included      14,378        14,714        19,891        20,439
+================================== ============= ============= ============= =============
+
+Flat timing across the hierarchy meets setup by 30.3 ps at SS and hold by
+2.6 ps at FF in every mode, and skew across the hierarchy is 37.6 ps at SS
+and 28.7 ps at FF. The SLVT share is 6.2% of the hierarchy with the spares
+counted and 6.4% without. The mean ``clk`` arrival at the top's registers is
+436.96 ps (SS), 317.24 ps (TT) and 247.26 ps (FF), within 0.2 ps of release
+1.3's, and ``make spare-dropin`` finds outline, pins, layers, places and
+bumps unchanged.
+
+The spares take 2.3% of each level's design cells (336 of 14,378 in the
+partition, 448 of 19,991 at the top) and raise utilization from 52.34% to
+53.19% in the partition and from 17.63% to 17.95% at the top. Every
+register of a control unit lies within 10.2 um of an island and every other
+register within 18.1 um (``make spare-distance``, run r23). The islands in
+the top's channels have no ungated clock leaf nearer than 7 um, and most
+are more than 60 um from one.

@@ -64,7 +64,16 @@ r21_release                 4bd8820  cpr_subc._1100    sign-off   +29.3  0.0    
 r21_release                 4bd8820  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
 r21_release                 4bd8820  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
 r21_release                 4bd8820  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
+r23_spare_layouts, 1st      ee456f1  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
+r23_spare_layouts, 2nd      ee456f1  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
+r23_spare_layouts, 1st      ee456f1  slioch_cpr_spare  sign-off   +50.4  0.0    +2.6    0     3,244
+r23_spare_layouts, 2nd      e0a3052  slioch_cpr_spare  sign-off   +50.4  0.0    +2.6    0     3,244
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
+
+The runs of r23 ran on working trees: the partition's on the one that
+commit ee456f1 recorded, the top's first on the same change order without
+the port-buffer fix, and its second on the one that commit e0a3052
+recorded. The top's first run failed frozen and electrical (r23, section 1).
 
 Runs r06 and r07 ran on the working tree that commit 9c6ab03 then recorded,
 and r09 on the one that commit b48efa9 recorded. The r09 row is the partition
@@ -138,3 +147,9 @@ the top in r03 (target 0.10).
 * r21_release.rst: every release from one clean clone with the release
   bars, its last steps at the commit that fixes release 1.3's hand-off, the
   test-mode power and reset reach of release 1.3, and CI's time.
+* r22_spare_estimate.rst: release 1.4's islands by unit on release 1.3's
+  layouts, the revision patch's cells and the goals of both change orders.
+* r23_spare_layouts.rst: release 1.4's change orders with their failures,
+  the whole sign-off of both levels against release 1.3's figures, the own
+  checks, the spare-distance, revision and drop-in checks, and the memory
+  of a whole run and of the flat checks.
