@@ -835,3 +835,76 @@ SS and take 10.9 ps from the FEC decoder's hold margin at FF. The
 hand-off's Liberty views and self-contained constraints contain the
 release's own insertion delay, so a chip analysis with them checks the
 balance.
+
+12. Release 1.4
+===============
+
+Release 1.4 is release 1.3 with islands of spare cells in both levels, for a
+later change of function in metal alone. The islands were added by a change
+order on release 1.3's routed layouts, so release 1.3's placement, clock
+tree, pins and bumps stay as they were. The revision byte of ``ID`` and the
+version field of the IDCODE (bits 31:28) now come from pairs of kept tie
+cells, so that such a change can also set them. The release's function,
+register map, ID register (0x4350_5202), port timing, constraints and test
+procedures are release 1.3's. The views are in ``build/handoff_spare`` with
+their own MANIFEST, written by ``make handoff-spare`` and laid out as
+section 1 gives, and ``make handoff-sdc-check-spare`` checks the constraint
+files against the release's sign-off runs. The partition's views were
+written from its sign-off extraction, and the top signed off on them. The
+view report (``lib/cpr_subcarrier_views.rst``) compares them with release
+1.3's flow views, on which the change order timed the top. Release 1.3's
+hand-off is unchanged.
+
+The hand-off adds three files at the top of its folder: the spare lists of
+the partition and the top (``cpr_subcarrier_spare_list.csv``,
+``slioch_cpr_spare_list.csv``) and the report of the drop-in check against
+release 1.3 (``dropin.txt``).
+
+12.1 Spare list
+---------------
+
+Each island holds two scan flops (SDFHx1), two inverters, two NAND2, two
+NOR2, an AOI22, an OAI21, an XOR2, a BUFx4 and a TIEHI and TIELO pair that
+holds every input of the island. A spare flop's clock, data, scan input and
+scan enable are tied low, so it adds no clock sink and is on no scan chain.
+Each spare list has one row for every spare cell of its level, with the
+columns below.
+
+=========================== ==================================================
+Column                      Contents
+=========================== ==================================================
+``instance``                instance name in its level, ``spare<NN>_<role>``
+``cell``                    cell name, all of them RVT
+``x_um``, ``y_um``          place of the cell in its level, as the final DEF
+                            gives it (um)
+``orientation``             orientation of the cell
+``island``                  island of the cell, ``island<NN>``
+``<clock>_leaf_net``        nearest ungated leaf net of the clock
+``<clock>_leaf_um``         Manhattan distance from the island's centre to
+                            the nearest register on that net (um)
+``<clock>_leaf_edge``       edge of the clock that the registers on that net
+                            see, ``rise`` or ``fall``
+=========================== ==================================================
+
+The clock columns repeat for ``clk`` in the partition and for ``clk``,
+``rp_clk`` and ``tck`` at the top. Only nets that come from the clock port
+without a clock gate are listed. The nets that drive a partition's ``clk``
+pin are left out because they run early by the partition's insertion delay,
+and so are the gated word clocks of the delay lines. The listed net is a
+starting point. A change that uses a spare flop must connect its clock to a
+leaf of the clock and clock gate that the changed logic needs, chosen by
+name.
+
+12.2 Drop-in against release 1.3
+--------------------------------
+
+``dropin.txt`` is the report of ``make spare-dropin``. It compares the
+release's partition LEF and DEF, top DEF and bump map with release 1.3's in
+the items of section 10 (outlines, pins by name, layer, shape and place,
+SRAM and partition places, and bump feed points). It also compares the mean
+``clk`` arrival at the top's registers at each corner, from the top's
+sign-off report, with release 1.3's figures in section 11.1, with 5 ps
+allowed. Every item is a line that starts with PASS or FAIL, and no miss is
+listed as an open item, so the last line passes only where every item
+agrees. Where it does, release 1.4 drops in for release 1.3 in the chip
+with the same clock tree balance.

@@ -8,7 +8,9 @@
 # release is the flow's routed top of release 1.0, eco the ECO'd top with
 # its own sign-off run. Both hand off the partition of release 1.0. grade
 # is the top of a speed grade (GRADE), built by the flow from release 1.1's
-# patched sources, and hands off the grade's partition.
+# patched sources, and hands off the grade's partition. A release that
+# the flow did not lay out names its top's folders, run, configuration and
+# make targets itself, with HANDOFF_TOP_SOURCE at grade.
 HANDOFF_TOP_SOURCE ?= $(if $(GRADE),grade,eco)
 
 HANDOFF_TOP_BUILD_release   = build/$(TOP)
@@ -41,10 +43,31 @@ ifneq ($(filter grade,$(HANDOFF_TOP_SOURCE)),$(if $(GRADE),grade))
 $(error HANDOFF_TOP_SOURCE is $(HANDOFF_TOP_SOURCE) with GRADE '$(GRADE)'; grade goes with GRADE set, release and eco without)
 endif
 
+# ----------------------------------------------------------------------------
+# Partition handed off
+# ----------------------------------------------------------------------------
+# Layout folder, whole sign-off run and sign-off configuration of the
+# partition, and $(call HANDOFF_CONSTRAINTS,LEVEL).MODE.sdc, the constraints
+# of a level. They follow GRADE unless a release names its own. The
+# hand-off scripts themselves read the constraints of GRADE.
+HANDOFF_PARTITION_BUILD   ?= build/$(PARTITION)$(G)
+HANDOFF_PARTITION_SIGNOFF ?= build/signoff/$(PARTITION)$(G)
+HANDOFF_PARTITION_CONFIG  ?= signoff/$(PARTITION)$(G).toml
+HANDOFF_CONSTRAINTS       ?= constraints/$(1)$(G)
+
+# Partition views that the flow wrote for the top's layout, which the view
+# report compares with those handed off
+HANDOFF_LAYOUT_VIEWS ?= build/$(PARTITION)$(G)
+
+# The hand-off makes the partition views that it reads where they are out
+# of date. A release whose top signed off on views that no rule may remake
+# sets HANDOFF_MAKE_VIEWS empty, and they are then read as they stand.
+HANDOFF_MAKE_VIEWS ?= 1
+
 # $(call handoff_build,LEVEL) and $(call handoff_signoff,LEVEL): layout
 # folder and sign-off run of a level
-handoff_build   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),build/$(1)$(G))
-handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1)$(G))
+handoff_build   = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),$(HANDOFF_PARTITION_BUILD))
+handoff_signoff = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_PARTITION_SIGNOFF))
 
 HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
 HANDOFF_LOGS    ?= $(HANDOFF)_logs
@@ -89,8 +112,9 @@ define handoff_sdc_rule
 $(HANDOFF_SDC_DIR)/$(1).$(2).$(3).sdc: handoff/write_sdc.tcl flow/common/platform.tcl \
   $(call handoff_build,$(1))/final.def $(call handoff_signoff,$(1))/report.json \
   $(call handoff_signoff,$(1))/parasitics/$(call handoff_tag,$(3)).spef \
-  constraints/$(1)$(G).$(2).sdc constraints/$(1).sdc constraints/derates.sdc constraints/drivers.sdc \
-  $(if $(filter slioch_cpr,$(1)),build/cpr_subcarrier$(G)/cpr_subcarrier.lef $(HANDOFF_SIGNED_VIEWS)/cpr_subcarrier_$(3).lib) \
+  $(call HANDOFF_CONSTRAINTS,$(1)).$(2).sdc constraints/$(1).sdc constraints/derates.sdc constraints/drivers.sdc \
+  $(if $(filter slioch_cpr,$(1)),$(HANDOFF_PARTITION_BUILD)/cpr_subcarrier.lef \
+    $(if $(HANDOFF_MAKE_VIEWS),$(HANDOFF_SIGNED_VIEWS)/cpr_subcarrier_$(3).lib)) \
   $(if $(filter func,$(2)),,$(HANDOFF_SDC_DIR)/$(1).func.$(3).sdc)
 	@mkdir -p $(HANDOFF_LOGS)
 	@LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
@@ -122,12 +146,18 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # A grade's suffix is set off from the shell's level variable by braces.
 handoff_check_level = $(if $(G),$${level}$(G),$$level)
 
+# The partition's folders in the loop below, by the level variable where
+# they follow the grade's naming
+handoff_check_folder  = $(if $(filter $(1)/$(PARTITION)$(G),$(2)),$(1)/$(handoff_check_level),$(2))
+handoff_check_build   = $(call handoff_check_folder,build,$(HANDOFF_PARTITION_BUILD))
+handoff_check_signoff = $(call handoff_check_folder,build/signoff,$(HANDOFF_PARTITION_SIGNOFF))
+
 handoff-sdc-check: $(HANDOFF_SDC_FILES) handoff/check_sdc.tcl
 	@mkdir -p $(HANDOFF_LOGS); failed=0; \
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/check_$$level.$$mode.$$corner.log; \
 	  if [ $$level = $(TOP) ]; then build=$(HANDOFF_TOP_BUILD); run=$(HANDOFF_TOP_SIGNOFF); \
-	  else build=build/$(handoff_check_level); run=build/signoff/$(handoff_check_level); fi; \
+	  else build=$(handoff_check_build); run=$(handoff_check_signoff); fi; \
 	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 	    LAYOUT=$$build/final.def NETLIST=$$build/final.v SIGNOFF_RUN=$$run \
 	    HANDOFF_PARTITION_VIEWS=$(HANDOFF_SIGNED_VIEWS) \
@@ -148,7 +178,7 @@ handoff-sdc-check: $(HANDOFF_SDC_FILES) handoff/check_sdc.tcl
 # for those figures, so a crash or a missing input does not count. The
 # copy keeps the dates of the originals, so that nothing is written again.
 HANDOFF_BAD    = $(HANDOFF_LOGS)/bad
-HANDOFF_PERIOD = $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' constraints/$(TOP)$(G).func.sdc)
+HANDOFF_PERIOD = $(shell sed -n 's/^set core_period \([0-9]*\)$$/\1/p' $(call HANDOFF_CONSTRAINTS,$(TOP)).func.sdc)
 
 handoff-sdc-check-bad: $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/sdc
@@ -207,11 +237,11 @@ endif
 # Largest difference of each kind of arc from the flow's views, at every
 # corner. The top's sign-off read the flow's views in the 1.0 GHz grade,
 # while a speed grade's top was laid out on them.
-$(HANDOFF_VIEW_REPORT): $(HANDOFF_VIEW_FILES) handoff/view_diff.py \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(PARTITION)$(G)/$(PARTITION)_$(corner).lib)
+$(HANDOFF_VIEW_REPORT): handoff/view_diff.py $(if $(HANDOFF_MAKE_VIEWS),$(HANDOFF_VIEW_FILES) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LAYOUT_VIEWS)/$(PARTITION)_$(corner).lib))
 	@mkdir -p $(@D)
 	@python3 handoff/view_diff.py --out $@ $(if $(GRADE),--reference layout )$(foreach corner,$(HANDOFF_CORNERS),--corner \
-	  $(call handoff_tag,$(corner))=build/$(PARTITION)$(G)/$(PARTITION)_$(corner).lib,$(HANDOFF_VIEWS)/$(PARTITION)_$(corner).lib)
+	  $(call handoff_tag,$(corner))=$(HANDOFF_LAYOUT_VIEWS)/$(PARTITION)_$(corner).lib,$(HANDOFF_VIEWS)/$(PARTITION)_$(corner).lib)
 
 handoff-views: $(HANDOFF_VIEW_REPORT)
 

@@ -4,13 +4,13 @@
 
 IR_HANDOFF   = $(HANDOFF)/ir
 IR_REPORTS   = $(foreach level,$(LEVELS),$(call handoff_signoff,$(level))/report.json)
-IR_CONFIGS   = signoff/$(PARTITION)$(G).toml $(HANDOFF_TOP_CONFIG)
+IR_CONFIGS   = $(HANDOFF_PARTITION_CONFIG) $(HANDOFF_TOP_CONFIG)
 IR_SCRIPTS   = handoff/drop_map.py handoff/ir_results.py
 IR_IMAGES    = $(foreach level,$(LEVELS),doc/images/$(level)_ir_vdd.png)
 
 # Macro views for the outlines and the partition's supply pins. They are
 # read, not made: the maps follow the sign-off reports alone.
-IR_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef build/$(PARTITION)$(G)/$(PARTITION).lef
+IR_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(HANDOFF_PARTITION_BUILD)/$(PARTITION).lef
 
 # Map resolution in um a pixel
 IR_PIXEL_$(PARTITION) = 0.25
@@ -33,7 +33,7 @@ ir-pictures: $(IR_IMAGES)
 $(IR_HANDOFF)/summary.rst: $(IR_REPORTS) $(IR_SCRIPTS) $(IR_CONFIGS)
 	python3 handoff/ir_results.py --out $(IR_HANDOFF) --levels $(LEVELS) \
 	  $(addprefix --macro-lef ,$(IR_MACRO_LEFS)) $(foreach level,$(LEVELS),--pixel $(level)=$(IR_PIXEL_$(level))) \
-	  --source $(PARTITION)=build/$(PARTITION)$(G),build/signoff/$(PARTITION)$(G),signoff/$(PARTITION)$(G).toml \
+	  --source $(PARTITION)=$(HANDOFF_PARTITION_BUILD),$(HANDOFF_PARTITION_SIGNOFF),$(HANDOFF_PARTITION_CONFIG) \
 	  --source $(TOP)=$(HANDOFF_TOP_BUILD),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_CONFIG)
 
 handoff-ir: $(IR_HANDOFF)/summary.rst

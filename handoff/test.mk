@@ -3,9 +3,13 @@
 # ============================================================================
 
 HANDOFF_TEST     ?= $(HANDOFF)/test
+
+# The layouts made with GRADE lp (releases 1.3 and 1.4) hold RVT cells too.
+HANDOFF_TEST_RVT ?= $(filter lp,$(GRADE))
+
 HANDOFF_TEST_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef $(if $(filter lp,$(GRADE)),asap7sc7p5t_28_R_1x_220121a.lef) \
-  fakeregfile_64x64.lef) build/cpr_subcarrier$(G)/cpr_subcarrier.lef
+  asap7sc7p5t_28_SL_1x_220121a.lef $(if $(HANDOFF_TEST_RVT),asap7sc7p5t_28_R_1x_220121a.lef) \
+  fakeregfile_64x64.lef) $(HANDOFF_PARTITION_BUILD)/cpr_subcarrier.lef
 HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/final.def \
   $(call handoff_build,$(level))/final.v $(call handoff_build,$(level))/scan_chains.txt)
 
@@ -16,7 +20,8 @@ HANDOFF_TEST_SIM = $(if $(GRADE),$(HANDOFF_LOGS)/mbist_timing,$(CHECKS_BUILD)/mb
 .PHONY: handoff-test
 
 # The view reads the routed layouts as they stand and never rebuilds them,
-# so a level that is not routed fails here.
+# so a level that is not routed fails here. Scan flops that SCAN_OFF_CHAIN
+# names (checks/checks.mk) stay off the chains if their inputs are tied low.
 handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv checks/mbist_netlist_tb.sv
 	@for file in $(HANDOFF_TEST_FINAL); do \
 	  [ -f $$file ] || { echo "handoff-test: $$file is missing"; exit 1; }; \
@@ -28,5 +33,5 @@ handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv che
 	  || { tail -20 $(HANDOFF_TEST_SIM)/sim.log; exit 1; }; \
 	grep '^memory BIST\|^mbist timing' $(HANDOFF_TEST_SIM)/sim.log
 	@python3 handoff/test_view.py --out $(HANDOFF_TEST) $(addprefix --lef ,$(HANDOFF_TEST_LEFS)) \
-	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log \
+	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log$(if $(scan_off_chain), $(scan_off_chain)) \
 	  $(foreach level,$(LEVELS),--folder $(level)=$(call handoff_build,$(level)))

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import fnmatch
 import hashlib
 import math
 import os
@@ -20,6 +21,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(S?L|R)$")
 INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(S?L|R)$")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(S?L|R)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(S?L|R)$")
+TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(S?L|R)$")
+TIED_PINS = ("CLK", "D", "SI", "SE")
 
 
 class ViewError(Exception):
@@ -198,14 +201,31 @@ def trace_chain(layouts, level, chain, prefix=""):
     raise ViewError("%s chain %d does not end" % (level, chain))
 
 
-def scan_flop_count(layouts, level):
+def scan_flop_count(layouts, level, off_chain=None):
+    """Scan flops of a level and its partitions, less those whose instance
+    names match off_chain."""
     count = 0
-    for master in layouts[level].master.values():
+    for owner, master in layouts[level].master.items():
         if SCAN_FLOP.match(master):
-            count += 1
+            count += 0 if off_chain and fnmatch.fnmatchcase(owner, off_chain) else 1
         elif master in layouts:
-            count += scan_flop_count(layouts, master)
+            count += scan_flop_count(layouts, master, off_chain)
     return count
+
+
+def off_chain_flops(layout, off_chain):
+    """Own scan flops of a level that off_chain names, with the pins of each
+    that no tie-low cell drives."""
+    found = {}
+    for owner, master in sorted(layout.master.items()):
+        if off_chain and SCAN_FLOP.match(master) and fnmatch.fnmatchcase(owner, off_chain):
+            untied = []
+            for pin in TIED_PINS:
+                driver = layout.driver(layout.input_net(owner, pin))
+                if driver is None or not TIE_LOW.match(layout.master.get(driver[0], "")):
+                    untied.append(pin)
+            found[owner] = untied
+    return found
 
 
 def read_chains(layouts, level):
@@ -659,9 +679,14 @@ def main():
     parser.add_argument("--mbist-log", required=True, help="log of handoff/mbist_timing_tb.sv")
     parser.add_argument("--clk-period", type=float, default=1.0, help="ns")
     parser.add_argument("--tck-period", type=float, default=20.0, help="ns")
+    parser.add_argument("--off-chain", help="instance name pattern of scan flops that stay off the chains")
+    parser.add_argument("--off-chain-reason", help="why those flops stay off the chains")
     parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
                         help="layout folder of a level, build/LEVEL by default")
     arguments = parser.parse_args()
+    if arguments.off_chain and not arguments.off_chain_reason:
+        print("test view: flops listed off the chains without a reason")
+        return 1
 
     folders = {level: "build/%s" % level for level in LEVELS}
     folders.update(item.split("=", 1) for item in arguments.folder)
@@ -684,9 +709,18 @@ def main():
         problems += check_against_netlist(chains, netlists, arguments.cells)
         for level in LEVELS:
             on_chains = sum(entry["length"] for entry in chains if entry["level"] == level)
-            placed = scan_flop_count(layouts, level)
+            placed = scan_flop_count(layouts, level, arguments.off_chain)
             if on_chains != placed:
                 problems.append("%s: %d scan flops placed, %d on chains" % (level, placed, on_chains))
+
+            # Listed flops stay off the chains only with their inputs tied low.
+            listed = off_chain_flops(layouts[level], arguments.off_chain)
+            for owner, untied in sorted(listed.items()):
+                if untied:
+                    problems.append("%s: %s is off the chains, but %s not tied low" % (level, owner, " ".join(untied)))
+            if listed:
+                print("test view: %s: %d scan flops off the chains as listed (%s, because %s)" % (
+                    level, len(listed), arguments.off_chain, arguments.off_chain_reason))
 
         tap = read_tap_rtl("rtl/cpr_tap.v")
         documented, documented_idcode = read_tap_document("doc/interface.rst")

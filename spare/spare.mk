@@ -300,3 +300,4 @@ spare-bench: $(SPARE)/design.json
 
 .PHONY: spare-revision-synth spare-bench
 include spare/checks.mk
+include spare/handoff.mk
