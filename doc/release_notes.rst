@@ -629,11 +629,13 @@ for chip integration.
 -----------------
 
 * Only the ECO's testbench uses the shared tb/cpr_bench_tasks.svh. The check
-  benches, the hand-off BIST bench and release 1.0's frozen testbench keep
+  benches (release 1.4's revision bench among them), the hand-off BIST bench
+  and release 1.0's frozen testbench keep
   their own copies of the DUT hookup and the register port and TAP tasks,
   which ``duplicates`` lists, and flow/eco/eco_final.tcl repeats part of the
   frozen top's final stage.
 * flow/common/change_order.tcl, which release 1.4's change orders use,
   repeats the patch, placement and routing steps of flow/eco/eco.tcl.
   Release 1.1's script is kept as released, so that its layout rebuilds to
-  its released digest.
+  its released digest. flow/spare/final.tcl and flow/spare/views.tcl repeat
+  the fill, extraction and view steps of the flow's and the ECO's own.
