@@ -622,8 +622,6 @@ for chip integration.
   and most none within 60 um, because the only clock nets there drive the
   partitions' ``clk`` pins. A spare flop in a channel needs a new clock
   branch.
-* The top's excepted endpoints rose from 5,038 to 5,046 with the revision
-  patch, and the eight were not taken apart.
 
 7.6 Repeated code
 -----------------

@@ -1128,7 +1128,12 @@ and 28.7 ps at FF. The SLVT share is 6.2% of the hierarchy with the spares
 counted and 6.4% without. The mean ``clk`` arrival at the top's registers is
 436.96 ps (SS), 317.24 ps (TT) and 247.26 ps (FF), within 0.2 ps of release
 1.3's, and ``make spare-dropin`` finds outline, pins, layers, places and
-bumps unchanged.
+bumps unchanged. The top keeps release 1.3's 17 exceptions. The bound on
+``rst_n`` in ``shift`` reaches 1,924 endpoints against 1,920: four copied
+read-multiplexer gates (AO332) hold a revision bit of value 0 on B2 at a
+TIELO cell, so the timer ends the reset's paths at their B1 pins. With the
+bound's hold false path, the sign-off counts 5,046 excepted endpoints
+against 5,038.
 
 The spares take 2.3% of each level's design cells (336 of 14,378 in the
 partition, 448 of 19,991 at the top) and raise utilization from 52.34% to

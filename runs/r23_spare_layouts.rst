@@ -110,8 +110,16 @@ The top's worst setup path lost 0.9 ps to the rerouted nets, and every other
 figure moved by less than 0.1 ps, 0.01 mW or 0.001%. The top counts each
 partition at its run's 20.835 mW, which ``spare/spare_config.py
 --partition-power`` compares with the 20.834 mW of the configuration,
-rounded to 0.01 mW, before the top's run. The top's excepted endpoints rose from
-5,038 to 5,046. This count was not taken apart by unit.
+rounded to 0.01 mW, before the top's run.
+
+The top's excepted endpoints rose from 5,038 to 5,046. ``checks/reset_reach.tcl``
+on the release's hand-off constraints (shift, SS) counts 1,924 endpoints of
+the bound on ``rst_n`` against release 1.3's 1,920. The four new ones are
+the B1 pins of four copied read-multiplexer gates (``eco_12001_``,
+``eco_12026_``, ``eco_12078_``, ``eco_12080_``, AO332), whose B2 pins hold at
+a TIELO cell for the revision bits of value 0, so the timer stops the reset's
+paths there. The bound and its hold false path each count them, which makes
+the eight.
 
 3. Own checks
 =============
@@ -220,5 +228,6 @@ time (``RELEASE_SLOTS`` in the Makefile).
 5. Not checked here
 ===================
 
-The release run from a clean clone with the release bars is run r24. The
-top's rise of eight excepted endpoints was not taken apart.
+No clean clone ran all releases with release 1.4's lanes. The count of
+1,924 reset endpoints was read from the working folder's sign-off
+parasitics and hand-off constraints, and not made a make target.
