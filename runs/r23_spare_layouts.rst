@@ -217,15 +217,41 @@ gives the cells with the spares apart:
      release 1.3     19891     3179.6       0       0.0       17.59%       17.59%
      release 1.4     19991     3185.8     448      58.3       17.63%       17.95%
 
-4. Memory
+4. The release's lane with the release bars
+===========================================
+
+``make signoff-spare RELEASE=1 RELEASE_SLOTS=1 THREADS=3 HANDOFF_RUN=r23``
+ran release 1.4's lane of ``make signoff`` in the working folder on the
+layouts of section 1, from 15:56 to 16:55 UTC (3,545 s), with its whole
+sign-offs at 10 threads in the sign-off slot. Every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cpr_subcarrier_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS slioch_cpr_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   5 passed, 0 failed                                  (own checks, with flat timing and skew as in section 3)
+   CHECK PASS spare distance                           (both levels, and the bad inputs fail)
+   CHECK PASS revision: each of the 12 bits changes exactly its own bit of ID or IDCODE
+   dropin: PASS, all 13 items agree                    (and the bad inputs fail)
+   manifest: 56 files, commit 923c71e, build/handoff_spare/MANIFEST
+   handoff sdc check: every slack within 1 ps and every endpoint as at sign-off
+
+The release bars compare each run's figures with runs/signoff.csv, which
+the runs of section 2 wrote, and they accept the drop-in row of
+signoff/pending, whose key is the project's own. The partition's run took
+13 minutes and the top's 19 at 10 threads.
+
+5. Memory
 =========
 
 The top's whole run with 12 jobs peaked at 22 GB of the machine's 47 GB,
-and its flat checks (eight timing sessions) at 16 GB. The release run's
+and its flat checks (eight timing sessions) at 16 GB. In the lane of
+section 4, with 10 jobs, the partition's run peaked at 9.5 GB and the
+machine at 18.9 GB. The release run's
 lanes therefore take one whole sign-off and one flat check or hand-off at a
 time (``RELEASE_SLOTS`` in the Makefile).
 
-5. Not checked here
+6. Not checked here
 ===================
 
 No clean clone ran all releases with release 1.4's lanes. The count of

@@ -23,8 +23,8 @@ release 1.2 is the 1.1 GHz grade of release 1.1, and release 1.1 adds two
 unwrap counters to release 1.0 by a change order (doc/release_notes.rst).
 A clean-clone `make signoff RELEASE=1 THREADS=12` signed off all seven levels
 of releases 1.1 to 1.3 with the release bars, SIGNOFF PASS on each (run r21),
-and both levels of release 1.4 passed their whole sign-off in the working
-folder (run r23).
+and both levels of release 1.4 gave SIGNOFF PASS with the release bars in
+the working folder, in the release's lane of `make signoff` (run r23).
 
 ## Targets and results
 
