@@ -251,7 +251,16 @@ machine at 18.9 GB. The release run's
 lanes therefore take one whole sign-off and one flat check or hand-off at a
 time (``RELEASE_SLOTS`` in the Makefile).
 
-6. Not checked here
+6. Continuous integration
+=========================
+
+``bash .ci/run`` on a clean clone of commit 748e519, with only ``PATH`` and
+an empty ``HOME``, passed all 38 steps in 838 s (17:03 to 17:17 UTC). Its
+lanes took 709, 836 and 776 s. Release 1.4 adds its configuration check,
+the revision check with its bad input on the synthesized top (31 s) and the
+top's bench (lane 2).
+
+7. Not checked here
 ===================
 
 No clean clone ran all releases with release 1.4's lanes. The count of

@@ -109,8 +109,9 @@ layouts and every whole sign-off run only in `make signoff`. The patched
 copies are written first, then the steps run in three lanes side by side at
 four threads each, each lane in order, and the logs are printed in step order
 at the end.
-`bash .ci/run` on a clean clone of commit fe2f29c, with only `PATH` and an
-empty `HOME`, passed all 34 steps in 843 s (run r21).
+`bash .ci/run` on a clean clone of commit 748e519, with only `PATH` and an
+empty `HOME`, passed all 38 steps in 838 s, its lanes taking 709, 836 and
+776 s (run r23).
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
