@@ -177,7 +177,8 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # then go side by side, a lane each with the threads that RELEASE_LANES
 # gives it, each lane's make output in build/release_run/LANE.log with its
 # start and end. Last, the reference clock arrivals are compared with the
-# top reports of releases 1.1 and 1.3, and every released final DEF is
+# top reports of releases 1.1 and 1.3, release 1.4's sign-off figures with
+# release 1.3's, which another lane makes, and every released final DEF is
 # checked against its digest. A lane that fails fails the run once every
 # lane has ended.
 #
@@ -211,6 +212,7 @@ signoff:
 	done; exit $$failed
 	$(MAKE) lp-reference-check
 	$(MAKE) spare-reference-check
+	$(MAKE) spare-report
 	$(MAKE) release-digests
 	$(MAKE) release-digests-bad
 
@@ -271,7 +273,6 @@ signoff-spare:
 	$(MAKE) spare-partition spare-top-layout
 	$(MAKE) spare-size
 	$(signoff_slot) spare-signoff
-	$(MAKE) spare-report
 	$(check_slot) spare-own-checks
 	$(MAKE) spare-distance
 	$(MAKE) spare-distance-bad

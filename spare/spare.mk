@@ -124,16 +124,19 @@ $(eval $(call spare_level,$(PARTITION),$(SP_BUILD),$(SP_START),,,))
 # ----------------------------------------------------------------------------
 # The cones of the read-data register's revision bits and of the IDCODE
 # register's version field, copied from the new netlist with their tie
-# cells.
+# cells. The patch reads only the partition's pin directions, from the
+# timing model that release 1.3's layout writes, so that it needs no
+# sign-off of release 1.3 and runs among the layouts of make signoff.
+SPARE_PATCH_LIB = $(SP_START)/$(PARTITION)_ss.lib
 SPARE_REGISTERS = 'u_regfile.hold_q[[][0-7][]]*' 'u_tap.dr_shift[[]2[89][]]*' 'u_tap.dr_shift[[]3[01][]]*'
 
-$(eval $(call stage_inputs,spare,patch,$(ST_BUILD)/synth.v $(ST_START)/final.v $(LP_VIEWS)/$(PARTITION)_ss.lib \
+$(eval $(call stage_inputs,spare,patch,$(ST_BUILD)/synth.v $(ST_START)/final.v $(SPARE_PATCH_LIB) \
   flow/eco/eco_patch.py,$(LP_SLOW_LIBS) $(SPARE_REGISTERS)))
 $(SPARE)/patch.inputs.sha: $(ST_BUILD)/synth.v
 
 $(ST_BUILD)/patch.tcl: $(SPARE)/patch.inputs.sha
 	@python3 flow/eco/eco_patch.py --new $(ST_BUILD)/synth.v --routed $(ST_START)/final.v \
-	  --liberty $(LP_SLOW_LIBS) $(LP_VIEWS)/$(PARTITION)_ss.lib $(addprefix --register ,$(SPARE_REGISTERS)) \
+	  --liberty $(LP_SLOW_LIBS) $(SPARE_PATCH_LIB) $(addprefix --register ,$(SPARE_REGISTERS)) \
 	  --tcl $@ --summary $(ST_BUILD)/patch_summary.txt
 $(ST_BUILD)/patch_summary.txt: $(ST_BUILD)/patch.tcl ;
 
