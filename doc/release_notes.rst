@@ -127,12 +127,20 @@ Release 1.4 adds these make targets:
    * - ``make handoff-spare``, ``make handoff-sdc-check-spare``
      - the hand-off in build/handoff_spare and its constraint check
    * - ``make signoff-spare``
-     - all of the above in order, as one lane of ``make signoff``
+     - all of the above but ``spare-report`` in order, as one lane of ``make signoff``
 
 ``make signoff`` builds every release's layouts in order and then runs the
 four releases' sign-offs, own checks and hand-offs side by side, a lane
-each, with one whole sign-off and one flat check or hand-off at a time
-(run r23, section 4).
+each, with one whole sign-off and one flat check or hand-off at a time.
+``spare-report`` reads release 1.3's sign-off, which another lane makes, so
+it runs after the lanes. From a clean clone of commit 8c4d7c3, with the
+release bars, the whole run took 3 hours 26 minutes for the nine levels of
+releases 1.0 to 1.4: 9 minutes of layouts, then the lanes, whose nine
+whole sign-offs in turn took 2 hours 37 minutes, and every level gave
+SIGNOFF PASS (run r24). Its first attempt, at commit f254f41, stopped in
+the layouts, where release 1.4's revision patch read release 1.3's sign-off
+views before any lane had written them; it now reads the timing model of
+release 1.3's partition layout, with the same patch and layout.
 
 2. Release 1.3
 ==============
@@ -596,14 +604,6 @@ for chip integration.
   ``clk`` arrival is 15.7, 12.7 and 10.9 ps later at SS, TT and FF against
   the 5 ps allowed (run r19, four trees tried). Its hand-off says so and
   gives the figures.
-* The clean-checkout ``make signoff RELEASE=1`` of all three releases (run
-  r21, commit 4bd8820) did not run to its end in one piece. It signed off all
-  seven levels and passed every own check, then stopped in release 1.3's
-  hand-off, whose test view read cell models without the RVT cells. Commit
-  fe2f29c fixes that step, and the hand-off, its constraint check, the power
-  breakdown and the digest check ran in the same clone at that commit, with
-  no layout or sign-off redone. No single run of one commit went from start
-  to end.
 * The proofs of release 1.3's delay lines run at narrowed data widths (2
   phase bits, 2 angles), because at the design's widths they exceed the
   time-out. A mid-run reset shorter than eight cycles gives the window other
@@ -614,10 +614,6 @@ for chip integration.
 7.5 Release 1.4
 ---------------
 
-* No clean-checkout ``make signoff RELEASE=1`` of one commit has run
-  release 1.4 with the other releases, so the side-by-side run and its time
-  are not measured. Release 1.4's levels were signed off in the working
-  folder (run r23).
 * The islands in the top's channels have no ungated clock leaf within 7 um,
   and most none within 60 um, because the only clock nets there drive the
   partitions' ``clk`` pins. A spare flop in a channel needs a new clock

@@ -68,6 +68,15 @@ r23_spare_layouts, 1st      ee456f1  cpr_subc._spare   sign-off   +30.3  0.0    
 r23_spare_layouts, 2nd      ee456f1  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
 r23_spare_layouts, 1st      ee456f1  slioch_cpr_spare  sign-off   +50.4  0.0    +2.6    0     3,244
 r23_spare_layouts, 2nd      e0a3052  slioch_cpr_spare  sign-off   +50.4  0.0    +2.6    0     3,244
+r24_release                 8c4d7c3  cpr_subcarrier    sign-off   +45.5  0.0    +9.2    0     2,268
+r24_release                 8c4d7c3  slioch_cpr        sign-off   +68.9  0.0    +5.9    0     3,303
+r24_release                 8c4d7c3  slioch_cpr (ECO)  sign-off   +68.9  0.0    +6.0    0     3,348
+r24_release                 8c4d7c3  cpr_subc._1100    sign-off   +29.3  0.0    +7.8    0     2,247
+r24_release                 8c4d7c3  slioch_cpr_1100   sign-off   +70.2  0.0    +4.4    0     3,424
+r24_release                 8c4d7c3  cpr_subc._lp      sign-off   +30.3  0.0    +9.8    0     2,223
+r24_release                 8c4d7c3  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
+r24_release                 8c4d7c3  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
+r24_release                 8c4d7c3  slioch_cpr_spare  sign-off   +50.4  0.0    +2.6    0     3,244
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 The runs of r23 ran on working trees: the partition's on the one that
@@ -153,3 +162,6 @@ the top in r03 (target 0.10).
   the whole sign-off of both levels against release 1.3's figures, the own
   checks, the spare-distance, revision and drop-in checks, and the memory
   of a whole run and of the flat checks.
+* r24_release.rst: releases 1.0 to 1.4 from one clean clone of one commit
+  with the release bars, the layout of the run and the time of each part,
+  its first attempt, and CI's time.

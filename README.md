@@ -21,23 +21,23 @@ that metal alone can change, made by change order on release 1.3's routed
 layouts. Release 1.3 keeps release 1.1's function and draws less power,
 release 1.2 is the 1.1 GHz grade of release 1.1, and release 1.1 adds two
 unwrap counters to release 1.0 by a change order (doc/release_notes.rst).
-A clean-clone `make signoff RELEASE=1 THREADS=12` signed off all seven levels
-of releases 1.1 to 1.3 with the release bars, SIGNOFF PASS on each (run r21),
-and both levels of release 1.4 gave SIGNOFF PASS with the release bars in
-the working folder, in the release's lane of `make signoff` (run r23).
+One `make signoff RELEASE=1 THREADS=12` from a clean clone of commit 8c4d7c3
+rebuilt releases 1.0 to 1.4 from synthesis and signed off all nine levels
+with the release bars, SIGNOFF PASS on each, with every own check, drop-in
+check, hand-off and released layout digest passing, in 3 h 26 min (run r24).
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) and hold also at the fast
 corner, with 5% derate, 30 ps setup and 10 ps hold uncertainty, on extracted
 parasitics, worst over the modes func, shift and mbist. Figures come from the
-runs of the first row unless a cell names another, and run r21 rebuilt
-releases 1.1 to 1.3 to the same figures. Power and IR rest on the SRAM's
+runs of the first row unless a cell names another, and run r24 rebuilt
+releases 1.0 to 1.4 to the same figures. Power and IR rest on the SRAM's
 typical-only view and are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.1 GHz) | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|---|---|
-| Runs | | r08, r11 | r14, r17 | r16, r17 | r19, r20, r21 | r22, r23 |
+| Runs | | r08, r11, r24 | r14, r17, r24 | r16, r17, r24 | r19, r20, r21, r24 | r22, r23, r24 |
 | Core clock | 1.0 GHz, 1.1 GHz for release 1.2 | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | +29.3 ps (partition), +70.2 ps (top), +29.3 ps flat | +30.3 ps (partition), +51.3 ps (top), +30.3 ps flat | +30.3 ps (partition), +50.4 ps (top), +30.3 ps flat |
 | Hold | SS and FF | +9.2 ps (partition), +5.9 ps (top), +5.9 ps flat at FF | +9.2 ps, +6.0 ps, +6.0 ps flat at FF | +7.8 ps, +4.4 ps, +4.4 ps flat at FF | +9.8 ps, +2.6 ps, +2.6 ps flat at FF | +9.8 ps, +2.6 ps, +2.6 ps flat at FF |
 | Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | the same | the same | the same | the same |
@@ -69,8 +69,8 @@ section named in parentheses.
 * size estimate not reached, SRAM figures estimates, DRC on sampled windows (7.1)
 * surviving mutants at both levels (7.2)
 * IDCODE manufacturer 0, and limits of the hand-off's views and constraints (7.3)
-* release 1.3's clock tree, its release run at two commits, proofs at narrowed widths (7.4)
-* release 1.4's run of all releases from one commit, its channel islands' clock leaves (7.5)
+* release 1.3's clock tree, proofs at narrowed widths (7.4)
+* release 1.4's channel islands' clock leaves (7.5)
 * check benches with their own copies of the bench tasks, and the change orders' shared steps (7.6)
 
 ## Using it
@@ -90,7 +90,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `make slioch_cpr-bench` | lock, design and bench of release 1.0's top |
 | `make early` | `signoff run --early` at both levels |
 | `make LEVEL_1100-TARGET`, `make LEVEL_lp-TARGET` | any target of a level (synth, gpl, place, final, views, check, timing, early, bench, function, signoff) in release 1.2 or 1.3 |
-| `make signoff` | every release's layouts in order, then `make signoff-1.1` (release 1.1 with 1.0), `make signoff-1100` (1.2), `make signoff-lp` (1.3) and `make signoff-spare` (1.4) side by side, each of which also runs alone, with one whole sign-off and one flat check at a time; then the reference arrivals and `make release-digests` with its bad input; `RELEASE=1` adds the release bars |
+| `make signoff` | every release's layouts in order, then `make signoff-1.1` (release 1.1 with 1.0), `make signoff-1100` (1.2), `make signoff-lp` (1.3) and `make signoff-spare` (1.4) side by side, each of which also runs alone, with one whole sign-off and one flat check at a time; then the reference arrivals, release 1.4's figures against release 1.3's (`make spare-report`) and `make release-digests` with its bad input; `RELEASE=1` adds the release bars |
 | `make release-digests`, `make release-digests-bad` | every released layout's final DEF against flow/released_layouts.sha256 (`-bad`: a changed digest fails) |
 | `make handoff`, `make handoff-release` | GDS, LEF, Liberty, netlists, SPEF, self-contained constraints, IR results, test views and MANIFEST of release 1.1 in build/handoff, or of release 1.0 in build/handoff_1.0 (doc/integration.rst) |
 | `make handoff-sdc-check` | each hand-off SDC in a clean timing session against the sign-off's slack, within 1 ps, and its timed endpoints against the sign-off's |
@@ -109,9 +109,9 @@ layouts and every whole sign-off run only in `make signoff`. The patched
 copies are written first, then the steps run in three lanes side by side at
 four threads each, each lane in order, and the logs are printed in step order
 at the end.
-`bash .ci/run` on a clean clone of commit 748e519, with only `PATH` and an
-empty `HOME`, passed all 38 steps in 838 s, its lanes taking 709, 836 and
-776 s (run r23).
+`bash .ci/run` on a clean clone of commit 8c4d7c3, with only `PATH` and an
+empty `HOME`, passed all 38 steps in 876 s, its lanes taking 800, 874 and
+837 s (run r24).
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
