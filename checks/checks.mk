@@ -242,7 +242,7 @@ check-mutant-proof: checks/mutant_proof.py $(MUTANT_PROOF_RTL)
 check-mutant-proof-bad: checks/mutant_proof.py $(MUTANT_PROOF_RTL)
 	@caught=0; expected=1; \
 	python3 checks/mutant_proof.py --bad --output $(CHECKS_BUILD)/mutant_proof_bad && caught=1; \
-	$(call verdict_bad,check-mutant-proof,two bounds that the design crosses and four mutants that change its outputs)
+	$(call verdict_bad,check-mutant-proof,two bounds that the design crosses and five mutants that change its outputs)
 
 # ----------------------------------------------------------------------------
 # All checks

@@ -83,6 +83,15 @@ PROOFS = [
         "edited":   "(1'b1)",
         "bad":      False,
     },
+    {
+        "name":     "angle_array_gate_test_enable",
+        "kind":     "miter",
+        "file":     "rtl/cpr_angle_array.v",
+        "module":   "cpr_angle_array",
+        "original": ".test_enable (scan_en)",
+        "edited":   ".test_enable (!scan_en)",
+        "bad":      False,
+    },
 
     # the derotator then gives -128 where it must give -127
     {
@@ -148,6 +157,18 @@ PROOFS = [
         "module":   "cpr_angle_array",
         "original": "symbol_valid || select_valid || (stage_valid != 5'd0)",
         "edited":   "1'b0",
+        "bad":      True,
+    },
+
+    # the gate then opens only on the inverted test enable, so the array's
+    # clock stops while scan_en is 1, in reset as well
+    {
+        "name":     "angle_array_gate_test_enable_bad",
+        "kind":     "miter",
+        "file":     "rtl/cpr_angle_array.v",
+        "module":   "cpr_angle_array",
+        "original": ".enable      (gate_enable),\n        .test_enable (scan_en)",
+        "edited":   ".enable      (1'b0),\n        .test_enable (!scan_en)",
         "bad":      True,
     },
 ]

@@ -556,7 +556,11 @@ for chip integration.
   30) and three in the grade (27 of 30).
 * Mutant 8 of the partition, the clock gate's test enable inverted at its SE
   pin, makes the gated clock run in every cycle. The sign-off neither catches
-  nor sets it aside, and no proof of it was made.
+  nor sets it aside. ``make check-mutant-proof`` proves the angle array with
+  the clock gate's test enable inverted equal to the array at its outputs in
+  every cycle (k-induction at depth 6, one angle unit standing for twenty,
+  resets of two cycles or more, checks/README.rst section 4.3), and its wrong
+  copy fails in ``make check-mutant-proof-bad``.
 * Mutant 25, the angle unit's clip compare, is caught at 1.0 GHz by
   ``test=resets`` and survives at the grade's period, because the locked
   testbench's traffic falls on other cycles. The testbench is locked, so no
