@@ -3,12 +3,14 @@
 # ============================================================================
 
 # Top under check: its RTL, its build folder (final.v, final.def and
-# scan_chains.txt) and the value of its ID register. They hold release 1.0
-# by default, and eco/own_checks.mk sets them for the ECO'd top. The
-# partition's build folder is the grade's unless a release names another.
+# scan_chains.txt) and the values of its ID register and IDCODE. They hold
+# release 1.0 by default, and eco/own_checks.mk sets them for the ECO'd top.
+# The partition's build folder is the grade's unless a release names
+# another.
 CHECK_TOP_RTL         = $(TOP_RTL)
 CHECK_TOP_BUILD       = build/$(TOP)
 CHECK_TOP_ID          = 43505201
+CHECK_TOP_IDCODE      = 10001001
 CHECK_PARTITION_BUILD = build/$(PARTITION)$(G)
 
 CHECKS_BUILD = build/checks
@@ -98,12 +100,22 @@ SCAN_OFF_CHAIN        =
 SCAN_OFF_CHAIN_REASON =
 scan_off_chain        = $(if $(SCAN_OFF_CHAIN),--off-chain '$(SCAN_OFF_CHAIN)' --off-chain-reason '$(SCAN_OFF_CHAIN_REASON)')
 
+# One flop of the top, named exactly by SCAN_FLAG_FLOP, may stay off the
+# chains with its clock and data in use, provided that its scan enable and
+# scan input are tied low. Empty before release 1.5. It is passed to the
+# top's runs alone, because the partition holds spare flops of the same
+# names.
+SCAN_FLAG_FLOP   =
+SCAN_FLAG_REASON =
+scan_flag        = $(if $(SCAN_FLAG_FLOP),--flag-flop '$(SCAN_FLAG_FLOP)' --flag-reason '$(SCAN_FLAG_REASON)')
+
 # $(call scan_level,LEVEL,NETLISTS,RECORDS,OPTIONS): chain trace and shift
 # simulation of one level; sets failed=1 on a miss
 define scan_level
 mkdir -p $(CHECKS_BUILD)/scan_$(1); \
 python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top $(1) $(addprefix --netlist ,$(2)) \
-  $(addprefix --record ,$(3)) $(scan_off_chain) --expect $(CHECKS_BUILD)/scan_$(1)/scan_expect.svh \
+  $(addprefix --record ,$(3)) $(scan_off_chain) $(if $(filter $(TOP),$(1)),$(scan_flag)) \
+  --expect $(CHECKS_BUILD)/scan_$(1)/scan_expect.svh \
   > $(CHECKS_BUILD)/scan_$(1)/structure.log 2>&1 || failed=1; \
 grep -v ': ok$$' $(CHECKS_BUILD)/scan_$(1)/structure.log; \
 $(call check_sim,$(CHECKS_BUILD)/scan_$(1),scan_shift_tb,$(CHECK_MODELS) $(2) checks/scan_shift_tb.sv,\
@@ -132,7 +144,8 @@ check-scan-bad: $(CHECK_CELLS)
 	  $(break_records) --break-chain $(SCAN_BREAK) --broken $$dir/$(SCAN_BREAK_LEVEL).v || exit 1; \
 	caught=0; expected=2; \
 	python3 checks/scan_chains.py --cells $(CHECK_CELLS) --top $(SCAN_BREAK_LEVEL) $(addprefix --netlist ,$(break_netlists)) \
-	  $(break_records) $(scan_off_chain) --expect $$dir/scan_expect.svh > $$dir/structure.log 2>&1 \
+	  $(break_records) $(scan_off_chain) $(if $(break_top),$(scan_flag)) --expect $$dir/scan_expect.svh \
+	  > $$dir/structure.log 2>&1 \
 	  || caught=$$((caught + 1)); \
 	grep -v ': ok$$' $$dir/structure.log; \
 	$(call check_sim_fails,$$dir,scan_shift_tb,$(CHECK_MODELS) $(break_netlists) checks/scan_shift_tb.sv,\
@@ -143,16 +156,18 @@ check-scan-bad: $(CHECK_CELLS)
 # ----------------------------------------------------------------------------
 # Four-state simulation of the top RTL
 # ----------------------------------------------------------------------------
+XPROP_VALUES = +id_value=$(CHECK_TOP_ID) +idcode_value=$(CHECK_TOP_IDCODE)
+
 check-xprop: $(CHECK_RTL) checks/xprop_tb.sv
 	@failed=0; \
-	$(call check_sim,$(CHECKS_BUILD)/xprop,xprop_tb,$(CHECK_RTL) checks/xprop_tb.sv,+id_value=$(CHECK_TOP_ID)) || failed=1; \
+	$(call check_sim,$(CHECKS_BUILD)/xprop,xprop_tb,$(CHECK_RTL) checks/xprop_tb.sv,$(XPROP_VALUES)) || failed=1; \
 	grep '^unknown\|^stimulus\|^CHECK' $(CHECKS_BUILD)/xprop/sim.log || tail -5 $(CHECKS_BUILD)/xprop/sim.log; \
 	$(call verdict,check-xprop)
 
 check-xprop-bad: $(CHECK_RTL) checks/xprop_tb.sv
 	@caught=0; expected=1; \
 	$(call check_sim_fails,$(CHECKS_BUILD)/xprop_bad,xprop_tb,$(CHECK_RTL) checks/xprop_tb.sv,\
-	  +inject_x=$(XPROP_INJECT) +id_value=$(CHECK_TOP_ID)) && caught=1; \
+	  +inject_x=$(XPROP_INJECT) $(XPROP_VALUES)) && caught=1; \
 	grep '^unknown\|^CHECK' $(CHECKS_BUILD)/xprop_bad/sim.log | head -8; \
 	$(call verdict_bad,check-xprop,an unknown rx_valid)
 

@@ -14,6 +14,7 @@ INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(S?L|R)$")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(S?L|R)$")
 TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(S?L|R)$")
 TIED_PINS = ("CLK", "D", "SI", "SE")
+FLAG_TIED_PINS = ("SI", "SE")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -266,10 +267,10 @@ def scan_flops(modules, module_name, prefix=""):
     return found
 
 
-def untied_pins(level, pins):
-    """Pins of TIED_PINS that no tie-low cell drives."""
+def untied_pins(level, pins, tied=TIED_PINS):
+    """Pins of tied that neither a tie-low cell nor a constant 0 drives."""
     untied = []
-    for pin in TIED_PINS:
+    for pin in tied:
         net = pins.get(pin, [None])[0]
         driver = level.driver.get(net)
         if net != "const:0" and (driver is None or not TIE_LOW.match(driver[0])):
@@ -282,7 +283,7 @@ def partition_instances(module, modules):
 
 
 # ----------------------------------------------------------------------------
-# Broken netlist for the negative run
+# Bad netlists for the negative runs
 # ----------------------------------------------------------------------------
 def break_chain(netlist, record, chain, output):
     """Copies the netlist with one flop of the chain bypassed: the SI of the
@@ -307,6 +308,27 @@ def break_chain(netlist, record, chain, output):
     print("scan: chain %d of %s bypasses %s in %s" % (chain, netlist, bypassed, output))
 
 
+def rewire_netlist(netlist, instance, moves, output):
+    """Copies the netlist with pins of one instance moved to other nets,
+    moves being (pin, net) pairs."""
+    text = open(netlist).read()
+    found = re.search(r"(?<![\w$\\])%s\s*\((.*?)\);" % re.escape(instance), text, flags=re.S)
+    if not found:
+        raise SystemExit("no instance %s in %s" % (instance, netlist))
+    body = found.group(0)
+    for pin, net in moves:
+        base = net.lstrip("\\").split("[")[0].split(" ")[0]
+        if not re.search(r"^\s*(input|output|inout|wire)\b[^;]*[\s\\]%s[\s;,\[]" % re.escape(base), text, flags=re.M):
+            raise SystemExit("no net %s in %s" % (net, netlist))
+        pattern = r"\.%s\(([^()]*)\)" % re.escape(pin)
+        if not re.search(pattern, body):
+            raise SystemExit("%s has no pin %s in %s" % (instance, pin, netlist))
+        body = re.sub(pattern, lambda match: ".%s(%s)" % (pin, net), body, count=1)
+        print("scan: %s/%s moved to %s in %s" % (instance, pin, net, output))
+    text = text[:found.start()] + body + text[found.end():]
+    open(output, "w").write(text)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -321,6 +343,11 @@ def main():
     parser.add_argument("--broken", help="where the broken netlist goes")
     parser.add_argument("--off-chain", help="instance name pattern of flops that may stay off the chains")
     parser.add_argument("--off-chain-reason", help="why those flops stay off the chains")
+    parser.add_argument("--flag-flop", help="instance of the top that may stay off the chains in use, by exact name")
+    parser.add_argument("--flag-reason", help="why that flop stays off the chains")
+    parser.add_argument("--rewire", action="append", default=[], metavar="PIN=NET",
+                        help="write a netlist with a pin of the flag flop moved")
+    parser.add_argument("--rewired", help="where the rewired netlist goes")
     arguments = parser.parse_args()
 
     for path in arguments.netlist + [item.split("=", 1)[1] for item in arguments.record]:
@@ -334,6 +361,13 @@ def main():
 
     if arguments.break_chain is not None:
         break_chain(arguments.netlist[0], records[arguments.top], arguments.break_chain, arguments.broken)
+        return 0
+    if arguments.rewire:
+        if not (arguments.flag_flop and arguments.rewired):
+            print("scan structure: --rewire needs --flag-flop and --rewired")
+            return 1
+        rewire_netlist(arguments.netlist[0], arguments.flag_flop,
+                       [item.split("=", 1) for item in arguments.rewire], arguments.rewired)
         return 0
 
     modules = {}
@@ -383,10 +417,32 @@ def main():
     if arguments.off_chain and not arguments.off_chain_reason:
         print("scan structure: flops listed off the chains without a reason")
         return 1
+    if arguments.flag_flop and not arguments.flag_reason:
+        print("scan structure: flag flop %s named without a reason" % arguments.flag_flop)
+        return 1
     flops = scan_flops(modules, arguments.top)
-    off_chains, listed, untied_flops = [], 0, 0
+    off_chains, listed, untied_flops, flag_faults = [], 0, 0, 0
+    if arguments.flag_flop and arguments.flag_flop not in flops:
+        print("scan structure: flag flop %s is not a scan flop of %s" % (arguments.flag_flop, arguments.top))
+        flag_faults += 1
+    elif arguments.flag_flop in on_chains:
+        print("scan structure: flag flop %s is on a chain" % arguments.flag_flop)
+        flag_faults += 1
     for name in sorted(set(flops) - on_chains):
         module_name, instance, pins = flops[name]
+
+        # The flag flop is in use, so only its scan pins are held.
+        if name == arguments.flag_flop:
+            untied = untied_pins(levels[module_name], pins, FLAG_TIED_PINS)
+            if untied:
+                print("scan structure: flag flop %s is off the chains, but %s %s not tied low"
+                      % (name, " ".join(untied), "is" if len(untied) == 1 else "are"))
+                flag_faults += 1
+            else:
+                print("scan structure: flag flop %s off the chains with scan enable and scan input tied low, "
+                      "because %s" % (name, arguments.flag_reason))
+            continue
+
         if not arguments.off_chain or not fnmatch.fnmatchcase(instance, arguments.off_chain):
             off_chains.append(name)
             continue
@@ -412,7 +468,7 @@ def main():
             stream.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(str(length) for length, _ in expectation))
             stream.write("localparam bit INVERT [CHAINS] = '{%s};\n" % ", ".join(str(invert) for _, invert in expectation))
     print("scan structure: %d of %d chains as recorded" % (count - failures, count))
-    return 1 if failures or off_chains or untied_flops else 0
+    return 1 if failures or off_chains or untied_flops or flag_faults else 0
 
 
 if __name__ == "__main__":

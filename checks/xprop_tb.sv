@@ -150,8 +150,10 @@ module xprop_tb;
 
     logic [31:0] read_data;
 
-    // Expected ID register, replaced by +id_value=HEX on the ECO'd top
-    logic [31:0] id_value = 32'h4350_5201;
+    // Expected ID register and IDCODE, replaced by +id_value=HEX and
+    // +idcode_value=HEX on a later release
+    logic [31:0] id_value     = 32'h4350_5201;
+    logic [31:0] idcode_value = 32'h1000_1001;
 
     task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data);
         int waited;
@@ -242,6 +244,7 @@ module xprop_tb;
     initial begin
         inject = $value$plusargs("inject_x=%d", inject_index);
         void'($value$plusargs("id_value=%h", id_value));
+        void'($value$plusargs("idcode_value=%h", idcode_value));
 
         // Each reset alone from an unknown start
         core_cycles(20);
@@ -261,8 +264,8 @@ module xprop_tb;
             stimulus_fault($sformatf("ID register read %h", read_data));
         tap_step(1'b0, 1'b0);
         tap_data(32, 32'h0);
-        if (tap_out !== 32'h1000_1001)
-            stimulus_fault($sformatf("IDCODE read %h", tap_out));
+        if (tap_out !== idcode_value)
+            stimulus_fault($sformatf("IDCODE read %h, expected %h", tap_out, idcode_value));
         traffic(200);
         core_cycles(80);
 

@@ -17,11 +17,16 @@ HANDOFF_TEST_FINAL = $(foreach level,$(LEVELS),$(call handoff_build,$(level))/fi
 # 1.1's.
 HANDOFF_TEST_SIM = $(if $(GRADE),$(HANDOFF_LOGS)/mbist_timing,$(CHECKS_BUILD)/mbist_timing)
 
+# Test access port RTL from which the view takes the instructions and
+# IDCODE. A release that changes IDCODE names its own patched copy.
+HANDOFF_TEST_TAP_RTL ?= rtl/cpr_tap.v
+
 .PHONY: handoff-test
 
 # The view reads the routed layouts as they stand and never rebuilds them,
 # so a level that is not routed fails here. Scan flops that SCAN_OFF_CHAIN
-# names (checks/checks.mk) stay off the chains if their inputs are tied low.
+# names (checks/checks.mk) stay off the chains if their inputs are tied low,
+# and the top's SCAN_FLAG_FLOP if its scan enable and scan input are.
 handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv checks/mbist_netlist_tb.sv
 	@for file in $(HANDOFF_TEST_FINAL); do \
 	  [ -f $$file ] || { echo "handoff-test: $$file is missing"; exit 1; }; \
@@ -34,4 +39,4 @@ handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv che
 	grep '^memory BIST\|^mbist timing' $(HANDOFF_TEST_SIM)/sim.log
 	@python3 handoff/test_view.py --out $(HANDOFF_TEST) $(addprefix --lef ,$(HANDOFF_TEST_LEFS)) \
 	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log$(if $(scan_off_chain), $(scan_off_chain)) \
-	  $(foreach level,$(LEVELS),--folder $(level)=$(call handoff_build,$(level)))
+	  $(scan_flag) --tap-rtl $(HANDOFF_TEST_TAP_RTL) $(foreach level,$(LEVELS),--folder $(level)=$(call handoff_build,$(level)))

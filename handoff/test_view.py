@@ -10,6 +10,7 @@ import hashlib
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -23,6 +24,7 @@ BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(S?L|R)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(S?L|R)$")
 TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(S?L|R)$")
 TIED_PINS = ("CLK", "D", "SI", "SE")
+FLAG_TIED_PINS = ("SI", "SE")
 
 
 class ViewError(Exception):
@@ -201,31 +203,52 @@ def trace_chain(layouts, level, chain, prefix=""):
     raise ViewError("%s chain %d does not end" % (level, chain))
 
 
-def scan_flop_count(layouts, level, off_chain=None):
+def scan_flop_count(layouts, level, off_chain=None, flag=None):
     """Scan flops of a level and its partitions, less those whose instance
-    names match off_chain."""
+    names match off_chain and the level's own flop named flag."""
     count = 0
     for owner, master in layouts[level].master.items():
         if SCAN_FLOP.match(master):
-            count += 0 if off_chain and fnmatch.fnmatchcase(owner, off_chain) else 1
+            count += 0 if owner == flag or off_chain and fnmatch.fnmatchcase(owner, off_chain) else 1
         elif master in layouts:
             count += scan_flop_count(layouts, master, off_chain)
     return count
 
 
-def off_chain_flops(layout, off_chain):
-    """Own scan flops of a level that off_chain names, with the pins of each
-    that no tie-low cell drives."""
+def untied_pins(layout, owner, pins):
+    """Pins of an instance that no tie-low cell drives."""
+    untied = []
+    for pin in pins:
+        driver = layout.driver(layout.input_net(owner, pin))
+        if driver is None or not TIE_LOW.match(layout.master.get(driver[0], "")):
+            untied.append(pin)
+    return untied
+
+
+def off_chain_flops(layout, off_chain, flag=None):
+    """Own scan flops of a level that off_chain names, but the flag flop,
+    with the pins of each that no tie-low cell drives."""
     found = {}
     for owner, master in sorted(layout.master.items()):
-        if off_chain and SCAN_FLOP.match(master) and fnmatch.fnmatchcase(owner, off_chain):
-            untied = []
-            for pin in TIED_PINS:
-                driver = layout.driver(layout.input_net(owner, pin))
-                if driver is None or not TIE_LOW.match(layout.master.get(driver[0], "")):
-                    untied.append(pin)
-            found[owner] = untied
+        if off_chain and owner != flag and SCAN_FLOP.match(master) and fnmatch.fnmatchcase(owner, off_chain):
+            found[owner] = untied_pins(layout, owner, TIED_PINS)
     return found
+
+
+def flag_flop(layout, chains, flag, reason):
+    """The top's flag flop, which is in use and off the chains with its
+    scan enable and scan input tied low, and the faults found on it."""
+    master = layout.master.get(flag)
+    if master is None or not SCAN_FLOP.match(master):
+        return None, ["flag flop %s is not a scan flop of %s" % (flag, TOP)]
+    problems = []
+    if any(flag in entry["flops"] for entry in chains if entry["level"] == TOP):
+        problems.append("flag flop %s is on a chain" % flag)
+    untied = untied_pins(layout, flag, FLAG_TIED_PINS)
+    if untied:
+        problems.append("%s: flag flop %s is off the chains, but %s not tied low" % (TOP, flag, " ".join(untied)))
+    clock = clock_root(layout, layout.input_net(flag, "CLK"))
+    return {"level": TOP, "instance": flag, "cell": master, "clock": clock, "reason": reason}, problems
 
 
 def read_chains(layouts, level):
@@ -330,6 +353,26 @@ def verilog_number(text):
     return int(width), int(value[1:].replace("_", ""), base)
 
 
+def tie_pair_field(text, field, bits, path):
+    """Value of a field that kept tie pairs drive, one bit each: the bit is
+    1 where its net is on the pair's high output."""
+    value = 0
+    driven = set()
+    pattern = r"cpr_tie_pair\s+(\w+)\s*\(\s*\.high\s*\(([^()]*)\)\s*,\s*\.low\s*\(([^()]*)\)\s*\)\s*;"
+    for instance, high, low in re.findall(pattern, text):
+        for level, net in ((1, high), (0, low)):
+            found = re.fullmatch(r"\s*%s\s*\[\s*(\d+)\s*\]\s*" % re.escape(field), net)
+            if found:
+                bit = int(found.group(1))
+                if bit in driven:
+                    raise ViewError("%s: %s[%d] is driven by two tie pairs" % (path, field, bit))
+                driven.add(bit)
+                value |= level << bit
+    if driven != set(range(bits)):
+        raise ViewError("%s: tie pairs drive bits %s of %s, not 0 to %d" % (path, sorted(driven), field, bits - 1))
+    return value
+
+
 def read_tap_rtl(path):
     text = open(path).read()
     constants = {}
@@ -339,10 +382,27 @@ def read_tap_rtl(path):
     capture = re.search(r"CAPTURE_IR\)\s*begin\s*ir_shift\s*<=\s*(\d+'[bh][0-9a-fA-F_]+)", text)
     mbist_shift = re.search(r"MBIST:\s*dr_shift\s*<=\s*\{[^}]*dr_shift\[(\d+):1\]\s*\}", text)
     idcode_shift = re.search(r"IDCODE:\s*dr_shift\s*<=\s*\{\s*tdi,\s*dr_shift\[(\d+):1\]\s*\}", text)
-    if not (width and capture and mbist_shift and idcode_shift) or \
+    idcode_capture = [value.strip() for value in re.findall(r"IDCODE:\s*dr_shift\s*<=\s*([^;]+);", text)
+                      if "tdi" not in value]
+    if not (width and capture and mbist_shift and idcode_shift) or len(idcode_capture) != 1 or \
             not {"IDCODE", "MBIST", "IDCODE_VALUE"} <= set(constants):
         raise ViewError("%s: instruction register or data registers not found" % path)
     ir_bits = int(width.group(1)) + 1
+
+    # IDCODE as captured: the constant, or a field from tie pairs above its
+    # low bits, which the constant must then match
+    idcode = constants["IDCODE_VALUE"][1]
+    version_bits = 0
+    if idcode_capture[0] != "IDCODE_VALUE":
+        found = re.fullmatch(r"\{\s*(\w+)\s*,\s*IDCODE_VALUE\s*\[\s*(\d+)\s*:\s*0\s*\]\s*\}", idcode_capture[0])
+        if not found:
+            raise ViewError("%s: IDCODE capture %s not understood" % (path, idcode_capture[0]))
+        low_bits = int(found.group(2)) + 1
+        version_bits = 32 - low_bits
+        version = tie_pair_field(text, found.group(1), version_bits, path)
+        if version != idcode >> low_bits:
+            raise ViewError("%s: tie pairs give version 0x%X, IDCODE_VALUE 0x%X" % (path, version, idcode >> low_bits))
+        idcode = version << low_bits | idcode & ((1 << low_bits) - 1)
     return {
         "ir_bits": ir_bits,
         "ir_capture": verilog_number(capture.group(1))[1],
@@ -351,29 +411,38 @@ def read_tap_rtl(path):
             "MBIST": (constants["MBIST"][1], int(mbist_shift.group(1)) + 1),
             "BYPASS": ((1 << ir_bits) - 1, 1),
         },
-        "idcode": constants["IDCODE_VALUE"][1],
+        "idcode": idcode,
+        "version_bits": version_bits,
     }
 
 
 def read_tap_document(path):
     """Instruction table of the test access port section of the interface
-    document: name -> (code, register bits), and the IDCODE value."""
+    document: name -> (code, register bits), and every IDCODE value that
+    its row gives."""
     text = open(path).read()
     section = re.search(r"\n\d+\. Test access port\n=+\n(.*?)\n\d+\. ", text, re.S)
     if not section:
         raise ViewError("%s: no test access port section" % path)
     instructions = {}
-    idcode = None
+    idcodes = set()
+    row = None
     for line in section.group(1).splitlines():
         found = re.match(r"(\w+)\s+([01]{4})\s+(\d+) bits?\s+(.*)", line)
         if found:
-            instructions[found.group(1)] = (int(found.group(2), 2), int(found.group(3)))
-            value = re.match(r"0x([0-9A-Fa-f_]+)", found.group(4))
-            if found.group(1) == "IDCODE" and value:
-                idcode = int(value.group(1).replace("_", ""), 16)
-    if not instructions or idcode is None:
+            row = found.group(1)
+            instructions[row] = (int(found.group(2), 2), int(found.group(3)))
+            contents = found.group(4)
+        elif row and line.startswith(" ") and line.strip():
+            contents = line
+        else:
+            row = None
+            continue
+        if row == "IDCODE":
+            idcodes.update(int(value.replace("_", ""), 16) for value in re.findall(r"0x([0-9A-Fa-f_]+)", contents))
+    if not instructions or not idcodes:
         raise ViewError("%s: instruction table not found" % path)
-    return instructions, idcode
+    return instructions, idcodes
 
 
 # ----------------------------------------------------------------------------
@@ -477,6 +546,46 @@ def mbist_figures(sequence, measured, clk_ns, tck_ns):
 
 
 # ----------------------------------------------------------------------------
+# Rewired layout for the negative run
+# ----------------------------------------------------------------------------
+def rewire_layout(folder, instance, moves, out):
+    """Copies a level's final DEF, netlist and scan record with pins of one
+    instance moved to other nets, moves being (pin, net) pairs."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+    import scan_chains
+
+    path = os.path.join(folder, "final.def")
+    lines = open(path).readlines()
+    starts = [index for index, line in enumerate(lines) if re.match(r"NETS \d+ ;", line)]
+    ends = [index for index, line in enumerate(lines) if line.strip() == "END NETS"]
+    if len(starts) != 1 or len(ends) != 1:
+        raise ViewError("%s: no single NETS section" % path)
+    heads = {}
+    for index in range(starts[0] + 1, ends[0]):
+        fields = lines[index].split()
+        if len(fields) > 1 and fields[0] == "-":
+            heads[fields[1]] = index
+
+    for pin, net in moves:
+        if net not in heads:
+            raise ViewError("%s: no net %s" % (path, net))
+        connection = re.compile(r"\(\s*%s\s+%s\s*\)\s?" % (re.escape(instance), re.escape(pin)))
+        found = [index for index in range(starts[0] + 1, ends[0]) if connection.search(lines[index])]
+        if len(found) != 1:
+            raise ViewError("%s: %s/%s is on %d nets" % (path, instance, pin, len(found)))
+        lines[found[0]] = connection.sub("", lines[found[0]], count=1)
+        head = heads[net]
+        lines[head] = lines[head].replace("- %s" % net, "- %s ( %s %s )" % (net, instance, pin), 1)
+        print("test view: %s/%s moved to %s in %s" % (instance, pin, net, out))
+
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "final.def"), "w") as stream:
+        stream.writelines(lines)
+    scan_chains.rewire_netlist(os.path.join(folder, "final.v"), instance, moves, os.path.join(out, "final.v"))
+    shutil.copy(os.path.join(folder, "scan_chains.txt"), os.path.join(out, "scan_chains.txt"))
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 def table(header, rows):
@@ -510,7 +619,7 @@ def commit():
         return "unknown"
 
 
-def write_view(out, chains, tap, sequence, measured, figures, sources, clk_ns, tck_ns):
+def write_view(out, chains, flag, tap, sequence, measured, figures, sources, clk_ns, tck_ns):
     os.makedirs(out, exist_ok=True)
 
     # Chains, one row each
@@ -565,6 +674,17 @@ def write_view(out, chains, tap, sequence, measured, figures, sources, clk_ns, t
         "shift cycles, %.2f us at 50 MHz. Each chain was read from the final DEF and" % (longest * tck_ns / 1000.0),
         "agrees with the final netlist and with the order that the flow recorded.", ""]
 
+    # Flop in use off the chains
+    if flag:
+        lines += [heading("1.3 Unscanned flop", "-"), ""]
+        lines += [
+            "The scan flop below is used as a register and is on no chain. Its scan",
+            "enable and scan input are tied low, so a pattern can neither load nor",
+            "unload it, and it takes its data input at every edge of its clock in",
+            "shift as well.", "",
+            table(["Level", "Instance", "Cell", "Clock", "Reason"],
+                  [[flag["level"], flag["instance"], flag["cell"], flag["clock"], flag["reason"]]]), ""]
+
     # Test access port
     lines += [heading("2. Test access port", "="), ""]
     idcode = tap["idcode"]
@@ -586,6 +706,10 @@ def write_view(out, chains, tap, sequence, measured, figures, sources, clk_ns, t
             ["part number", "27:12", "0x%04X" % ((idcode >> 12) & 0xFFFF)],
             ["manufacturer", "11:1", "0x%03X" % ((idcode >> 1) & 0x7FF)],
             ["fixed one", "0", idcode & 1]]), ""]
+    if tap["version_bits"]:
+        lines += [
+            "The version field is set by tie cells, one TIEHI and TIELO pair for each",
+            "bit, and was read from the pairs in ``%s``." % sources["tap"], ""]
 
     # BIST
     words = sequence["words"]
@@ -674,26 +798,50 @@ def write_view(out, chains, tap, sequence, measured, figures, sources, clk_ns, t
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.environ.get("HANDOFF_TEST", "build/handoff/test"))
-    parser.add_argument("--lef", action="append", required=True, help="cell, macro and partition LEF")
-    parser.add_argument("--cells", required=True, help="cell models, for checks/scan_chains.py")
-    parser.add_argument("--mbist-log", required=True, help="log of handoff/mbist_timing_tb.sv")
+    parser.add_argument("--lef", action="append", default=[], help="cell, macro and partition LEF")
+    parser.add_argument("--cells", help="cell models, for checks/scan_chains.py")
+    parser.add_argument("--mbist-log", help="log of handoff/mbist_timing_tb.sv")
     parser.add_argument("--clk-period", type=float, default=1.0, help="ns")
     parser.add_argument("--tck-period", type=float, default=20.0, help="ns")
     parser.add_argument("--off-chain", help="instance name pattern of scan flops that stay off the chains")
     parser.add_argument("--off-chain-reason", help="why those flops stay off the chains")
+    parser.add_argument("--flag-flop", help="instance of the top that stays off the chains in use, by exact name")
+    parser.add_argument("--flag-reason", help="why that flop stays off the chains")
+    parser.add_argument("--tap-rtl", default="rtl/cpr_tap.v", help="test access port RTL of the release")
     parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=DIR",
                         help="layout folder of a level, build/LEVEL by default")
+    parser.add_argument("--rewire", action="append", default=[], metavar="PIN=NET",
+                        help="copy the top's layout with a pin of the flag flop moved")
+    parser.add_argument("--rewired", help="folder of the rewired copy")
     arguments = parser.parse_args()
     if arguments.off_chain and not arguments.off_chain_reason:
         print("test view: flops listed off the chains without a reason")
         return 1
+    if arguments.flag_flop and not arguments.flag_reason:
+        print("test view: flag flop %s named without a reason" % arguments.flag_flop)
+        return 1
 
     folders = {level: "build/%s" % level for level in LEVELS}
     folders.update(item.split("=", 1) for item in arguments.folder)
+
+    if arguments.rewire:
+        if not (arguments.flag_flop and arguments.rewired):
+            print("test view: --rewire needs --flag-flop and --rewired")
+            return 1
+        try:
+            rewire_layout(folders[TOP], arguments.flag_flop, [item.split("=", 1) for item in arguments.rewire],
+                          arguments.rewired)
+        except ViewError as error:
+            print("test view: %s" % error)
+            return 1
+        return 0
+    if not (arguments.lef and arguments.cells and arguments.mbist_log):
+        print("test view: --lef, --cells and --mbist-log are needed")
+        return 1
     defs = {level: "%s/final.def" % folders[level] for level in LEVELS}
     netlists = {level: "%s/final.v" % folders[level] for level in LEVELS}
     records = {level: "%s/scan_chains.txt" % folders[level] for level in LEVELS}
-    sources = ["rtl/cpr_tap.v", "rtl/cpr_mbist.v", "rtl/cpr_sync.v", "doc/interface.rst"]
+    sources = [arguments.tap_rtl, "rtl/cpr_mbist.v", "rtl/cpr_sync.v", "doc/interface.rst"]
     inputs = list(defs.values()) + list(netlists.values()) + list(records.values()) + sources + \
         arguments.lef + [arguments.cells, arguments.mbist_log]
     missing = [path for path in inputs if not os.path.exists(path)]
@@ -707,14 +855,19 @@ def main():
         chains = read_chains(layouts, PARTITION) + read_chains(layouts, TOP)
         problems = check_against_record(chains, {level: read_record(path) for level, path in records.items()})
         problems += check_against_netlist(chains, netlists, arguments.cells)
+        flag, flag_problems = None, []
+        if arguments.flag_flop:
+            flag, flag_problems = flag_flop(layouts[TOP], chains, arguments.flag_flop, arguments.flag_reason)
+            problems += flag_problems
         for level in LEVELS:
+            level_flag = arguments.flag_flop if level == TOP else None
             on_chains = sum(entry["length"] for entry in chains if entry["level"] == level)
-            placed = scan_flop_count(layouts, level, arguments.off_chain)
+            placed = scan_flop_count(layouts, level, arguments.off_chain, level_flag)
             if on_chains != placed:
                 problems.append("%s: %d scan flops placed, %d on chains" % (level, placed, on_chains))
 
             # Listed flops stay off the chains only with their inputs tied low.
-            listed = off_chain_flops(layouts[level], arguments.off_chain)
+            listed = off_chain_flops(layouts[level], arguments.off_chain, level_flag)
             for owner, untied in sorted(listed.items()):
                 if untied:
                     problems.append("%s: %s is off the chains, but %s not tied low" % (level, owner, " ".join(untied)))
@@ -722,14 +875,22 @@ def main():
                 print("test view: %s: %d scan flops off the chains as listed (%s, because %s)" % (
                     level, len(listed), arguments.off_chain, arguments.off_chain_reason))
 
-        tap = read_tap_rtl("rtl/cpr_tap.v")
-        documented, documented_idcode = read_tap_document("doc/interface.rst")
+        if flag and not flag_problems:
+            print("test view: %s: flag flop %s off the chains on %s, because %s" % (
+                TOP, flag["instance"], flag["clock"], flag["reason"]))
+
+        tap = read_tap_rtl(arguments.tap_rtl)
+        documented, documented_idcodes = read_tap_document("doc/interface.rst")
         for name, (code, bits) in tap["instructions"].items():
             if documented.get(name) != (code, bits):
                 problems.append("instruction %s: RTL %s, interface document %s" % (
                     name, (code, bits), documented.get(name)))
-        if documented_idcode != tap["idcode"]:
-            problems.append("IDCODE: RTL 0x%08X, interface document 0x%08X" % (tap["idcode"], documented_idcode))
+        if tap["idcode"] not in documented_idcodes:
+            problems.append("IDCODE: RTL 0x%08X, interface document %s" % (
+                tap["idcode"], " ".join("0x%08X" % value for value in sorted(documented_idcodes))))
+        print("test view: IDCODE 0x%04X_%04X from %s%s" % (
+            tap["idcode"] >> 16, tap["idcode"] & 0xFFFF, arguments.tap_rtl,
+            ", version from tie pairs" if tap["version_bits"] else ""))
 
         sequence = read_mbist_rtl("rtl/cpr_mbist.v", "rtl/cpr_sync.v")
         measured = read_mbist_log(arguments.mbist_log)
@@ -752,8 +913,8 @@ def main():
         return 1
 
     files = [(path, sha256(path)) for path in list(defs.values()) + list(netlists.values())]
-    write_view(arguments.out, chains, tap, sequence, measured, figures, {"commit": commit(), "files": files},
-               arguments.clk_period, arguments.tck_period)
+    write_view(arguments.out, chains, flag, tap, sequence, measured, figures,
+               {"commit": commit(), "files": files, "tap": arguments.tap_rtl}, arguments.clk_period, arguments.tck_period)
     print("test view: written to %s" % arguments.out)
     return 0
 
