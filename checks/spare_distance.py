@@ -24,6 +24,7 @@ ROLES = {
     "oai21": "OAI21x1_ASAP7_75t_R", "xor2": "XOR2x1_ASAP7_75t_R",
 }
 SPARE = re.compile(r"^spare(\d\d)_(%s)$" % "|".join(ROLES))
+TIES = {"tiehi": "high", "tielo": "low"}
 REGISTER = re.compile(r"^(SDF|DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_")
@@ -41,9 +42,9 @@ class CheckError(Exception):
 # Views
 # ----------------------------------------------------------------------------
 def read_lefs(paths):
-    """Sizes and output pins of every macro. A bus pin counts under its
-    base name too, as the netlist reader names it."""
-    sizes, outputs = {}, {}
+    """Sizes, output pins and input pins of every macro. A bus pin counts
+    under its base name too, as the netlist reader names it."""
+    sizes, outputs, inputs = {}, {}, {}
     for path in paths:
         macro = pin = None
         for line in open(path):
@@ -51,15 +52,18 @@ def read_lefs(paths):
             if words[:1] == ["MACRO"]:
                 macro, pin = words[1], None
                 outputs.setdefault(macro, set())
+                inputs.setdefault(macro, set())
             elif words[:1] == ["SIZE"] and macro and pin is None:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[:1] == ["PIN"] and macro:
                 pin = words[1]
             elif words[:2] == ["DIRECTION", "OUTPUT"] and pin:
                 outputs[macro].update({pin, pin.split("[")[0]})
+            elif words[:2] == ["DIRECTION", "INPUT"] and pin:
+                inputs[macro].add(pin)
             elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
                 pin = None
-    return sizes, outputs
+    return sizes, outputs, inputs
 
 
 def read_def(path):
@@ -137,6 +141,47 @@ def find_islands(components, sizes, listed):
         islands[island] = {"centre": ((left + right) / 2, (bottom + top) / 2), "cells": cells,
                            "unit": listed.get(island, {}).get("unit", "")}
     return islands, faults
+
+
+def find_used(level, inputs, components):
+    """Spare cells that a metal-only change uses, by name with the reason.
+    A cell is used when an input has left its own island's tie nets or its
+    output drives a net. A tie cell is used when its net reaches a cell
+    outside its island."""
+    used, faults = {}, []
+    found = set()
+    for cell, name, pins in level.module.instances:
+        match = SPARE.match(name)
+        if not match:
+            continue
+        found.add(name)
+        number, role = match.groups()
+        ties = {"spare%s_high" % number, "spare%s_low" % number}
+        reasons = []
+        if role in TIES:
+            own = "spare%s_%s" % (number, TIES[role])
+            nets = [net for pin, bits in pins.items() for net in bits]
+            strangers = sorted({load for net in nets for _, load, _ in level.loads.get(net, [])
+                                if not load.startswith("spare%s_" % number)})
+            if nets != [own]:
+                reasons.append("output on %s" % (" ".join(nets) or "no net"))
+            elif strangers:
+                reasons.append("%s feeds %s" % (own, strangers[0]))
+        else:
+            for pin in sorted(inputs.get(cell, set()) - set(pins)):
+                reasons.append("%s open" % pin)
+            for pin, bits in sorted(pins.items()):
+                if pin in inputs.get(cell, set()):
+                    away = [net for net in bits if net not in ties]
+                    if away:
+                        reasons.append("%s on %s" % (pin, away[0]))
+                elif bits:
+                    reasons.append("%s drives %s" % (pin, bits[0]))
+        if reasons:
+            used[name] = "island" + number, ", ".join(reasons)
+    for name in sorted(name for name in components if SPARE.match(name) and name not in found):
+        faults.append("%s is in the layout but not in the netlist" % name)
+    return used, faults
 
 
 # ----------------------------------------------------------------------------
@@ -234,13 +279,16 @@ def nearest_leaf(point, nets):
 # ----------------------------------------------------------------------------
 # Bad input
 # ----------------------------------------------------------------------------
-def move_islands(def_path, components, sizes, die, registers, units, listed, unit_name, step, limit, output):
+def move_islands(def_path, components, sizes, die, registers, units, listed, unit_name, step, limit, output,
+                 left_out=()):
     """Copies the DEF with every island within the limit of the unit's
     least-served register moved by step (Manhattan), each in the direction
     that keeps it in the die and takes it farthest from that register.
     Every control register has more than one island within reach, so a
-    single island moved fails nothing."""
+    single island moved fails nothing. Islands left out of the check are
+    neither counted nor moved."""
     islands, _ = find_islands(components, sizes, listed)
+    islands = {name: island for name, island in islands.items() if name not in left_out}
     served = []
     for register, place in sorted(registers.items()):
         unit = unit_of(register, units)
@@ -286,16 +334,20 @@ def move_islands(def_path, components, sizes, die, registers, units, listed, uni
 # ----------------------------------------------------------------------------
 # Spare list
 # ----------------------------------------------------------------------------
-def write_list(path, islands, nearest, clocks):
+def write_list(path, islands, nearest, clocks, used=None):
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
         header = ["instance", "cell", "x_um", "y_um", "orientation", "island"]
+        if used is not None:
+            header.append("used")
         for clock in clocks:
             header += [clock + "_leaf_net", clock + "_leaf_um", clock + "_leaf_edge"]
         writer.writerow(header)
         for island, entry in sorted(islands.items()):
             for name, (master, x, y, orient) in sorted(entry["cells"].values()):
                 row = [name, master, "%.3f" % x, "%.3f" % y, orient, island]
+                if used is not None:
+                    row.append("yes" if name in used else "no")
                 for clock in clocks:
                     found = nearest[island].get(clock)
                     row += [found[0], "%.2f" % found[1], found[2]] if found else ["", "", ""]
@@ -305,14 +357,33 @@ def write_list(path, islands, nearest, clocks):
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
+def read_level(arguments, outputs, registers):
+    modules = read_netlist(arguments.netlist, {})
+    if arguments.level not in modules:
+        raise CheckError("no module %s in %s" % (arguments.level, arguments.netlist))
+    module = modules[arguments.level]
+    for cell, name, _ in module.instances:
+        if REGISTER.match(cell) and not SPARE.match(name) and name not in registers:
+            raise CheckError("register %s of the netlist is not in the layout" % name)
+    return Level(module, outputs, modules)
+
+
 def check(arguments):
     table = tomllib.load(open(arguments.units, "rb"))
     units = table[arguments.level]["unit"]
     limits = table["distance"]
     listed = {island["name"]: island for island in json.load(open(arguments.islands))["islands"]}
-    sizes, outputs = read_lefs(arguments.lef)
+    sizes, outputs, inputs = read_lefs(arguments.lef)
     die, components = read_def(arguments.def_path)
     registers = find_registers(components, sizes)
+
+    # Spare cells in use
+    level = None
+    used, used_faults, left_out = {}, [], set()
+    if arguments.mark_used:
+        level = read_level(arguments, outputs, registers)
+        used, used_faults = find_used(level, inputs, components)
+        left_out = {island for island, _ in used.values()}
 
     if arguments.move_unit:
         unit = next((unit for unit in units if unit["name"] == arguments.move_unit), None)
@@ -320,19 +391,26 @@ def check(arguments):
             raise CheckError("no unit %s at %s" % (arguments.move_unit, arguments.level))
         limit = limits["control_um"] if unit["control"] else limits["other_um"]
         move_islands(arguments.def_path, components, sizes, die, registers, units, listed,
-                     arguments.move_unit, arguments.move_um, limit, arguments.moved_def)
+                     arguments.move_unit, arguments.move_um, limit, arguments.moved_def, left_out)
         return 0
 
     print("spare distance: %s, %s with %s, %d islands listed" % (arguments.level, arguments.def_path,
                                                                 arguments.netlist, len(listed)))
     failures = 0
     islands, faults = find_islands(components, sizes, listed)
-    for fault in faults:
+    for fault in faults + used_faults:
         print("spare distance: %s: FAIL" % fault)
         failures += 1
     if not islands:
         raise CheckError("no spare island in %s" % arguments.def_path)
-    places = {name: island["centre"] for name, island in islands.items()}
+    if arguments.mark_used:
+        for name, (island, reason) in sorted(used.items()):
+            print("spare distance: %s used (%s)" % (name, reason))
+        print("spare distance: %d spare cells used in %d islands (%s), %d islands keep all their cells"
+              % (len(used), len(left_out), " ".join(sorted(left_out)) or "none", len(set(islands) - left_out)))
+    places = {name: island["centre"] for name, island in islands.items() if name not in left_out}
+    if not places:
+        raise CheckError("no island keeps all its cells")
 
     # Registers by unit
     members = {unit["name"]: [] for unit in units}
@@ -356,7 +434,7 @@ def check(arguments):
             continue
         limit = limits["control_um"] if unit["control"] else limits["other_um"]
         reach, farthest = max(found)
-        own = sum(island["unit"] == unit["name"] for island in islands.values())
+        own = sum(island["unit"] == unit["name"] for name, island in islands.items() if name in places)
         verdict = "ok" if reach <= limit else "FAIL"
         failures += verdict != "ok"
         print("spare distance: unit %-40s %-7s %5d registers %3d islands  farthest %6.2f um (limit %2.0f) at %s: %s"
@@ -364,23 +442,23 @@ def check(arguments):
                  farthest, verdict))
 
     # Clock leaves of each island
-    modules = read_netlist(arguments.netlist, {})
-    if arguments.level not in modules:
-        raise CheckError("no module %s in %s" % (arguments.level, arguments.netlist))
-    module = modules[arguments.level]
-    for cell, name, _ in module.instances:
-        if REGISTER.match(cell) and not SPARE.match(name) and name not in registers:
-            raise CheckError("register %s of the netlist is not in the layout" % name)
-    level = Level(module, outputs, modules)
-    ports = {port for port, (direction, _) in module.ports.items() if direction == "input"}
-    leaves, left_out = find_leaves(level, ports, arguments.partition, registers, arguments.clock)
+    if level is None:
+        level = read_level(arguments, outputs, registers)
+    ports = {port for port, (direction, _) in level.module.ports.items() if direction == "input"}
+    leaves, skipped = find_leaves(level, ports, arguments.partition, registers, arguments.clock)
     print("spare distance: leaf nets %s; left out %s" % (
         ", ".join("%s %d" % (clock, len(leaves[clock])) for clock in arguments.clock),
-        ", ".join("%s %d" % item for item in sorted(left_out.items())) or "none"))
+        ", ".join("%s %d" % item for item in sorted(skipped.items())) or "none"))
 
     nearest = {}
-    for island, place in sorted(places.items()):
+    for island, entry in sorted(islands.items()):
+        place = entry["centre"]
         nearest[island] = {clock: nearest_leaf(place, leaves[clock]) for clock in arguments.clock}
+        if island in left_out:
+            cells = sorted(name for name, _ in entry["cells"].values() if name in used)
+            print("spare distance: %s (%7.2f, %6.2f) %-40s used by %s: left out"
+                  % (island, place[0], place[1], entry["unit"], " ".join(cells)))
+            continue
         missing = [clock for clock in arguments.clock if nearest[island][clock] is None]
         verdict = "FAIL" if missing else "ok"
         failures += bool(missing)
@@ -388,12 +466,12 @@ def check(arguments):
                             if found else "%s none" % clock
                             for clock, found in nearest[island].items())
         print("spare distance: %s (%7.2f, %6.2f) %-40s %s: %s"
-              % (island, place[0], place[1], islands[island]["unit"], figures, verdict))
+              % (island, place[0], place[1], entry["unit"], figures, verdict))
 
     if arguments.list and failures:
         print("spare distance: no spare list from a failing layout")
     elif arguments.list:
-        write_list(arguments.list, islands, nearest, arguments.clock)
+        write_list(arguments.list, islands, nearest, arguments.clock, used if arguments.mark_used else None)
         print("spare distance: %d spare cells listed in %s"
               % (sum(len(island["cells"]) for island in islands.values()), arguments.list))
     return 1 if failures else 0
@@ -413,6 +491,8 @@ def main():
     parser.add_argument("--move-unit", help="write a copy of the DEF with the islands of this unit's least-served register moved")
     parser.add_argument("--move-um", type=float, default=60.0)
     parser.add_argument("--moved-def")
+    parser.add_argument("--mark-used", action="store_true",
+                        help="mark the spare cells that a metal-only change uses and leave their islands out")
     arguments = parser.parse_args()
 
     try:
