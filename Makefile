@@ -30,6 +30,7 @@ G      = $(if $(GRADE),_$(GRADE))
 export GRADE
 
 .PHONY: FORCE all synth function early ci signoff signoff-layouts signoff-1.1 signoff-1100 signoff-lp signoff-spare \
+  signoff-metal signoff-spare-metal \
   release-digests release-digests-bad handoff clean
 FORCE:
 
@@ -170,15 +171,20 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # Release 1.4 adds both levels by change order on release 1.3's layouts,
 # their whole sign-off, the own checks on its top, the spare-distance and
 # revision checks, the drop-in check against release 1.3 with its bad
-# inputs, and its hand-off with the constraint check.
+# inputs, and its hand-off with the constraint check. Release 1.5 adds its
+# top by a metal-only change order on release 1.4's, its whole sign-off,
+# the own checks with their bad inputs, the spare-distance, revision and
+# mask-layer checks, the drop-in check against release 1.4 and its
+# hand-off.
 #
 # make signoff builds every release's layouts first, in order, because
 # each later release starts from an earlier one's. The four releases' runs
 # then go side by side, a lane each with the threads that RELEASE_LANES
 # gives it, each lane's make output in build/release_run/LANE.log with its
 # start and end. Last, the reference clock arrivals are compared with the
-# top reports of releases 1.1 and 1.3, release 1.4's sign-off figures with
-# release 1.3's, which another lane makes, and every released final DEF is
+# top reports of releases 1.1, 1.3 and 1.4, release 1.4's sign-off figures
+# with release 1.3's, which another lane makes, release 1.5's with release
+# 1.4's, and every released final DEF is
 # checked against its digest. A lane that fails fails the run once every
 # lane has ended.
 #
@@ -187,7 +193,7 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # with SIGNOFF_THREADS threads, and one flat check or hand-off at a time.
 # The lighter steps of the other lanes run beside them.
 RELEASE_RUN     = build/release_run
-RELEASE_LANES   = signoff-1.1:3 signoff-1100:3 signoff-lp:3 signoff-spare:3
+RELEASE_LANES   = signoff-1.1:3 signoff-1100:3 signoff-lp:3 signoff-spare-metal:3
 RELEASE_SLOTS  ?=
 SIGNOFF_THREADS = 10
 signoff_slot    = $(if $(RELEASE_SLOTS),flock $(RELEASE_RUN)/signoff.slot) $(MAKE) $(if $(RELEASE_SLOTS),THREADS=$(SIGNOFF_THREADS))
@@ -213,6 +219,8 @@ signoff:
 	$(MAKE) lp-reference-check
 	$(MAKE) spare-reference-check
 	$(MAKE) spare-report
+	$(MAKE) metal-reference-check
+	$(MAKE) metal-report
 	$(MAKE) release-digests
 	$(MAKE) release-digests-bad
 
@@ -223,6 +231,7 @@ signoff-layouts:
 	$(MAKE) $(PARTITION)_1100-views $(TOP)_1100-final $(TOP)_1100-bumps
 	$(MAKE) $(PARTITION)_lp-views $(TOP)_lp-final $(TOP)_lp-bumps
 	$(MAKE) spare-partition spare-top-layout
+	$(MAKE) metal-synth metal-top-layout
 
 # Every released layout rebuilt to its released final DEF, by the digests in
 # flow/released_layouts.sha256; a missing DEF fails. The bad input is a copy
@@ -284,6 +293,29 @@ signoff-spare:
 	$(check_slot) handoff-spare
 	$(check_slot) handoff-sdc-check-spare
 
+# Release 1.5 reads release 1.4's partition sign-off, so it follows release
+# 1.4 in its lane.
+signoff-metal:
+	$(MAKE) metal-synth metal-top-layout
+	$(signoff_slot) metal-signoff
+	$(check_slot) metal-own-checks
+	$(check_slot) metal-own-checks-bad
+	$(MAKE) metal-distance
+	$(MAKE) metal-distance-bad
+	$(MAKE) metal-list
+	$(MAKE) metal-revision
+	$(MAKE) metal-revision-bad
+	$(MAKE) metal-masks
+	$(MAKE) metal-masks-bad
+	$(MAKE) metal-dropin
+	$(MAKE) metal-dropin-bad
+	$(check_slot) handoff-metal
+	$(check_slot) handoff-sdc-check-metal
+
+signoff-spare-metal:
+	$(MAKE) signoff-spare
+	$(MAKE) signoff-metal
+
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration
 # ----------------------------------------------------------------------------
@@ -320,6 +352,11 @@ include lp/lp.mk
 # ----------------------------------------------------------------------------
 include spare/spare.mk
 
+# ----------------------------------------------------------------------------
+# Release 1.5: the first metal-only change
+# ----------------------------------------------------------------------------
+include metal/metal.mk
+
 handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
 	@set -e; $(foreach level,$(LEVELS), \
@@ -352,12 +389,13 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # of its two delay lines and their wrong copies, its partition through
 # global placement with the equivalence check, and --early at both levels.
 # Release 1.4 adds its configuration check, the revision check and its bad
-# input on its synthesized top, and its top's bench.
+# input on its synthesized top, and its top's bench, and release 1.5 the
+# same for its own top.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
 CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad lp-proof-bad \
-  spare-config-check spare-revision-synth
+  spare-config-check spare-revision-synth metal-config-check metal-revision-synth
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
   check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
   grade-config-check $(TOP)_1100-bench $(TOP)_1100-early \
@@ -367,10 +405,11 @@ CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-early $(TOP)-early \
   $(PARTITION)-check $(TOP)-check \
   $(PARTITION)_1100-gpl $(PARTITION)_1100-early \
-  $(PARTITION)_lp-gpl $(PARTITION)_lp-equiv $(PARTITION)_lp-early $(TOP)_lp-early
+  $(PARTITION)_lp-gpl $(PARTITION)_lp-equiv $(PARTITION)_lp-early $(TOP)_lp-early \
+  metal-bench
 # The patched copies that several lanes read are written first, so that no
 # two lanes write them at once.
-CI_FIRST = eco-src grade-src lp-src spare-src
+CI_FIRST = eco-src grade-src lp-src spare-src metal-src
 CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 CI_LOGS  = build/ci
 
