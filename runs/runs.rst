@@ -77,7 +77,15 @@ r24_release                 8c4d7c3  cpr_subc._lp      sign-off   +30.3  0.0    
 r24_release                 8c4d7c3  slioch_cpr_lp     sign-off   +51.3  0.0    +2.6    0     3,180
 r24_release                 8c4d7c3  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
 r24_release                 8c4d7c3  slioch_cpr_spare  sign-off   +50.4  0.0    +2.6    0     3,244
+r26_metal_change_order      e507f96  slioch_cpr_metal  routing    +40.6  0.0    +33.4   0     3,244
+r27_metal_signoff, 1st      e507f96  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
+r27_metal_signoff, 2nd      e507f96  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
+
+Runs r26 and r27 ran on the working tree that commit e507f96 recorded.
+The r26 row is the flow's own timing at SS after extraction, and the r27
+rows the first sign-off (SIGNOFF FAIL on goals and record) and the second
+(SIGNOFF OPEN with the two ``tool:`` rows).
 
 The runs of r23 ran on working trees: the partition's on the one that
 commit ee456f1 recorded, the top's first on the same change order without
@@ -165,3 +173,11 @@ the top in r03 (target 0.10).
 * r24_release.rst: releases 1.0 to 1.4 from one clean clone of one commit
   with the release bars, the layout of the run and the time of each part,
   its first attempt, and CI's time.
+* r25_metal_estimate.rst: release 1.5's nets by query, spare cells by
+  island, touched nets and neighbours with their layers, and the slack of
+  the new endpoints, before the goals of its change order.
+* r26_metal_change_order.rst: release 1.5's route steps tried, the one
+  released, and the layers and masks that changed.
+* r27_metal_signoff.rst: the whole sign-off of release 1.5's top with its
+  two ``tool:`` rows, the figures against release 1.4's, and the own,
+  drop-in, revision, spare and mask checks.

@@ -118,6 +118,22 @@ slioch_cpr_lp,setup_slack_ns,0.05129
 slioch_cpr_lp,synth_cells,9369
 slioch_cpr_lp,timed_endpoints,27038
 slioch_cpr_lp,wire_length_um,274776
+slioch_cpr_metal,bench_cycles,6864
+slioch_cpr_metal,bench_symbols_per_cycle,32
+slioch_cpr_metal,cell_area_um2,3244.15
+slioch_cpr_metal,core_area_um2,58880.9
+slioch_cpr_metal,die_area_um2,59198.1
+slioch_cpr_metal,excepted_endpoints,5052
+slioch_cpr_metal,exceptions,17
+slioch_cpr_metal,hold_slack_ns,0.002547
+slioch_cpr_metal,max_delays_ns,31
+slioch_cpr_metal,own_power_mw,11.7317
+slioch_cpr_metal,period_ns,1
+slioch_cpr_metal,power_mw,178.404
+slioch_cpr_metal,setup_slack_ns,0.05043
+slioch_cpr_metal,synth_cells,9367
+slioch_cpr_metal,timed_endpoints,27044
+slioch_cpr_metal,wire_length_um,276697
 slioch_cpr_spare,bench_cycles,6864
 slioch_cpr_spare,bench_symbols_per_cycle,32
 slioch_cpr_spare,cell_area_um2,3244.15
