@@ -266,3 +266,45 @@ those of run r23.
      - low
      - The version field (IDCODE bits 31:28) comes from four tie pairs in the same way, copied with the cone of ``u_tap.dr_shift[31:28]``.
      - The same check, which moves the four version nets as well and sees the IDCODE scan return 0x0000_1001, 0x3000_1001, 0x5000_1001 and 0x9000_1001.
+
+5. Findings of the first metal-only change
+==========================================
+
+Findings MC1 to MC4 came from the change review of release 1.5, which adds
+a sticky slip flag in ``STATUS[2]`` and revision 0x03 to release 1.4's top
+with spare cells and metal alone. The table has the columns of section 1.
+Each row names the target or run that covers it. Every check named below
+passed on release 1.5's layout in run r27 (runs/r27_metal_signoff.rst),
+but the ``[frozen]`` goals of no cell added or removed, which stay open as
+``tool:`` rows. The bench runs belong to release 1.5's
+testbench, the ECO's testbench with ``metal/tb.patch`` applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC1
+     - Synthesis merged ``access``, the load enable of the read-data register, into the AO332 multiplexer gates of each bit, so the only single net of bit 2 is the D input of ``u_regfile.hold_q[2]``, and a term joined there is ungated. A ``STATUS`` read has its core access at edge A with the flag at 0, and the address holds 0x03 until ``rp_rdata`` loads about 27 ns later. A slip counted at A + 5 sets the flag, the ungated term sets bit 2 at A + 6, and the read returns 1, against the rule that a read returns the registers at its access edge. The register port may also sample that bit while it moves.
+     - medium
+     - The read term is ``access`` AND address 0x03 AND the flag, joined to the old next state of ``hold_q[2]`` at its D pin by island01's OAI21, so the value read is the flag at the access edge.
+     - Bench run ``test=config,flag_read_hold,seed=4``, in which a slip is counted at each edge from the one after the core access of a ``STATUS`` read to beyond ``rp_ack``, the read must return 0 and the next read 1. It runs on the patched RTL and on release 1.5's synthesized and final netlists in the bench and gate-level checks of the release's sign-off (``make metal-signoff``), and on the RTL in CI (``make metal-bench``).
+   * - MC2
+     - With ``scan_en`` at 1 every flop of release 1.4 takes its scan input and the spare flops have no clock, so no functional ``rp_clk`` to ``clk`` crossing is live in shift. The flag keeps its scan enable low, so its data input is live in shift with the register port's address, write and write-data registers in its cone, which shift on ``rp_clk``. The qualified entry needs its enable to follow from the request synchronizer, whose stages take chain data in shift, so the crossing check fails in ``shift``.
+     - medium
+     - The top's configuration lists the crossing from ``u_regport.write_q``, ``address_q`` and ``write_data_q`` to ``spare31_dff0`` for ``shift`` alone, with its reason (the flag is off the chains, nothing that shift loads depends on it, and ``rst_n`` clears it before functional use). ``func`` and ``mbist`` keep the qualified scheme, and no timing exception is added.
+     - The crossing check of release 1.5's top in every mode in its sign-off (``make metal-signoff``), with the ``[[crossing]]`` entry for ``shift`` in ``signoff/slioch_cpr_metal.toml``, which ``metal/metal_config.py`` writes and ``make metal-config-check`` compares.
+   * - MC3
+     - The scan-structure check and the test view accept a spare flop off the chains only with clock, data, scan input and scan enable all tied low. The flag has its clock on a ``clk`` leaf and its data on logic, so both reject it. The four-state testbench compares IDCODE with the literal 0x1000_1001 and fails on 0x2000_1001.
+     - low
+     - Both scan checks accept the one flop named by ``SCAN_FLAG_FLOP`` (``spare31_dff0``) off the chains with its scan enable and scan input tied low, and keep the full rule for every other spare flop. The four-state testbench takes the expected IDCODE from ``CHECK_TOP_IDCODE``, whose default of 0x1000_1001 leaves releases 1.0 to 1.4 as they were.
+     - ``make metal-own-checks`` runs the scan-structure and shift check and the four-state check with IDCODE 0x2000_1001 on release 1.5. In ``make metal-own-checks-bad``, ``metal-flag-bad`` moves the flag's scan enable to ``scan_en`` in a copy and sees the structure check and the test view fail on the flag alone, and sees the structure check fail on the release's netlist with the flag not named. Releases 1.0 to 1.4 run their own checks with the default IDCODE. The test view of ``make handoff-metal`` names the flag as unscanned.
+   * - MC4
+     - The route step destroys each touched net's whole wire, and the detailed router redraws neighbours (41 start nets for 24 islands in the partition's trial, 547 nets for 407 touched at release 1.4's top). Release 1.5 touches the monitor's ``clk`` leaf and the access, address, write-data and reset nets. An estimate that counts only the new wiring on M2 and M3 keeps M4 and above, and the redrawn leaf then fails the kept layers. A router held below M4 moves the leaf's other sinks onto M2 and M3, and their arrival against the top's +2.6 ps hold at FF.
+     - medium
+     - The estimate lists the layers of every touched net and of every neighbour that the router may redraw. They reach M1 to M7 and V1 to V6, so the router keeps the top's layers M2 to M7, and ``[frozen]`` keeps only V7, M8, V8, M9 and V9, with a goal of at most 40 nets rerouted. Only the nets that lose a pin lose their wires; a net that only gains a pin keeps them, so the leaf keeps all 122 of its wire pieces and gains nine to the flag (run r26). The leaf's other sinks must keep their arrival.
+     - The ``[frozen]`` check with its layers and goals and hold at FF in every mode, both in the release's sign-off (``make metal-signoff``), and the drop-in arrival check (``make metal-dropin``), mean ``clk`` arrival within 5 ps of 437.0, 317.2 and 247.3 ps at SS, TT and FF. The estimate itself is ``make metal-estimate`` (run r25), which reads release 1.4's database alone.

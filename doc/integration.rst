@@ -908,3 +908,85 @@ allowed. Every item is a line that starts with PASS or FAIL, and no miss is
 listed as an open item, so the last line passes only where every item
 agrees. Where it does, release 1.4 drops in for release 1.3 in the chip
 with the same clock tree balance.
+
+13. Release 1.5
+===============
+
+Release 1.5 is release 1.4 with a sticky slip flag in ``STATUS[2]``
+(``SLIP_SEEN``), ``ID`` revision 0x03 and IDCODE version 2, made from spare
+cells and metal alone on release 1.4's routed top (specification section
+15). The partition is release 1.4's, unchanged. Every cell of release 1.4's
+top keeps its master, name and place, so the chip keeps release 1.4's base
+masks, and the outline, pins, layers, partition and SRAM places and bumps
+are release 1.4's. The flag's rules and the outcomes where it meets an
+access or a reset are in the interface document, sections 3.3 and 3.5. Port
+timing, constraints and the memory BIST procedure are release 1.4's, and no
+timing exception is added.
+
+Release 1.5's top is not signed off. Its whole sign-off passes every check
+but two goals of the ``[frozen]`` check, which counts the three tie cells
+whose revision nets move as cells added and removed, though no cell of
+release 1.4 changed (release notes, section 8.7). The hand-off's MANIFEST
+gives the verdict of the run that it copies.
+
+The views are in ``build/handoff_metal`` with their own MANIFEST, written
+by ``make handoff-metal`` and laid out as section 1 gives, and ``make
+handoff-sdc-check-metal`` checks the constraint files against the release's
+sign-off runs. The partition's views are release 1.4's. Release 1.4's
+hand-off is unchanged. The hand-off adds four files at the top of its
+folder: the spare lists of the partition (release 1.4's) and of the top
+(``cpr_subcarrier_spare_list.csv``, ``slioch_cpr_spare_list.csv``), the
+mask layers that changed (``mask_layers.txt``) and the report of the
+drop-in check against release 1.4 (``dropin.txt``).
+
+13.1 What changes for integration
+---------------------------------
+
+The items that differ from release 1.4 are listed below.
+
+=================================== ======================= ==========================================
+Item                                Release 1.4             Release 1.5
+=================================== ======================= ==========================================
+``ID``                              0x4350_5202             0x4350_5203
+IDCODE                              0x1000_1001             0x2000_1001
+``STATUS[2]``                       reads 0                 ``SLIP_SEEN``, cleared by writing 1
+spare cells used at the top         none                    10, in island01 and island31
+unscanned flop in use               none                    ``spare31_dff0`` (the slip flag)
+=================================== ======================= ==========================================
+
+Release 1.5 needs new masks for M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6
+and M7 alone, and keeps release 1.4's masks of M1, V7, M8, V8, M9, V9 and
+every base layer. ``mask_layers.txt`` is the list of ``make metal-masks``,
+which compares release 1.4's and release 1.5's top GDS cell by cell. It
+gives one row per mask with its class, ``changed`` or ``kept``, and its GDS
+layers, and it is written only where no base cell or layer differs. The partition's GDS is
+release 1.4's, so in the chip's GDS only the top cell changes.
+
+The test view (``build/handoff_metal/test/test_view.rst``) carries the
+IDCODE 0x2000_1001 and names ``spare31_dff0`` as an unscanned flop with its
+clock. Its scan enable and scan input are tied low, so no pattern loads or
+unloads it, and it takes its data input at every ``clk`` edge in shift as
+well. The chains keep release 1.4's ports, lengths and order. A pattern
+generator must treat the flag as a non-scan register whose value is known
+only after ``rst_n``.
+
+The top's spare list has a ``used`` column after ``island``, ``yes`` for
+each cell that release 1.5 uses and ``no`` for every other cell. The
+islands with a used cell are left out of the distance check, and the list
+is written only where the islands that keep all their cells still meet the
+distances of specification section 14.1.
+
+13.2 Drop-in against release 1.4
+--------------------------------
+
+``dropin.txt`` is the report of ``make metal-dropin``. It compares the
+release's partition LEF and DEF, top DEF and bump map with release 1.4's in
+the items of section 12.2. It also compares the mean ``clk`` arrival at the
+top's registers at each corner, from the top's sign-off report, with
+release 1.4's 437.0 ps at SS, 317.2 ps at TT and 247.3 ps at FF, with 5 ps
+allowed. The leaf that clocks the monitor's event registers
+(``clknet_leaf_107_clk``) gains the flag as one more sink. Where every item
+passes, release 1.5 drops in for release 1.4 in the chip with the same
+clock tree balance. In run r27 every item passed, with mean ``clk``
+arrivals of 436.97, 317.26 and 247.27 ps at SS, TT and FF, within 0.02 ps
+of release 1.4's.

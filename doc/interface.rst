@@ -136,10 +136,12 @@ acknowledged like any other.
 ======= ============ ==== ================ ===============================================================
 Address Name         Type Reset            Contents
 ======= ============ ==== ================ ===============================================================
-0x00    ``ID``       RO   0x4350_5202      block identifier, [7:0] revision (0x01 in release 1.0)
+0x00    ``ID``       RO   0x4350_5202      block identifier, [7:0] revision (0x01 in release 1.0, 0x03 in
+                                           release 1.5)
 0x01    ``CONFIG``   RO   0x0000_1406      [15:8] N_ANGLES, [7:0] DIST_W
 0x02    ``ENABLE``   RW   0x0000_00FF      [7:0] subcarrier enable, bit k for subcarrier k
-0x03    ``STATUS``   RO   0x0000_0000      [0] BIST busy, [1] BIST done, [31:16] BIST fail flags
+0x03    ``STATUS``   RO   0x0000_0000      [0] BIST busy, [1] BIST done, [2] ``SLIP_SEEN``, cleared by
+                                           writing 1 (1.5), [31:16] BIST fail flags
 0x04    ``PHASE``    RO   0x0000_000A      [6:0] current phase word {q, b}, [31] phase valid
 0x05    ``SCRATCH``  RW   0x0000_0000      [31:0] free for software
 0x06    ``UNWRAP``   RO   0x0000_0000      [15:0] windows in which the unwrap stepped q up, [31:16] down (1.1)
@@ -152,9 +154,13 @@ A value of bits [5:0] above 40 written to ``DESKEW`` is stored as 40. Bits
 1.0 GHz and 36.4 ns at 1.1 GHz. A subcarrier at full rate runs at 2.0 GBd in
 the 1.0 GHz grade and at 2.2 GBd in the 1.1 GHz grade. Both grades read
 0x4350_5202 from ``ID``, because it names the revision of the function,
-which they share, and a grade is told by its part number. Bits that the
-table does not name read as 0 and ignore writes. The rows marked 1.1 were
-added in release 1.1 (section 3.4). Fail flag 16 + 2k + m belongs to
+which they share, and a grade is told by its part number. Release 1.5
+changes the function and reads 0x4350_5203. Bits that the table does not
+name read as 0 and ignore writes. The rows marked 1.1 were added in release
+1.1 (section 3.4), and the field marked 1.5 in release 1.5 (section 3.5).
+Releases 1.0 to 1.4 read 0 in ``STATUS[2]`` and ignore writes to it. In
+release 1.5 a write of ``STATUS`` with bit 2 at 1 clears ``SLIP_SEEN``, and
+the other bits of ``STATUS`` ignore writes. Fail flag 16 + 2k + m belongs to
 partition k, with m = 0 for SRAM A (deskew line) and m = 1 for SRAM B
 (re-skew line).
 
@@ -181,6 +187,14 @@ Write of ``DESKEW`` or ``ENABLE`` in traffic          section 4.3
 Access in the first ``rp_clk`` cycle after a reset    carried out normally
 Read of ``UNWRAP`` or ``SLIPS`` at the edge that       the read returns the count before the increment
 increments the count
+Read of ``STATUS`` at the edge that sets              the read returns the value before the edge
+``SLIP_SEEN`` (1.5)
+Slip counted between the core access of a ``STATUS``  the read returns ``SLIP_SEEN`` as it stood at the access
+read and ``rp_ack`` (1.5)                             edge, and the next read returns 1
+Slip counted at the core access edge of a ``STATUS``  ``SLIP_SEEN`` is 1 after the edge, because the set wins
+write with bit 2 at 1 (1.5)                           over the clear
+``rst_n`` asserted alone (1.5)                        ``SLIP_SEEN`` cleared, with the counts
+``rp_rst_n`` asserted alone (1.5)                     ``SLIP_SEEN`` kept, with the counts
 ===================================================== =============================================================
 
 3.4 Unwrap monitor
@@ -232,6 +246,32 @@ c - 6             count before the window   includes the window if L = 8, count
                                             before it if L = 7
 c - 7 or earlier  count before the window   count before the window
 ================= ========================= ====================================
+
+3.5 Slip flag
+-------------
+
+Release 1.5 adds the sticky flag ``SLIP_SEEN`` in ``STATUS[2]``, so that one
+read tells whether ``SLIPS`` has counted a window since the flag was last
+cleared. Firmware that only polls ``SLIPS`` misses a slip when it reads less
+often than once in 65,536 slips. The events that change the flag are given
+below, and section 3.3 gives the outcomes where a slip meets an access or a
+reset.
+
+=========================================== ===========================================================
+Event                                       Effect on ``SLIP_SEEN``
+=========================================== ===========================================================
+``SLIPS`` counts a window                   set at the edge at which the count moves (cycle c + 2 of
+                                            section 3.4)
+Write of ``STATUS`` with bit 2 at 1         cleared at the write's core access edge
+Write of ``STATUS`` with bit 2 at 0         kept
+Memory BIST run                             kept, because no window is valid while it runs
+=========================================== ===========================================================
+
+A read whose core access takes place in cycle c + 2 or later therefore
+returns 1 for the window that ``PHASE`` shows from cycle c, as the count
+does. A host that reads the flag as 1 clears it with a second access. A
+slip counted between the read and the clearing write leaves the flag clear,
+and only ``SLIPS`` shows it.
 
 4. Partition interface
 ======================
@@ -345,7 +385,8 @@ The instructions are listed below. Every other code selects BYPASS.
 =========== ======= ================ ==================================================
 Instruction Code    Data register    Contents
 =========== ======= ================ ==================================================
-IDCODE      0001    32 bits          0x1000_1001, selected in Test-Logic-Reset
+IDCODE      0001    32 bits          0x1000_1001, 0x2000_1001 in release 1.5 (version
+                                     2), selected in Test-Logic-Reset
 MBIST       1000    18 bits          capture: [0] done, [1] busy, [17:2] fail flags;
                                      update: [0] start
 BYPASS      1111    1 bit            0

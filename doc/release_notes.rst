@@ -6,14 +6,144 @@
 Slioch-CPR release notes
 ========================
 
-Slioch-CPR is one hard block with five releases of one function for the same
-chip. Release 1.0 is the first signed-off layout of both levels. Release 1.1
-adds two unwrap counters to the top by a change order on release 1.0's routed
-top. Release 1.2 is a 1.1 GHz speed grade of release 1.1, release 1.3 is
-release 1.1's function at 1.0 GHz with less power, and release 1.4 is
-release 1.3 with spare cells and a revision that metal alone can change.
+Slioch-CPR is one hard block with six releases for the same chip. Release
+1.0 is the first signed-off layout of both levels. Release 1.1 adds two
+unwrap counters to the top by a change order on release 1.0's routed top.
+Release 1.2 is a 1.1 GHz speed grade of release 1.1, release 1.3 is release
+1.1's function at 1.0 GHz with less power, release 1.4 is release 1.3 with
+spare cells and a revision that metal alone can change, and release 1.5
+adds a sticky slip flag to release 1.4's top in metal alone.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is release 1.4's top with a sticky slip flag, ``STATUS[2]``
+``SLIP_SEEN``, revision 0x03 in ``ID`` (0x4350_5203) and version 2 in the
+IDCODE (0x2000_1001). It is the first change of function made in metal
+alone: every cell of release 1.4's top, fill and tie cells included, keeps
+its master, name and place, and the partition is release 1.4's. The flag is
+set at the ``clk`` edge at which ``SLIPS`` counts, cleared by ``rst_n`` and
+by a ``STATUS`` write with bit 2 at 1, and the set wins where both meet
+(doc/interface.rst section 3.5).
+
+The change order on release 1.4's routed top (run r26) builds the flag from
+ten spare cells of two islands of the register file and monitor, the flop
+clocked from the monitor's event-register leaf, and moves the three
+revision nets to the other cells of their tie pairs. The nets that it reads
+are found by their logic function in release 1.4's netlist. Only the eight
+nets that lose a pin are routed again; the seven that gain one keep their
+wires. Twelve of 31 masks change (M2 to M7 and V1 to V6), and M1, V7, M8,
+V8, M9, V9 and every base layer are kept.
+
+.. image:: images/slioch_cpr_metal_center.png
+   :alt: Center region of release 1.5's top with the ten spare cells in use in magenta
+
+The picture shows the center region of release 1.5's top, with the ten
+spare cells in use in magenta (``make metal-picture``, run r26's layout).
+The upper group is island01's decode and read term, beside the register
+file, and the lower group island31's flag, beside the monitor.
+
+The figures of release 1.5 are compared with release 1.4's below (run r27,
+against release 1.4's run r24 figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 1.4
+     - Release 1.5
+   * - Sign-off of the top
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: every check passes but two goals, listed as ``tool:`` rows (section 8.7)
+   * - ``[frozen]``: cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - \
+     - 3, 3, 0, 0 as the check counts them, the three tie pairs whose nets move; 0 components changed (``make metal-masks``)
+   * - Nets rerouted
+     - at most 40 (estimate about 34)
+     - \
+     - 26
+   * - Setup at SS, top and flat
+     - 0
+     - +50.4 ps, +30.3 ps
+     - +50.4 ps, +30.3 ps
+   * - Hold at FF, top and flat
+     - 0
+     - +2.6 ps, +2.6 ps
+     - +2.5 ps, +2.5 ps (the same path, 0.006 ps less)
+   * - New endpoints, setup at SS and hold at FF
+     - 0
+     - \
+     - flag +459.4 / +35.6 ps, ``hold_q[2]`` +242.3 / +55.1 ps
+   * - Power: partition, top's own, hierarchy
+     - 20.90, 13.47, 180.7 mW
+     - 20.835, 11.730, 178.40 mW
+     - 20.835, 11.732, 178.40 mW
+   * - IR drop VDD / VSS, top
+     - 1.8%
+     - 1.016 / 0.885%
+     - 1.016 / 0.885%
+   * - Mean ``clk`` arrival SS / TT / FF
+     - within 5 ps of release 1.4's
+     - 436.96 / 317.24 / 247.26 ps
+     - 436.97 / 317.26 / 247.27 ps
+   * - Skew across the hierarchy, SS / FF
+     - 100 ps
+     - 37.6 / 28.7 ps
+     - 37.6 / 28.7 ps
+   * - SLVT share of the hierarchy
+     - 32%
+     - 6.2% with the spares counted
+     - 6.2% with the spares counted
+   * - Spare cells in use
+     - \
+     - none
+     - 10 of 448 at the top, in island31 (4) and island01 (6)
+   * - Revision fields
+     - 0x4350_5203, 0x2000_1001
+     - 0x4350_5202, 0x1000_1001
+     - each of 12 bits moved in metal changes exactly its bit
+
+The frozen check counts a tie cell whose output gains or loses a net as
+added or removed, because the netlists that it writes give the other cell
+of each pair no connection. The plan moves each changed bit's net to the
+other cell of its pair, so the goals of no cell added or removed can't be
+met as the check counts, and the top can't pass the release bars. The
+mask-layer comparison stands in: none of release 1.4's 426,073 components
+changed in name, master or place (run r27, section 2).
+
+Release 1.5 adds these make targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make metal-src``, ``make metal-synth``
+     - the patched copy of release 1.4's sources with the flag, revision and tests, and the top synthesized from it
+   * - ``make metal-query``, ``make metal-estimate``
+     - the flag's input nets found by function, and the change order's estimate
+   * - ``make metal-top``, ``make metal-picture``
+     - the change order with its final stage, GDS and views, and the pictures of the used spare cells
+   * - ``make metal-signoff``, ``make metal-report``
+     - the whole sign-off of the top, and its figures against release 1.4's
+   * - ``make metal-own-checks``
+     - flat timing, skew, scan shift (the flag named off the chains), four-state with the new IDCODE, BIST, SLVT and loop checks, with a ``-bad`` target that adds the flag's scan enable on ``scan_en``
+   * - ``make metal-revision``, ``make metal-distance``, ``make metal-list``, ``make metal-masks``
+     - the revision check, the spare distances of the islands left whole, the spare list with the used cells marked, and the mask layers that changed, each but the list with a ``-bad`` target
+   * - ``make metal-dropin``
+     - the drop-in check against release 1.4, with a ``-bad`` target
+   * - ``make handoff-metal``, ``make handoff-sdc-check-metal``
+     - the hand-off in build/handoff_metal and its constraint check
+   * - ``make signoff-metal``
+     - all of the above in order, as the second part of release 1.4's lane of ``make signoff``
+
+The release run of releases 1.0 to 1.5 from one clean clone has not been
+made, and the top's pending rows would fail its release bars.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is release 1.3 with islands of spare cells in both levels and
@@ -36,7 +166,7 @@ locked and passes unchanged.
    :alt: Routed top of release 1.4 with the spare islands and revision ties in magenta
 
 The picture shows the spare islands and the revision ties in magenta on the
-routed top of run r23, with the unit colors of section 5.
+routed top of run r23, with the unit colors of section 6.
 
 The figures of release 1.4 are compared with release 1.3's below (run r23).
 
@@ -142,7 +272,7 @@ the layouts, where release 1.4's revision patch read release 1.3's sign-off
 views before any lane had written them; it now reads the timing model of
 release 1.3's partition layout, with the same patch and layout.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is release 1.1's function with less power, for the same chip. On
@@ -213,7 +343,7 @@ the release is not a drop-in for the clock tree and give its figures.
 
 The picture is drawn by flow/common/layout_picture.py from release 1.3's
 routed DEFs of run r19 (``make slioch_cpr_lp-picture``), in the colors of
-section 5. The phase delay (purple) is smaller than in release 1.1's
+section 6. The phase delay (purple) is smaller than in release 1.1's
 partitions.
 
 Release 1.3 was signed off in the working folder in run r19 (commit 7afc5c3)
@@ -224,7 +354,7 @@ rebuilt all three releases to the same layouts and figures and gave SIGNOFF
 PASS with the release bars on all seven levels in 4 hours 1 minute. It
 stopped in release 1.3's hand-off, after every sign-off and own check had
 passed, and the hand-off and the last checks then ran in the same clone at
-commit fe2f29c, which fixes only that step (section 7.4). Releases 1.1 and
+commit fe2f29c, which fixes only that step (section 8.4). Releases 1.1 and
 1.2 rebuild to their released final DEF digests with the release's changes
 to the scripts, which ``make release-digests`` checks at the end of ``make
 signoff`` (run r21).
@@ -283,7 +413,7 @@ The release's own make targets are given below.
      - the hand-off in build/handoff_lp with the drop-in note, and its
        constraint check
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1. It has the same
@@ -372,7 +502,7 @@ both grades from a clean clone. The grade's own make targets are given below.
    * - ``make handoff-1100``, ``make handoff-sdc-check-1100``
      - the grade's hand-off in build/handoff_1100, and its constraint check
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 maps two counters of the unwrap at the free register addresses
@@ -479,7 +609,7 @@ clean clone. The release's own make targets are given below.
    * - ``make eco-picture``
      - the layout picture with the change order's cells marked
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 970636c (run r11). One ``make signoff RELEASE=1
@@ -502,7 +632,7 @@ holds the estimator (red), the register port (cyan) and the BIST and TAP
 (white). Cells without a unit in their names (logic and buffers) are grey.
 The partitions east of the center are mirrored.
 
-6. RTL freeze
+7. RTL freeze
 =============
 
 The RTL is frozen at commit 742f332 with the outline below (run r03). A later
@@ -528,13 +658,13 @@ change to the RTL needs a reason from a report, a review or a failing test.
      - 9.85 to 9.90 um, end gaps 5.0 um
      - \
 
-7. Open items
+8. Open items
 =============
 
 The items below are open. doc/integration.rst section 8 lists the same items
 for chip integration.
 
-7.1 Size and estimates
+8.1 Size and estimates
 ----------------------
 
 * The size estimate of 223,000 instances is not reached (runs r01, r08, r14
@@ -547,7 +677,7 @@ for chip integration.
   605 at the top), and markers in rules that stock blocks also break are not
   judged.
 
-7.2 Surviving mutants
+8.2 Surviving mutants
 ---------------------
 
 * Mutants survive the sign-off's mutant check. Three survive at the top (27
@@ -585,7 +715,7 @@ for chip integration.
   27 of 30 with release 1.1's three survivors, which the same target proves.
   No mutant survived in the two changed units.
 
-7.3 Identification, views and hand-off
+8.3 Identification, views and hand-off
 --------------------------------------
 
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
@@ -601,7 +731,7 @@ for chip integration.
 * The grade's test view gives the BIST wait at 1 GHz. doc/integration.rst
   section 10.1 states which figure applies at 0.909 ns.
 
-7.4 Release 1.3
+8.4 Release 1.3
 ---------------
 
 * Release 1.3 is not a drop-in for release 1.1's clock tree. Its mean
@@ -615,7 +745,7 @@ for chip integration.
   reset excludes. The phase delay returns other words from before a reset
   for 40 - tap cycles after it, which no valid word reads.
 
-7.5 Release 1.4
+8.5 Release 1.4
 ---------------
 
 * The islands in the top's channels have no ungated clock leaf within 7 um,
@@ -623,7 +753,7 @@ for chip integration.
   partitions' ``clk`` pins. A spare flop in a channel needs a new clock
   branch.
 
-7.6 Repeated code
+8.6 Repeated code
 -----------------
 
 * Only the ECO's testbench uses the shared tb/cpr_bench_tasks.svh. The check
@@ -637,3 +767,25 @@ for chip integration.
   Release 1.1's script is kept as released, so that its layout rebuilds to
   its released digest. flow/spare/final.tcl and flow/spare/views.tcl repeat
   the fill, extraction and view steps of the flow's and the ECO's own.
+  flow/metal/final.tcl repeats release 1.4's final stage but for the fill,
+  which release 1.5 keeps, because release 1.4's script stays as released.
+  metal/release.mk, metal/checks.mk and metal/handoff.mk repeat release
+  1.4's make fragments with release 1.5's folders.
+
+8.7 Release 1.5
+---------------
+
+* The top signs off as SIGNOFF OPEN, not PASS. The frozen check counts 3
+  cells added and 3 removed for the three tie pairs whose nets move, against
+  goals of 0, while its base-layer and placement items and ``make
+  metal-masks`` find no cell changed. Both goals stand in signoff/pending as
+  ``tool:`` rows, and the top can't pass the release bars with them.
+* The release run of releases 1.0 to 1.5 from one clean clone, with the
+  release bars and the digest of release 1.5's final DEF, has not been made.
+* The crossing of the register port's registers into the flag in ``shift``
+  is listed with its reason, and the crossing check takes it unverified.
+* The bench's ``flag_resets`` test was not seen to fail on a design in which
+  ``rp_rst_n`` clears the flag. In the locked bench, a test run after
+  ``resets`` in one simulation fails, so none of the flag tests follows it.
+* The route step may move a kept net's wires aside for others: the reset
+  net of the monitor's counts kept 53 of its 68 wire pieces.

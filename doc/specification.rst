@@ -1142,3 +1142,232 @@ register of a control unit lies within 10.2 um of an island and every other
 register within 18.1 um (``make spare-distance``, run r23). The islands in
 the top's channels have no ungated clock leaf nearer than 7 um, and most
 are more than 60 um from one.
+
+15. Release 1.5: the first metal-only change
+============================================
+
+Release 1.5 is release 1.4's top with a sticky slip flag in ``STATUS[2]``,
+revision 0x03 in ``ID`` and version 2 in the IDCODE. It is built from spare
+cells and metal alone on release 1.4's routed top, so every base layer of
+release 1.4 is used again and only metal and via masks are made. The
+partition is release 1.4's, unchanged, and keeps its own sign-off
+configuration. The top signs off with ``signoff/slioch_cpr_metal.toml``,
+which ``metal/metal_config.py`` writes from release 1.4's configuration and
+``metal/frozen.toml``. It drops in for release 1.4 in outline, pins,
+layers, places, bumps and mean ``clk`` arrival.
+
+15.1 Function
+-------------
+
+Firmware that polls ``SLIPS`` misses no slip only if it reads at least once
+in 65,536 slips. The flag tells in one read whether a slip has been counted
+since the flag was last cleared. The fields that change are given below.
+
+============================= ============= ==================================================
+Field                         Reset         Behaviour
+============================= ============= ==================================================
+``STATUS[2]`` ``SLIP_SEEN``   0             set at the ``clk`` edge at which ``SLIPS`` counts
+                                            a window, cleared by ``rst_n`` and by a write of
+                                            ``STATUS`` with write data bit 2 at 1, at that
+                                            write's core access
+``ID``                        0x4350_5203   revision 0x03 in bits 7:0
+IDCODE                        0x2000_1001   version 2 in bits 31:28
+============================= ============= ==================================================
+
+At an edge that both sets and clears the flag, the set wins, so that no
+slip goes unseen. A write with bit 2 at 0 leaves the flag as it is, and
+``rp_rst_n`` alone keeps it. A read returns the flag as it stands at the
+read's core access edge. A read at the setting edge therefore returns the
+value before it, and a slip between the core access and ``rp_ack`` does not
+change the value returned (design review MC1). The other bits of ``STATUS``
+stay read-only, and every other register, port and timing of release 1.4 is
+unchanged. A memory BIST run holds every window invalid, so it never sets
+the flag.
+
+``metal/rtl.patch`` applies the change to a copy of release 1.4's patched
+sources (``make metal-src``). The monitor brings out ``slip_event_q``, the
+register file holds the flag (``slip_seen_q``) and reads it as bit 2 of
+``STATUS``, and the tie pairs of ``ID[0]`` and IDCODE bits 28 and 29 drive
+the bits from their other cells. The testbench patch ``metal/tb.patch``
+applies to the same copy, and the locked testbench stays byte for byte.
+Its tests cover every row above: ``slip_flag`` (a read at and one edge
+after the setting edge), ``flag_clear``, ``flag_set_wins``,
+``flag_write_zero``, ``flag_resets`` (each reset alone in traffic, with a
+``STATUS`` read in the first cycle after it), ``flag_read_hold`` (a slip
+between a read's core access and ``rp_ack``) and ``identifiers``. They run
+on the patched RTL and on release 1.5's final netlist. The sign-off's
+equivalence checks cover the patched RTL and the final netlist.
+
+15.2 Change order
+-----------------
+
+The change order (``flow/metal/change_order.tcl``) opens release 1.4's
+routed and filled top database and changes connections only. Each of the
+426,073 components of release 1.4's top, fill, tap and tie cells included,
+keeps its master, name and place, and the script fails where one differs.
+No layout from synthesis is made. ``flow/metal/connections.tcl`` makes the
+connections, and ``flow/metal/final.tcl`` checks placement and the power
+grid, writes the final database, netlist and parasitics and reports the
+paths to the two new endpoints.
+
+The registers around the change are named, but the nets that the flag's
+logic reads are found by their logic function in release 1.4's final
+netlist (``metal/query.py``, ``make metal-query``). The netlist is
+simulated on 1,024 random patterns with the Liberty function of each cell,
+and the address register holds 0x03 or a value one bit from it in three
+patterns of four, so that the decode is seen both ways. The wanted
+functions are the core access (``access``), address 0x03, the write bit,
+write data bit 2, ``slip_event_q`` and the ``clk``-domain reset that the
+monitor's counts read. The gates take each of them inverted, so a net whose
+patterns equal the inverse of a wanted function is a candidate, and among
+equal candidates the one with a load nearest the island that reads it is
+taken. The old next state of ``u_regfile.hold_q[2]`` is its D net.
+
+The flag stands in island31, the island nearest the monitor's event
+register ``u_regfile.u_monitor.slip_event_q``, so that the ``clk`` leaf that
+it joins grows least. The decode and the read term stand in island01, the
+island nearest the read multiplexer of ``u_regfile.hold_q[2]``. The logic
+is the following.
+
+::
+
+   flag next  = rst_n & (slip_event | (flag & !clear))
+   clear      = access & write & (address == 0x03) & write_data[2]
+   read term  = access & (address == 0x03) & flag
+
+The spare cells that build it are listed below.
+
+================= ========= ==================================================
+Cell              Master    Function
+================= ========= ==================================================
+``spare31_dff0``  SDFHx1    flag register, its QN gives the inverted flag
+``spare31_inv0``  INVx2     flag
+``spare31_nand0`` NAND2x1   NOT (flag AND NOT clear)
+``spare31_aoi22`` AOI22x1   flag next state, with the reset in the data path
+``spare01_nor0``  NOR2x1    ``access`` AND address 0x03
+``spare01_nor1``  NOR2x1    write AND write data bit 2
+``spare01_nand0`` NAND2x1   NOT clear
+``spare01_inv0``  INVx2     NOT (``access`` AND address 0x03)
+``spare01_inv1``  INVx2     inverted old next state of ``hold_q[2]``
+``spare01_oai21`` OAI21x1   old next state OR read term, to the D pin of
+                            ``hold_q[2]``
+================= ========= ==================================================
+
+Synthesis merged ``access``, the load enable of the read-data register,
+into the multiplexer gates of each bit, so no net carries read-data bit 2
+ahead of the enable. The read term therefore holds ``access`` itself and
+joins the next state of ``hold_q[2]`` at its D pin (design review MC1). In
+a read of ``STATUS`` the old next state of bit 2 is 0, because release 1.4
+reads 0 there, and outside an access the term is 0 and the register keeps
+its value.
+
+The flag's clock pin leaves its island's TIELO for ``clknet_leaf_107_clk``,
+the ungated ``clk`` leaf that clocks the monitor's event registers. It is
+chosen by name, as the net on the clock pin of ``slip_event_q``. The flag's
+set input comes from that register, so the path that sets it starts and
+ends on one leaf, and the net is neither a partition's ``clk`` pin net nor a
+gated clock (design review SP1). The flag's scan enable and scan input stay
+on island31's TIELO, so it is off the scan chains and no pattern loads or
+unloads it. Its reset is in its data logic, from the ``clk``-domain reset
+net that the monitor's counts read. The estimate expects setup and hold of
+both new endpoints to be met at SS and FF with the connections alone, so
+no spare buffer or inverter pair is used.
+
+The revision nets move to the other cell of their tie pairs, as listed
+below.
+
+=============== ===================================== ====================================== ========
+Bit             From                                  To                                     Value
+=============== ===================================== ====================================== ========
+``ID[0]``       ``u_regfile.u_revision_tie0_low``     ``u_regfile.u_revision_tie0_high``     0 to 1
+IDCODE[28]      ``u_tap.u_version_tie0_high``         ``u_tap.u_version_tie0_low``           1 to 0
+IDCODE[29]      ``u_tap.u_version_tie1_low``          ``u_tap.u_version_tie1_high``          0 to 1
+=============== ===================================== ====================================== ========
+
+The change touches fifteen nets of release 1.4 and adds ten. The eight
+that lose a pin (the three revision nets, the old next state of
+``hold_q[2]`` and the two islands' tie nets) lose their wires and are
+routed again with the new nets. The seven that only gain a pin keep their
+wires, and the router adds the new branches to them, so the ``clk`` leaf
+keeps every one of its wires. The router works on M2 to M7, the top's
+signal layers, and may redraw neighbours. The estimate (``make
+metal-estimate``) lists the layers of every touched net and of every
+neighbour with wires inside the boxes of the new wires. Together they reach
+M1 to M7 and V1 to V6, so the router keeps the top's layers, and M8 and M9
+with V7 to V9 are
+kept (design review MC4). The layer-by-layer comparison of release 1.4's
+and release 1.5's GDS gives the masks below.
+
+========= ==============================================================
+Masks     Layers
+========= ==============================================================
+changed   M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+kept      M1, V7, M8, V8, M9, V9 and every base layer
+========= ==============================================================
+
+In scan shift the flag's data input stays live, with the register port's
+address, write and write-data registers in its cone, which shift on
+``rp_clk``. The top's configuration lists that crossing for ``shift``
+alone, because the flag is off the chains, nothing that shift loads depends
+on it, and ``rst_n`` clears it before functional use. In ``func`` and
+``mbist`` the clear decode stays qualified by the request synchronizer, as
+the register file's writes are (design review MC2). No other timing
+exception is added.
+
+15.3 Checks
+-----------
+
+The ``[frozen]`` table of the top's configuration starts from release 1.4's
+final top DEF and keeps base layers, placement, pins, pin order, outline,
+ports and clock tree, and the layers V7, M8, V8, M9 and V9. Its one
+exception is ``spare31_dff0``, which becomes a sink of the ``clk`` tree.
+Its goals are no cell added, removed, moved or resized and at most 40 nets
+rerouted, from the estimate's 25 nets at release 1.4's ratio of redrawn to
+touched nets (1.34). The release's own targets are listed below, each with
+its bad input where it has one.
+
+================================ ==============================================================
+Target                           Check
+================================ ==============================================================
+``metal-estimate``               spare cells by island, touched nets and neighbours with their
+                                 layers, and slack of the new endpoints at SS and FF, from
+                                 release 1.4's database before the change order
+``metal-signoff``                whole sign-off of the top, ``[frozen]`` and the crossing in
+                                 ``shift`` included, with release 1.4's limits and goals
+``metal-own-checks``, ``-bad``   scan structure and shift, four-state simulation, memory BIST
+                                 on the netlist, SLVT share, estimate loop, and flat timing
+                                 and skew across the hierarchy
+``metal-revision``, ``-bad``     ``ID`` and IDCODE of the final netlist against 0x4350_5203
+                                 and 0x2000_1001, a folded ``ID[0]`` as bad input
+``metal-distance``, ``-bad``     spare distances on the islands that keep all their cells
+``metal-list``                   spare list with the used cells marked
+``metal-masks``, ``-bad``        mask layers that changed, a base cell moved by one site as
+                                 bad input
+``metal-dropin``, ``-bad``       outline, pins, layers, places, bumps and mean ``clk`` arrival
+                                 against release 1.4
+``handoff-metal``                hand-off of the release in ``build/handoff_metal``
+================================ ==============================================================
+
+The scan-structure check and the test view accept the flag flop, named by
+``SCAN_FLAG_FLOP``, off the chains only with its scan enable and scan input
+tied low, and keep the full rule for every other spare flop (clock, data,
+scan input and scan enable tied low). In ``metal-own-checks-bad`` both fail
+on a copy with the flag's scan enable on ``scan_en``, and the structure
+check also fails on the release's netlist with the flag not named. The
+four-state check reads the expected IDCODE from ``CHECK_TOP_IDCODE``, whose
+default of 0x1000_1001 leaves releases 1.0 to 1.4 as they were (design
+review MC3). The test view names the flag as an unscanned flop with its
+clock.
+
+The drop-in check compares the mean ``clk`` arrival at the top's registers
+with release 1.4's 437.0 ps at SS, 317.2 ps at TT and 247.3 ps at FF,
+within 5 ps, beside outline, pins, layers, places and bumps. Release 1.5
+is judged with release 1.4's limits and goals (power, IR drop, timing in
+every mode at SS and FF, skew and SLVT share), and the top counts each
+partition at release 1.4's partition figure. Hold at FF in every mode and the arrival check cover the
+other sinks of the leaf that gains the flag.
+
+15.4 Results
+------------
+
+Figures are given in the release notes, section 1.
