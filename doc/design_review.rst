@@ -306,5 +306,5 @@ testbench, the ECO's testbench with ``metal/tb.patch`` applied.
    * - MC4
      - The route step destroys each touched net's whole wire, and the detailed router redraws neighbours (41 start nets for 24 islands in the partition's trial, 547 nets for 407 touched at release 1.4's top). Release 1.5 touches the monitor's ``clk`` leaf and the access, address, write-data and reset nets. An estimate that counts only the new wiring on M2 and M3 keeps M4 and above, and the redrawn leaf then fails the kept layers. A router held below M4 moves the leaf's other sinks onto M2 and M3, and their arrival against the top's +2.6 ps hold at FF.
      - medium
-     - The estimate lists the layers of every touched net and of every neighbour that the router may redraw. They reach M1 to M7 and V1 to V6, so the router keeps the top's layers M2 to M7, and ``[frozen]`` keeps only V7, M8, V8, M9 and V9, with a goal of at most 40 nets rerouted. Only the nets that lose a pin lose their wires; a net that only gains a pin keeps them, so the leaf keeps all 122 of its wire pieces and gains nine to the flag (run r26). The leaf's other sinks must keep their arrival.
+     - The estimate lists the layers of every touched net and of every neighbour that the router may redraw. They reach M1 to M7 and V1 to V6, so the router keeps the top's layers M2 to M7, and ``[frozen]`` keeps only V7, M8, V8, M9 and V9, with a goal of at most 40 nets rerouted. Only the nets that lose a pin lose their wires; a net that only gains a pin keeps them, so the leaf keeps all 122 of its wire pieces and gains nine to the flag (run r26). The leaf's other sinks must keep their arrival; they arrive 0.53 to 0.87 ps later at FF and 1.06 to 1.39 ps at SS (``make metal-leaf-arrival``, run r27).
      - The ``[frozen]`` check with its layers and goals and hold at FF in every mode, both in the release's sign-off (``make metal-signoff``), and the drop-in arrival check (``make metal-dropin``), mean ``clk`` arrival within 5 ps of 437.0, 317.2 and 247.3 ps at SS, TT and FF. The estimate itself is ``make metal-estimate`` (run r25), which reads release 1.4's database alone.

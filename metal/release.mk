@@ -100,3 +100,29 @@ $(METAL_PICTURE)/$(TOP)_metal_layout.png $(METAL_PICTURE)/$(TOP)_metal_center.pn
 metal-picture: $(METAL_PICTURE)/$(TOP)_metal_layout.png
 
 .PHONY: metal-picture
+
+# ----------------------------------------------------------------------------
+# Arrival at the flag's leaf
+# ----------------------------------------------------------------------------
+# The clk arrival at every sink of the leaf that gains the flag, in release
+# 1.4's and release 1.5's top with each one's sign-off parasitics, at SS and
+# FF
+METAL_LEAF = clknet_leaf_107_clk
+
+$(METAL)/leaf/%.txt: $(METAL_FLOW)/leaf_arrival.tcl
+	@mkdir -p $(@D)
+	@release=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	case $$release in spare) db=$(ST_BUILD)/final.odb;; metal) db=$(MT_BUILD)/final.odb;; esac; \
+	LEVEL=$(TOP) GRADE=lp CORNER=$$corner PARTITION_LIB=$(SPARE_VIEWS)/$(PARTITION)_$$corner.lib \
+	  ARRIVAL_DB=$$db ARRIVAL_SPEF=build/signoff/$(TOP)_$$release/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	  ARRIVAL_NET=$(METAL_LEAF) ARRIVAL_OUT=$@ $(PNR_RUN) $(METAL_FLOW)/leaf_arrival.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+metal-leaf-arrival: $(foreach release,spare metal,$(foreach corner,ss ff,$(METAL)/leaf/$(release)_$(corner).txt))
+	@for corner in ss ff; do \
+	  join <(sort $(METAL)/leaf/spare_$$corner.txt) <(sort $(METAL)/leaf/metal_$$corner.txt) \
+	    | awk -v corner=$$corner '{ d = $$3 - $$2; if (n == 0 || d > worst) worst = d; if (n == 0 || d < least) least = d; n++ } \
+	      END { printf "leaf arrival %s: %d sinks kept, change %+.2f to %+.2f ps\n", toupper(corner), n, least, worst }'; \
+	done
+
+.PHONY: metal-leaf-arrival

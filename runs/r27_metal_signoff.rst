@@ -100,6 +100,16 @@ sign-off's ``timing/MODE/CORNER/sta.tsv``).
 Both lie close to the estimate's (run r25): the flag's hold at FF is 1.6 ps
 under it and the read's 8 ps under it, from the extracted wires.
 
+``make metal-leaf-arrival`` times the clk arrival at every sink of
+``clknet_leaf_107_clk`` in both releases with each one's sign-off
+parasitics. The leaf's 20 other sinks arrive later by the flag's load, and
+the flag itself arrives with them (246.87 ps at FF):
+
+.. code-block:: text
+
+   leaf arrival SS: 20 sinks kept, change +1.06 to +1.39 ps
+   leaf arrival FF: 20 sinks kept, change +0.53 to +0.87 ps
+
 4. Own checks and drop-in
 =========================
 
