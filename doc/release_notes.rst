@@ -784,8 +784,10 @@ for chip integration.
   release bars and the digest of release 1.5's final DEF, has not been made.
 * The crossing of the register port's registers into the flag in ``shift``
   is listed with its reason, and the crossing check takes it unverified.
-* The bench's ``flag_resets`` test was not seen to fail on a design in which
-  ``rp_rst_n`` clears the flag. In the locked bench, a test run after
-  ``resets`` in one simulation fails, so none of the flag tests follows it.
+* On a scratch copy of the RTL in which ``rp_rst_n`` also clears the flag,
+  ``flag_resets`` fails on its three ``rp_rst_n`` reads (``register 03 reads
+  00000000, expected 00000004``), but its message names the register, not
+  the reset. In the locked bench, a test run after ``resets`` in one
+  simulation fails, so none of the flag tests follows it.
 * The route step may move a kept net's wires aside for others: the reset
   net of the monitor's counts kept 53 of its 68 wire pieces.

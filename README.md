@@ -27,9 +27,10 @@ rebuilt releases 1.0 to 1.4 from synthesis and signed off all nine levels
 with the release bars, SIGNOFF PASS on each, with every own check, drop-in
 check, hand-off and released layout digest passing, in 3 h 26 min (run r24).
 Release 1.5's top is not signed off: its whole sign-off gives SIGNOFF OPEN,
-every check passing but two goals of the `[frozen]` check, which counts the
-three tie cells whose revision nets move as cells added and removed and
-stand as `tool:` rows in signoff/pending (run r27). Its own checks and
+every check passing but the `[frozen]` goals of no cell added or removed.
+The check counts the three tie cells whose revision nets move as added and
+removed, though no cell of release 1.4 changed, so both goals stand as
+`tool:` rows in signoff/pending (run r27). Its own checks and
 drop-in check pass in the working tree, its hand-off is written with a
 MANIFEST that gives the open verdict and so fails, and the release run of
 releases 1.0 to 1.5 has not been made.
@@ -121,9 +122,10 @@ layouts and every whole sign-off run only in `make signoff`. The patched
 copies are written first, then the steps run in three lanes side by side at
 four threads each, each lane in order, and the logs are printed in step order
 at the end.
-`bash .ci/run` on a clean clone of commit 8c4d7c3, with only `PATH` and an
-empty `HOME`, passed all 38 steps in 876 s, its lanes taking 800, 874 and
-837 s (run r24).
+`bash .ci/run` on a clean clone of commit e726588, with only `PATH` and an
+empty `HOME`, passed all 42 steps in 868 s, its lanes taking 730, 839 and
+855 s. Release 1.5 adds its configuration check, the revision check on its
+synthesized top and its top's bench.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
