@@ -294,23 +294,31 @@ signoff-spare:
 	$(check_slot) handoff-sdc-check-spare
 
 # Release 1.5 reads release 1.4's partition sign-off, so it follows release
-# 1.4 in its lane.
+# 1.4 in its lane. Its top's sign-off stays open on two tool rows, which the
+# release bars and the hand-off's manifest fail on, so every step runs and
+# the lane fails at the end, naming the steps that failed.
+METAL_LANE_FAILED = $(METAL)/lane_failed
+metal_step = || echo $(1) >> $(METAL_LANE_FAILED)
+
 signoff-metal:
-	$(MAKE) metal-synth metal-top-layout
-	$(signoff_slot) metal-signoff
-	$(check_slot) metal-own-checks
-	$(check_slot) metal-own-checks-bad
-	$(MAKE) metal-distance
-	$(MAKE) metal-distance-bad
-	$(MAKE) metal-list
-	$(MAKE) metal-revision
-	$(MAKE) metal-revision-bad
-	$(MAKE) metal-masks
-	$(MAKE) metal-masks-bad
-	$(MAKE) metal-dropin
-	$(MAKE) metal-dropin-bad
-	$(check_slot) handoff-metal
-	$(check_slot) handoff-sdc-check-metal
+	@mkdir -p $(METAL); rm -f $(METAL_LANE_FAILED)
+	$(MAKE) metal-synth metal-top-layout $(call metal_step,metal-top-layout)
+	$(signoff_slot) metal-signoff $(call metal_step,metal-signoff)
+	$(check_slot) metal-own-checks $(call metal_step,metal-own-checks)
+	$(check_slot) metal-own-checks-bad $(call metal_step,metal-own-checks-bad)
+	$(MAKE) metal-distance $(call metal_step,metal-distance)
+	$(MAKE) metal-distance-bad $(call metal_step,metal-distance-bad)
+	$(MAKE) metal-list $(call metal_step,metal-list)
+	$(MAKE) metal-revision $(call metal_step,metal-revision)
+	$(MAKE) metal-revision-bad $(call metal_step,metal-revision-bad)
+	$(MAKE) metal-masks $(call metal_step,metal-masks)
+	$(MAKE) metal-masks-bad $(call metal_step,metal-masks-bad)
+	$(MAKE) metal-dropin $(call metal_step,metal-dropin)
+	$(MAKE) metal-dropin-bad $(call metal_step,metal-dropin-bad)
+	$(check_slot) handoff-metal $(call metal_step,handoff-metal)
+	$(check_slot) handoff-sdc-check-metal $(call metal_step,handoff-sdc-check-metal)
+	@if [ -s $(METAL_LANE_FAILED) ]; then \
+	  echo "CHECK FAIL signoff-metal: $$(tr '\n' ' ' < $(METAL_LANE_FAILED))failed"; exit 1; fi
 
 signoff-spare-metal:
 	$(MAKE) signoff-spare

@@ -138,7 +138,7 @@ Release 1.5 adds these make targets:
    * - ``make handoff-metal``, ``make handoff-sdc-check-metal``
      - the hand-off in build/handoff_metal and its constraint check
    * - ``make signoff-metal``
-     - all of the above in order, as the second part of release 1.4's lane of ``make signoff``
+     - all of the above in order, as the second part of release 1.4's lane of ``make signoff``; every step runs, and the lane fails at the end naming the steps that failed, since the top's open sign-off fails the release bars and the hand-off's manifest
 
 The release run of releases 1.0 to 1.5 from one clean clone has not been
 made, and the top's pending rows would fail its release bars.

@@ -164,6 +164,24 @@ level that is not signed off:
 and found every slack within 1 ps of the sign-off's and every endpoint as
 at sign-off.
 
+6. The lane of make signoff
+===========================
+
+``make signoff-metal THREADS=8`` ran release 1.5's lane once in the
+working tree at commit 528cca6 with the lane change that the next commit
+records, from 01:25 to 02:17 UTC (52 minutes). Its third whole sign-off
+gave SIGNOFF OPEN with 30 checks passed, the record check now comparing
+the figures of section 3 within 2%. Every step passed, and every bad input
+failed as it must, but ``handoff-metal``, whose manifest fails on the open
+verdict:
+
+.. code-block:: text
+
+   manifest: 57 files, commit 528cca6, build/handoff_metal/MANIFEST
+   manifest: sign-off did not pass at slioch_cpr
+   handoff sdc check: every slack within 1 ps and every endpoint as at sign-off
+   CHECK FAIL signoff-metal: handoff-metal failed
+
 7. Not checked
 ==============
 
