@@ -69,22 +69,23 @@ proc port_load_net {port} {
 # ----------------------------------------------------------------------------
 # Patch of copied cones
 # ----------------------------------------------------------------------------
-# Copied cells keep the new netlist's name behind an eco prefix. Each
+# Copied cells keep the new netlist's name behind a prefix, eco unless the
+# change order gives its own. Each
 # connection names a net of the routed database, a port, or a new net; the
 # old cones' cells are swept with the nets left empty. A register of the
 # routed database keeps its clock pin on its leaf of the tree. Returns the
 # new instances.
-proc apply_patch {cells connections dead_cells} {
+proc apply_patch {cells connections dead_cells {prefix eco}} {
   set block [ord::get_db_block]
   set new_insts {}
   foreach entry $cells {
     lassign $entry name master_name
-    lappend new_insts [odb::dbInst_create $block [master_of $master_name] eco$name]
+    lappend new_insts [odb::dbInst_create $block [master_of $master_name] $prefix$name]
   }
   foreach entry $connections {
     lassign $entry cell pin kind target
-    if {[$block findInst eco$cell] ne "NULL"} {
-      set inst [$block findInst eco$cell]
+    if {[$block findInst $prefix$cell] ne "NULL"} {
+      set inst [$block findInst $prefix$cell]
     } else {
       set inst [find_inst $cell]
       if {$pin eq "CLK"} {

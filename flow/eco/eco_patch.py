@@ -11,7 +11,14 @@ copied from the new netlist. The patch is written as Tcl lists for
 flow/eco/eco.tcl, with a summary of the estimate.
 
     eco_patch.py --new SYNTH.v --routed FINAL.v --liberty LIB ... \
-        --tcl PATCH.tcl --summary SUMMARY.txt [--register PATTERN ...]
+        --tcl PATCH.tcl --summary SUMMARY.txt [--register PATTERN ...] \
+        [--pair PATTERN=ROUTED ...] [--prefix NAME]
+
+A register whose name differs from the routed one only in the suffix that
+synthesis appends pairs with it, and --pair names a register that an
+earlier change order built from another cell. New nets take the prefix
+(eco by default), which a later change order sets apart from an earlier
+one's.
 """
 
 import argparse
@@ -149,6 +156,15 @@ class Netlist:
             else:
                 self.loads[port].append(("", port))
 
+    def rename(self, old, new):
+        self.cells[new] = self.cells.pop(old)
+        self.pins[new] = self.pins.pop(old)
+        for net, driver in self.drivers.items():
+            if driver[0] == old:
+                self.drivers[net] = (new, driver[1])
+        for net, loads in self.loads.items():
+            self.loads[net] = [(new if cell == old else cell, pin) for cell, pin in loads]
+
     @staticmethod
     def statements(body):
         statement = []
@@ -206,6 +222,8 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--register", action="append", default=[])
+    parser.add_argument("--pair", action="append", default=[])
+    parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
@@ -213,6 +231,8 @@ def main():
     directions, sequential = read_liberty(arguments.liberty)
     new = Netlist(arguments.new, directions)
     routed = Netlist(arguments.routed, directions)
+    pair_named_registers(new, routed, arguments.pair)
+    pair_renamed_registers(new, routed, sequential)
 
     # Registers and macros bound every cone.
     # Cells that the RTL instantiates keep their names in both netlists, and
@@ -295,7 +315,7 @@ def main():
     lines = ["# Written by flow/eco/eco_patch.py; read by flow/eco/eco.tcl", ""]
     lines.append("set eco_new_registers {")
     for cell in new_registers:
-        outputs = [f"{pin} eco_{net}" for pin, net in sorted(new.pins[cell].items())
+        outputs = [f"{pin} {arguments.prefix}_{net}" for pin, net in sorted(new.pins[cell].items())
                    if new.drivers.get(net) == (cell, pin)]
         lines.append(f"  {{{{{cell}}} {new.cells[cell]} {new.pins[cell].get('CLK', '')} {{{' '.join(outputs)}}}}}")
     lines.append("}")
@@ -307,9 +327,9 @@ def main():
     lines.append("set eco_connections {")
     for cell in sorted(copied):
         for pin, net in sorted(new.pins[cell].items()):
-            lines.append("  " + connection(cell, pin, net, new, boundary_nets, routed_net))
+            lines.append("  " + connection(cell, pin, net, new, boundary_nets, routed_net, arguments.prefix))
     for cell, pin, net in changed:
-        lines.append("  " + connection(cell, pin, net, new, boundary_nets, routed_net, endpoint=True))
+        lines.append("  " + connection(cell, pin, net, new, boundary_nets, routed_net, arguments.prefix, endpoint=True))
     lines.append("}")
     lines.append("set eco_dead_cells {")
     for cell in sorted(dead):
@@ -357,7 +377,39 @@ def main():
     return 0
 
 
-def connection(cell, pin, net, new, boundary_nets, routed_net, endpoint=False):
+def pair_named_registers(new, routed, pairs):
+    """Give each register that a --pair PATTERN=NAME matches the routed name,
+    for a register that an earlier change order built from another cell."""
+    for pair in pairs:
+        pattern, name = pair.split("=", 1)
+        matches = [cell for cell in new.cells if fnmatch.fnmatchcase(cell, pattern)]
+        if len(matches) != 1 or name not in routed.cells or name in new.cells:
+            raise SystemExit(f"eco_patch: --pair {pair} matches {len(matches)} registers of the new netlist")
+        new.rename(matches[0], name)
+        print(f"eco_patch: register {matches[0]} pairs with the routed {name}")
+
+
+def pair_renamed_registers(new, routed, sequential):
+    """Give a register the routed name that differs from its own only in the
+    suffix that synthesis appends to its cell type, where exactly one routed
+    register has that base name and the new netlist lacks the routed name."""
+    def base(cell):
+        return cell.split("$_", 1)[0]
+
+    routed_by_base = defaultdict(list)
+    for cell, master in routed.cells.items():
+        if master in sequential and "$_" in cell:
+            routed_by_base[base(cell)].append(cell)
+    for cell in sorted(new.cells):
+        if new.cells[cell] not in sequential or cell in routed.cells or "$_" not in cell:
+            continue
+        matches = routed_by_base.get(base(cell), [])
+        if len(matches) == 1 and matches[0] not in new.cells:
+            new.rename(cell, matches[0])
+            print(f"eco_patch: register {cell} pairs with the routed {matches[0]}")
+
+
+def connection(cell, pin, net, new, boundary_nets, routed_net, prefix, endpoint=False):
     """One pin's connection: {cell pin kind name}."""
     if net in boundary_nets and not (new.drivers[net][0] == cell):
         target = routed_net(net)
@@ -365,8 +417,8 @@ def connection(cell, pin, net, new, boundary_nets, routed_net, endpoint=False):
             return f"{{{{{cell}}} {pin} net {{{target[1]}}}}}"
         if target[0] == "port":
             return f"{{{{{cell}}} {pin} port {{{target[1]}}}}}"
-        return f"{{{{{cell}}} {pin} new {{eco_{net}}}}}"
-    return f"{{{{{cell}}} {pin} new {{eco_{net}}}}}"
+        return f"{{{{{cell}}} {pin} new {{{prefix}_{net}}}}}"
+    return f"{{{{{cell}}} {pin} new {{{prefix}_{net}}}}}"
 
 
 def is_logic(master, directions):
