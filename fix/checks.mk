@@ -1,0 +1,42 @@
+# ============================================================================
+# checks.mk : own checks of release 1.6
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Top level at twelve test angles
+# ----------------------------------------------------------------------------
+# The bench cannot override a parameter of the top, so fix/angles_tb.sv
+# builds the whole RTL at N_ANGLES = 12 and checks the derotation at every
+# phase word against the coefficient formula. fix-angles runs it on release
+# 1.6's sources, and fix-angles-bad on release 1.5's, where the partitions
+# keep 20 angles and it must fail.
+FIX_ANGLES      = $(FIX)/angles
+FIX_ANGLE_CELLS = $(FIX_ANGLES)/liberty_cells.v
+
+$(FIX_ANGLE_CELLS): tools/checks.mk
+	@mkdir -p $(@D)
+	@$(CELL_MODEL_RUN) $@ $(CHECK_LIBS)
+	@sed -i '1i // liberty_cells.v : written by fix/checks.mk from the slow-corner Liberty' $@
+
+# $(call fix_angles,SOURCES,DIR): one run on a copy of the sources, which
+# sets status; its log is DIR/sim.log
+fix_angles = mkdir -p $(2); \
+	printf '%s\n' $(addprefix $(1)/,$(call json_files,$(1)/design.json) rtl/macros/fakeregfile_64x64.v) \
+	  $(FIX_ANGLE_CELLS) checks/cell_models.v fix/angles_tb.sv > $(2)/files.f; \
+	$(CHECK_SIM) -f $(2)/files.f --top angles_tb > $(2)/sim.log 2>&1; status=$$?; \
+	grep '^angles:' $(2)/sim.log || { tail -5 $(2)/sim.log; echo "angles: no verdict"; }
+
+fix-angles: $(FIX)/design.json $(FIX_ANGLE_CELLS) fix/angles_tb.sv
+	@$(call fix_angles,$(FIX_SRC),$(FIX_ANGLES)/fix); \
+	[ $$status -eq 0 ] && grep -q '^angles: PASS' $(FIX_ANGLES)/fix/sim.log \
+	  || { grep -m 5 '^error:' $(FIX_ANGLES)/fix/sim.log; exit 1; }
+
+# A verdict of FAIL is needed, so that a run that stops early or does not
+# compile never counts as the expected miss.
+fix-angles-bad: $(METAL)/design.json $(FIX_ANGLE_CELLS) fix/angles_tb.sv
+	@$(call fix_angles,$(METAL_SRC),$(FIX_ANGLES)/metal); \
+	if [ $$status -ne 0 ] && grep -q '^angles: FAIL, [0-9]* errors' $(FIX_ANGLES)/metal/sim.log; then \
+	  echo "fix-angles fails on release 1.5's sources, as it must"; \
+	else echo "CHECK FAIL fix-angles did not fail on release 1.5's sources"; exit 1; fi
+
+.PHONY: fix-angles fix-angles-bad
