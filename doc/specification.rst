@@ -673,8 +673,8 @@ run r08 counted them at the slow corner.
        partition reset stage). ``scan_en`` at 1 selects their scan input,
        so neither the bound nor the missing hold check changes what they
        capture while shifting.
-     - crossings ``reset`` (``func``) and ``other`` (``shift``,
-       ``mbist``), ``+test=resets``, scan shift check with every reset
+     - crossings ``reset`` (``func``, ``mbist``) and ``other``
+       (``shift``), ``+test=resets``, scan shift check with every reset
        inactive
    * - top
      - port ``rp_rst_n``

@@ -181,3 +181,5 @@ the top in r03 (target 0.10).
 * r27_metal_signoff.rst: the whole sign-off of release 1.5's top with its
   two ``tool:`` rows, the figures against release 1.4's, and the own,
   drop-in, revision, spare and mask checks.
+* r28_reset_crossings.rst: the reset crossings of ``rst_n`` and
+  ``rp_rst_n`` judged in ``mbist`` in every top configuration.

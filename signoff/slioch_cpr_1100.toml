@@ -537,14 +537,8 @@ reason = "test_mode passes the reset pins straight through the synchronizers, so
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "rp_rst_n"]
-modes  = ["func"]
+modes  = ["func", "mbist"]
 reason = "asserted asynchronously, released through the two-flop reset synchronizer of each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "rp_rst_n"]
-modes  = ["mbist"]
-reason = "the BIST mode holds the BIST busy and broadcast registers by case analysis, which cuts the search through the reset synchronizers; the same netlist passes as a reset crossing in func"
 
 [[crossing]]
 scheme = "other"
