@@ -30,7 +30,7 @@ G      = $(if $(GRADE),_$(GRADE))
 export GRADE
 
 .PHONY: FORCE all synth function early ci signoff signoff-layouts signoff-1.1 signoff-1100 signoff-lp signoff-spare \
-  signoff-metal signoff-spare-metal \
+  signoff-metal signoff-fix signoff-spare-metal-fix \
   release-digests release-digests-bad handoff clean
 FORCE:
 
@@ -175,17 +175,20 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # top by a metal-only change order on release 1.4's, its whole sign-off,
 # the own checks with their bad inputs, the spare-distance, revision and
 # mask-layer checks, the drop-in check against release 1.4 and its
-# hand-off.
+# hand-off. Release 1.6 adds its top by a change order on release 1.5's,
+# its whole sign-off, the own checks with their bad inputs, the check of
+# the top at twelve test angles, the drop-in check against release 1.5 and
+# its hand-off with the constraint check.
 #
 # make signoff builds every release's layouts first, in order, because
 # each later release starts from an earlier one's. The four releases' runs
 # then go side by side, a lane each with the threads that RELEASE_LANES
 # gives it, each lane's make output in build/release_run/LANE.log with its
 # start and end. Last, the reference clock arrivals are compared with the
-# top reports of releases 1.1, 1.3 and 1.4, release 1.4's sign-off figures
-# with release 1.3's, which another lane makes, release 1.5's with release
-# 1.4's, and every released final DEF is
-# checked against its digest. A lane that fails fails the run once every
+# top reports of releases 1.1, 1.3, 1.4 and 1.5, release 1.4's sign-off
+# figures with release 1.3's, which another lane makes, release 1.5's with
+# release 1.4's and release 1.6's with release 1.5's, and every released
+# final DEF is checked against its digest. A lane that fails fails the run once every
 # lane has ended.
 #
 # A whole sign-off takes up to 22 GB and the flat checks of a top 16 GB, so
@@ -193,7 +196,7 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # with SIGNOFF_THREADS threads, and one flat check or hand-off at a time.
 # The lighter steps of the other lanes run beside them.
 RELEASE_RUN     = build/release_run
-RELEASE_LANES   = signoff-1.1:3 signoff-1100:3 signoff-lp:3 signoff-spare-metal:3
+RELEASE_LANES   = signoff-1.1:3 signoff-1100:3 signoff-lp:3 signoff-spare-metal-fix:3
 RELEASE_SLOTS  ?=
 SIGNOFF_THREADS = 10
 signoff_slot    = $(if $(RELEASE_SLOTS),flock $(RELEASE_RUN)/signoff.slot) $(MAKE) $(if $(RELEASE_SLOTS),THREADS=$(SIGNOFF_THREADS))
@@ -221,6 +224,8 @@ signoff:
 	$(MAKE) spare-report
 	$(MAKE) metal-reference-check
 	$(MAKE) metal-report
+	$(MAKE) fix-reference-check
+	$(MAKE) fix-report
 	$(MAKE) release-digests
 	$(MAKE) release-digests-bad
 
@@ -232,6 +237,7 @@ signoff-layouts:
 	$(MAKE) $(PARTITION)_lp-views $(TOP)_lp-final $(TOP)_lp-bumps
 	$(MAKE) spare-partition spare-top-layout
 	$(MAKE) metal-synth metal-top-layout
+	$(MAKE) fix-synth fix-top-layout
 
 # Every released layout rebuilt to its released final DEF, by the digests in
 # flow/released_layouts.sha256; a missing DEF fails. The bad input is a copy
@@ -320,9 +326,24 @@ signoff-metal:
 	@if [ -s $(METAL_LANE_FAILED) ]; then \
 	  echo "CHECK FAIL signoff-metal: $$(tr '\n' ' ' < $(METAL_LANE_FAILED))failed"; exit 1; fi
 
-signoff-spare-metal:
+# Release 1.6 starts from release 1.5's routed top and reads release 1.4's
+# partition sign-off, so it follows release 1.5 in its lane, whatever
+# release 1.5's verdict.
+signoff-fix:
+	$(MAKE) fix-synth fix-top-layout
+	$(signoff_slot) $(TOP)_fix-signoff
+	$(check_slot) fix-own-checks
+	$(check_slot) fix-own-checks-bad
+	$(MAKE) fix-angles
+	$(MAKE) fix-angles-bad
+	$(MAKE) fix-dropin
+	$(MAKE) fix-dropin-bad
+	$(check_slot) handoff-fix
+	$(check_slot) handoff-sdc-check-fix
+
+signoff-spare-metal-fix:
 	$(MAKE) signoff-spare
-	$(MAKE) signoff-metal
+	@$(MAKE) signoff-metal; metal=$$?; $(MAKE) signoff-fix || exit 1; exit $$metal
 
 # ----------------------------------------------------------------------------
 # Hand-off to chip integration
@@ -365,6 +386,11 @@ include spare/spare.mk
 # ----------------------------------------------------------------------------
 include metal/metal.mk
 
+# ----------------------------------------------------------------------------
+# Release 1.6: repairs of the top by change order
+# ----------------------------------------------------------------------------
+include fix/fix.mk
+
 handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 	@rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_COPY) MANIFEST); mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_COPY))
 	@set -e; $(foreach level,$(LEVELS), \
@@ -398,12 +424,14 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # global placement with the equivalence check, and --early at both levels.
 # Release 1.4 adds its configuration check, the revision check and its bad
 # input on its synthesized top, and its top's bench, and release 1.5 the
-# same for its own top.
+# same for its own top. Release 1.6 adds its configuration check, the check
+# of the top at twelve test angles with its bad input, and its top's bench.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
 CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad lp-proof-bad \
-  spare-config-check spare-revision-synth metal-config-check metal-revision-synth
+  spare-config-check spare-revision-synth metal-config-check metal-revision-synth \
+  fix-config-check fix-angles fix-angles-bad fix-bench
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
   check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
   grade-config-check $(TOP)_1100-bench $(TOP)_1100-early \
@@ -417,7 +445,7 @@ CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   metal-bench
 # The patched copies that several lanes read are written first, so that no
 # two lanes write them at once.
-CI_FIRST = eco-src grade-src lp-src spare-src metal-src
+CI_FIRST = eco-src grade-src lp-src spare-src metal-src fix-src
 CI_STEPS = $(CI_FIRST) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 CI_LOGS  = build/ci
 

@@ -53,6 +53,25 @@ def replace_lines(base, replaced, title):
     return "\n".join(output) + "\n"
 
 
+def release_config(base, release, top, title):
+    """BASE, a release's top configuration, led to RELEASE's design file and
+    layout, with the base's own notes on how it was written dropped."""
+    replaced = {}
+    for key, old in (("design  =", "design.json"), ("synth =", "synth.v"), ("def   =", "final.def"),
+                     ("gds   =", "final.gds")):
+        line = next(line for line in base.read_text().splitlines() if line.startswith(key))
+        replaced[line] = f'{key} "build/{release if old == "design.json" else f"{top}_{release}"}/{old}"'
+    line = next(line for line in base.read_text().splitlines() if line.startswith("# them into build/"))
+    replaced[line] = f"# them into build/{top}_{release}/bumps.toml" + line.split("/bumps.toml", 1)[1]
+    text = replace_lines(base, replaced, title).splitlines()
+    ruled = "# " + "=" * 76
+    header_end = text.index(ruled, 2) + len(NOTE) + 1
+    body = text[header_end:]
+    while body and body[0].startswith("#"):
+        body = body[1:]
+    return text[:header_end] + body
+
+
 def partition_config():
     level = "cpr_subcarrier"
     replaced = {

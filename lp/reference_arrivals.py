@@ -9,10 +9,11 @@ release 1.1's. Release 1.1's figures are kept in the repository, so that
 release 1.3 can be checked without signing release 1.1's top off again.
 Release 1.4 keeps release 1.3's in spare/reference_arrivals.json, by
 --release 1.3, and release 1.5 keeps release 1.4's in
-metal/reference_arrivals.json, by --release 1.4.
+metal/reference_arrivals.json, by --release 1.4, and release 1.6 keeps release
+1.5's in fix/reference_arrivals.json, by --release 1.5.
 
-    reference_arrivals.py [--release 1.3|1.4] REPORT
-    reference_arrivals.py [--release 1.3|1.4] --check REPORT
+    reference_arrivals.py [--release 1.3|1.4|1.5] REPORT
+    reference_arrivals.py [--release 1.3|1.4|1.5] --check REPORT
 """
 
 import json
@@ -24,6 +25,7 @@ RELEASES = {
     "1.1": (Path("lp/reference_arrivals.json"), "r17"),
     "1.3": (Path("spare/reference_arrivals.json"), "r21"),
     "1.4": (Path("metal/reference_arrivals.json"), "r24"),
+    "1.5": (Path("fix/reference_arrivals.json"), "r28"),
 }
 
 

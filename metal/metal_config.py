@@ -67,25 +67,10 @@ def frozen_table():
 
 
 def top_config():
-    replaced = {
-        f'include = "signoff/{TOP}_spare.limits.toml"': f'include = "signoff/{TOP}_{RELEASE}.limits.toml"',
-        'design  = "build/spare/design.json"': f'design  = "build/{RELEASE}/design.json"',
-        f'synth = "build/{TOP}_spare/synth.v"': f'synth = "build/{TOP}_{RELEASE}/synth.v"',
-        f'def   = "build/{TOP}_spare/final.def"': f'def   = "build/{TOP}_{RELEASE}/final.def"',
-        f'gds   = "build/{TOP}_spare/final.gds"': f'gds   = "build/{TOP}_{RELEASE}/final.gds"',
-        f"# them into build/{TOP}_spare/bumps.toml (11 x 3 bumps, 16 um pads, four points":
-            f"# them into build/{TOP}_{RELEASE}/bumps.toml (11 x 3 bumps, 16 um pads, four points",
-    }
     title = f"# {TOP}_{RELEASE}.toml : sign-off configuration of the top level, release 1.5"
-    text = grade_config.replace_lines(BASE, replaced, title).splitlines()
-
-    # Release 1.4's own notes on how it was written give way to this one's.
-    ruled = "# " + "=" * 76
-    header_end = text.index(ruled, 2) + len(grade_config.NOTE) + 1
-    body = text[header_end:]
-    while body and body[0].startswith("#"):
-        body = body[1:]
-    text = text[:header_end] + body
+    text = grade_config.release_config(BASE, RELEASE, TOP, title)
+    locked = f'include = "signoff/{TOP}_spare.limits.toml"'
+    text[text.index(locked)] = f'include = "signoff/{TOP}_{RELEASE}.limits.toml"'
 
     start = text.index(START_MARK) - 1
     flag, frozen = frozen_table()
