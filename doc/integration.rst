@@ -222,10 +222,10 @@ At power-up all three resets are asserted together with ``test_mode`` and
 ``scan_en`` at 0 and the clocks running, held for at least their minimum
 lengths and released in any order. ``tms`` must be high while ``trst_n``
 rises, as IEEE 1149.1 requires. Counting from edge 0, the first ``clk``
-edge that samples ``rst_n`` high, the top's own logic leaves reset in cycle 1
-and the partitions in cycle 4 (specification section 6.3). A symbol word
-passes the block in 67 cycles, and ``tx_valid`` stays 0 until the first
-valid words come out.
+edge that samples ``rst_n`` high, the top's own logic leaves reset in cycle
+1, the memory BIST controller in cycle 2 and the partitions in cycle 4
+(specification section 6.3). A symbol word passes the block in 67 cycles,
+and ``tx_valid`` stays 0 until the first valid words come out.
 
 ``trst_n`` must be asserted at power-up even where the test access port is
 never used. The port's state, instruction and start request power up
@@ -348,8 +348,9 @@ chain from scan input to scan output.
 6.3 Test access port
 --------------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register
-that captures 0001. Data shifts least significant bit first, and ``tdo``
+The test access port follows IEEE 1149.1, apart from its update edge
+(doc/interface.rst section 5), with a 4-bit instruction register that
+captures 0001. Data shifts least significant bit first, and ``tdo``
 changes on the falling edge of ``tck``. The instructions are listed below.
 Every other code selects BYPASS.
 
@@ -403,8 +404,8 @@ clock rates step 4 lasts at least 660 ``clk`` periods, rounded up to whole
 ``make handoff-test`` ran this sequence on the final netlists of both levels
 with the SRAM model and counted the operations at the BIST pins of all eight
 partitions. It counted 640 operations (320 reads and 320 writes) on all
-partitions alike, 656 cycles with the BIST active, done at E + 658, and done
-readable 35 ``tck`` edges after the start, each as the arithmetic gives.
+partitions alike, done at E + 658, and done readable 35 ``tck`` edges after
+the start, each as the arithmetic gives.
 ``build/handoff/test/test_view.rst`` records the figures with the digests of
 the netlists that they come from. The netlist BIST check of run r08 passed
 on the same netlists with no fail flag, and flagged exactly the macro that

@@ -74,9 +74,13 @@ A word leaves with ``tx_valid`` = 0 when any of the following holds:
   carries it, was 0 in the cycle in which the word was driven (section 4.3)
 * the partition's port register took a new ``DESKEW`` or ``ENABLE`` value of
   its subcarrier 1 to 62 cycles after the word was driven (section 4.3)
-* a memory BIST run was active while it was held in either line, or it was
-  in a line when the run ended
-* ``rst_n`` was asserted while it was inside the block
+* it was driven in cycles E - 58 to E + 656, where E is the edge that
+  first sampled the start request of a memory BIST run (section 6)
+* ``rst_n`` was asserted while it was inside the block, unless it leaves at
+  one of the first three ``clk`` edges after ``rst_n`` falls. The partitions
+  see the reset through two pipeline registers and their port register, so
+  those words leave valid with correct data, and ``tx_valid`` is 0 from the
+  fourth edge.
 
 3. Register port
 ================
@@ -102,7 +106,8 @@ the third ``rp_clk`` edge after the edge that samples ``rp_req`` high, and
 falls at the third edge after the edge that samples it low, while ``rst_n``
 is high. ``rp_rdata`` is loaded at the edge at which ``rp_ack`` rises. After
 a write it holds the register's value from before the write. ``rp_rst_n``
-clears ``rp_ack`` and ``rp_rdata`` to 0.
+clears ``rp_ack`` and ``rp_rdata`` to 0 at the first ``rp_clk`` edge after
+it falls.
 
 The core carries out the access at the third rising edge of ``clk`` after
 the ``rp_clk`` edge that samples ``rp_req`` high. A read returns the
@@ -149,6 +154,11 @@ Address Name         Type Reset            Contents
 0x08+k  ``DESKEW``   RW   0x0000_0000      [5:0] deskew of subcarrier k in cycles, 0 to 40
 ======= ============ ==== ================ ===============================================================
 
+The reset values and the ``PHASE`` field above are those of ``N_ANGLES`` =
+20. At any N, ``CONFIG[15:8]`` reads N, and ``PHASE`` holds {q, b} in bits
+PHASE_W-1 to 0, with b in the low IDX_W bits, and resets to b = N/2 rounded
+down and q = 0 (doc/specification.rst section 2).
+
 A value of bits [5:0] above 40 written to ``DESKEW`` is stored as 40. Bits
 [31:6] are ignored, so 0x41 stores 1. The range of 40 cycles is 40.0 ns at
 1.0 GHz and 36.4 ns at 1.1 GHz. A subcarrier at full rate runs at 2.0 GBd in
@@ -176,14 +186,22 @@ Case                                                  Outcome
 Write then read of one address, back to back          the read returns the written value
 Read then write of one address, back to back          the read returns the value before the write
 Write of ``DESKEW`` or ``ENABLE`` in traffic          section 4.3
-``rst_n`` asserted before the core acknowledges       the access waits and is carried out after the reset, on the
-                                                      register's reset value (a write lands, a read returns the
-                                                      reset value)
+``rst_n`` asserted before the core acknowledges       the access waits and is carried out at edge 2 of
+                                                      doc/specification.rst section 6.3, which is edge A of
+                                                      section 4.3, on the register's reset value (a write lands, a
+                                                      read returns the reset value); the partitions leave reset in
+                                                      cycle 4, so a ``DESKEW`` or ``ENABLE`` value written then
+                                                      reaches their port registers at s = 5, and the change drops
+                                                      the word driven in cycle 4
 ``rst_n`` asserted after the core acknowledges        the handshake completes normally; a read returns the value
                                                       read before the reset; a write is lost, because the register
                                                       returns to its reset value
-``rp_rst_n`` asserted during an access                ``rp_ack`` falls at once; an access that the core already
-                                                      carried out stays done, even if ``rp_ack`` never rose
+``rp_rst_n`` asserted during an access                ``rp_ack`` and ``rp_rdata`` clear at the first ``rp_clk``
+                                                      edge after ``rp_rst_n`` falls; an access that the core
+                                                      already carried out stays done, even if ``rp_ack`` never rose
+``rp_req`` held high through ``rp_rst_n``             the request is sampled again after the reset, and the core
+                                                      carries out the access then, a second time if it had already
+                                                      carried it out; ``rp_ack`` rises once after the reset
 Access in the first ``rp_clk`` cycle after a reset    carried out normally
 Read of ``UNWRAP`` or ``SLIPS`` at the edge that       the read returns the count before the increment
 increments the count
@@ -379,8 +397,9 @@ drops its own words. A write that leaves the value unchanged does nothing.
 5. Test access port
 ===================
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register.
-The instructions are listed below. Every other code selects BYPASS.
+The test access port follows IEEE 1149.1, apart from its update edge, with a
+4-bit instruction register. The instructions are listed below. Every other
+code selects BYPASS.
 
 =========== ======= ================ ==================================================
 Instruction Code    Data register    Contents
@@ -395,26 +414,42 @@ BYPASS      1111    1 bit            0
 Data shifts in and out least significant bit first. An Update-DR of the MBIST
 register with bit 0 set starts a run if no run is going. An Update-DR with
 bit 0 clear changes nothing, so a tester can poll done by scanning zeros. A
-start while a run is going is ignored. ``done`` stays 1 until the next start
-or a core reset. The fail flags are valid when ``done`` is 1. Update-IR and
-Update-DR take effect at the rising edge of ``tck`` that leaves the Update
-state. ``trst_n`` clears the controller, the instruction register, the start
-request and ``tdo`` asynchronously and releases them asynchronously. IEEE
-1149.1 requires ``tms`` to be high while ``trst_n`` rises, so the controller
-stays in Test-Logic-Reset whatever the phase of ``tck``.
+start request first sampled (section 6) while a run is going, up to edge
+E + 656 of that run, is ignored, and one first sampled from edge E + 657 on
+starts a new run. ``done`` stays 1 until the next start or a core reset.
+The fail flags are valid when ``done`` is 1.
+
+Update-IR and Update-DR take effect at the rising edge of ``tck`` that
+leaves the Update state. This deviates from IEEE 1149.1, which updates at
+the falling edge of ``tck`` in the Update state. At the ports it shows only
+in the time of a BIST start, and every figure of section 6 counts from that
+rising edge. ``trst_n`` clears the controller, the instruction register,
+the start request and ``tdo`` asynchronously and releases them
+asynchronously. IEEE 1149.1 requires ``tms`` to be high while ``trst_n``
+rises, so the controller stays in Test-Logic-Reset whatever the phase of
+``tck``.
 
 6. Memory BIST
 ==============
 
 A run tests all sixteen macros with March C- (doc/specification.rst section
 7). If E is the first ``clk`` edge that samples the start request high,
-STATUS shows busy from cycle E + 2, the 640 operations run in cycles E + 2 to
-E + 641, and done is 1 with busy 0 from cycle E + 658. The test access port
-sees done two ``tck`` edges later. While it runs, every partition's
-``tx_valid`` is 0 and the estimate is held. After it ends, both valid lines
-of every partition have been cleared, and words driven afterwards leave
-valid as usual. A core reset aborts a run. A start request that reaches the
-core while ``rst_n`` is asserted is dropped.
+STATUS shows busy from cycle E + 2, done falls at edge E + 2 as busy rises,
+the 640 operations run in cycles E + 2 to E + 641, and done is 1 with busy 0
+from cycle E + 658. The test access port sees done two ``tck`` edges later.
+
+The run owns the partitions' SRAMs from cycle E + 4 to E + 657, and the
+partitions leave it at edge E + 658, as busy falls. The last word that
+leaves valid before the run was driven in cycle E - 59 and leaves in cycle
+E + 8. The first word that the run drops was driven in cycle E - 58, and
+every word driven up to cycle E + 656 is dropped. The first word that
+leaves valid after the run was driven in cycle E + 657 and leaves in cycle
+E + 724. The estimator sees no valid distance during the run and holds its
+estimate.
+
+A core reset aborts a run. A start request first sampled while ``rst_n`` is
+asserted, up to edge 0 of doc/specification.rst section 6.3, is dropped,
+and edge 1 is the first edge E whose start runs.
 
 Edge E comes at most two ``clk`` cycles after the Update-DR edge that starts
 the run, one for the start request to reach the synchronizer and one for it

@@ -256,9 +256,13 @@ three periods of each clock that it hands off to.
    * - ``rst_n``
      - Clears the datapath control, both valid lines of every partition, the
        estimator (phase back to 0), the register file (reset values) and the
-       memory BIST (a run is aborted, done and fail flags clear). tx_valid is 0
-       until valid words driven after the reset have passed the pipeline. The
-       register-port acknowledge and read-data hold register are not cleared.
+       memory BIST (a run is aborted, done and fail flags clear). The
+       partitions see it through two pipeline registers and their port
+       register, so words that leave at the first three ``clk`` edges after
+       ``rst_n`` falls leave valid with correct data. tx_valid is 0 from the
+       fourth edge until valid words driven after the reset have passed the
+       pipeline. The register-port acknowledge and read-data hold register
+       are not cleared.
      - 100 ``clk`` cycles
    * - ``rp_rst_n``
      - Clears the register port front end. ``rp_ack`` falls and no request is
@@ -266,8 +270,9 @@ three periods of each clock that it hands off to.
      - 4 ``rp_clk`` periods (40 ns)
    * - ``trst_n``
      - Clears the test access port to Test-Logic-Reset with IDCODE selected,
-       and withdraws a start request not yet taken. A running BIST is not
-       stopped.
+       and withdraws the start request. A request is taken at edge E, the
+       first ``clk`` edge that samples it high (doc/interface.rst section 6),
+       so ``trst_n`` before E leaves no run, and after E the run goes on.
      - 3 ``tck`` periods (60 ns)
 
 No port accepts a transfer while the logic behind it is in reset. A register
@@ -286,8 +291,11 @@ synchronized reset to every partition through two pipeline registers of equal
 depth, where it is registered once more at the partition's port. Edge 0 is the
 first rising edge of ``clk`` at which the first synchronizer flip-flop samples
 ``rst_n`` high, and cycle n is the period after edge n. The top's own logic
-leaves reset in cycle 1 and the partitions' logic in cycle 4. Section 4's
-cycle and symbol select rule use this numbering.
+leaves reset in cycle 1, the memory BIST controller in cycle 2 and the
+partitions' logic in cycle 4. The controller takes its reset from the first
+of the two pipeline registers, so that its first operation reaches the
+partitions' port registers after they have left reset. Section 4's cycle
+and symbol select rule use this numbering.
 
 6.4 Modes
 ---------
@@ -335,9 +343,14 @@ The controller broadcasts address, data background and the read, write and
 compare strobes to every partition through port registers. Each wrapper
 compares its read data with the expected word and keeps a sticky fail flag,
 returned on ``bist_fail``. While a run owns the SRAMs, the valid bits read from
-both lines are forced to 0, so ``tx_valid`` is 0 and the estimator sees no
-valid distance and holds its estimate. Both lines are cleared when the run
-ends, so no word read during the run leaves valid.
+both lines are forced to 0, so the words read then leave with ``tx_valid`` at
+0 and the estimator sees no valid distance and holds its estimate. Both lines
+are cleared when the run ends, so no word read during the run leaves valid.
+The controller's ``bist_active`` reaches the partitions' port registers
+through the broadcast register, two cycles after busy, so the controller
+lowers it two cycles before busy falls, and the partitions leave the run at
+the edge at which busy falls. doc/interface.rst section 6 gives the cycles
+of both ends of a run.
 
 8. Test
 =======
