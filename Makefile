@@ -336,6 +336,8 @@ signoff-fix:
 	$(check_slot) fix-own-checks-bad
 	$(MAKE) fix-angles
 	$(MAKE) fix-angles-bad
+	$(MAKE) fix-mutant-proof
+	$(MAKE) fix-mutant-proof-bad
 	$(MAKE) fix-dropin
 	$(MAKE) fix-dropin-bad
 	$(check_slot) handoff-fix
@@ -425,13 +427,14 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # Release 1.4 adds its configuration check, the revision check and its bad
 # input on its synthesized top, and its top's bench, and release 1.5 the
 # same for its own top. Release 1.6 adds its configuration check, the check
-# of the top at twelve test angles with its bad input, and its top's bench.
+# of the top at twelve test angles and the proof of its BIST controller's
+# surviving mutant, each with its bad input, and its top's bench.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
 CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad lp-proof-bad \
   spare-config-check spare-revision-synth metal-config-check metal-revision-synth \
-  fix-config-check fix-angles fix-angles-bad fix-bench
+  fix-config-check fix-angles fix-angles-bad fix-mutant-proof fix-mutant-proof-bad fix-bench
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
   check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
   grade-config-check $(TOP)_1100-bench $(TOP)_1100-early \

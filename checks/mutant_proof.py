@@ -174,6 +174,40 @@ PROOFS = [
 ]
 
 
+# Release 1.6's BIST controller, proved on its patched sources (--set fix)
+FIX_PROOFS = [
+    # bit 0 of drain_count stuck at 0 in the compare that lowers
+    # bist_active: ACTIVE_LAST is 13, odd, so drain_count > 13 and its value
+    # with bit 0 cleared > 13 hold for the same counts (14 and 15)
+    {
+        "name":     "mbist_active_last",
+        "kind":     "miter",
+        "file":     "rtl/cpr_mbist.v",
+        "module":   "cpr_mbist",
+        "original": "drain_count > ACTIVE_LAST",
+        "edited":   "{drain_count[3:1], 1'b0} > ACTIVE_LAST",
+        "bad":      False,
+    },
+    # bit 1 stuck at 0 instead: at count 14 bist_active is then high, one
+    # cycle too long
+    {
+        "name":     "mbist_active_last_bad",
+        "kind":     "miter",
+        "file":     "rtl/cpr_mbist.v",
+        "module":   "cpr_mbist",
+        "original": "drain_count > ACTIVE_LAST",
+        "edited":   "{drain_count[3:2], 1'b0, drain_count[0]} > ACTIVE_LAST",
+        "bad":      True,
+    },
+]
+
+PROOF_SETS = {"base": PROOFS, "fix": FIX_PROOFS}
+
+# Folder of the sources that the proofs read: the repository, or with
+# --rtl-root a patched copy of them
+SOURCE_ROOT = REPOSITORY
+
+
 # ============================================================================
 # Design parameters
 # ============================================================================
@@ -205,7 +239,7 @@ def coefficient_literal(angles):
 # ============================================================================
 
 def edited_copy(proof, folder):
-    with open(os.path.join(REPOSITORY, proof["file"])) as handle:
+    with open(os.path.join(SOURCE_ROOT, proof["file"])) as handle:
         text = handle.read()
     if text.count(proof["original"]) != 1:
         raise SystemExit(f"{proof['file']}: '{proof['original']}' is not found exactly once")
@@ -627,7 +661,71 @@ endmodule
     }
 
 
+# Both copies get the same inputs and start in any state, the same in
+# both, which takes in every state that a run reaches. Every register of
+# the two copies is probed after flattening and asserted equal, so that the
+# induction step starts from copies in one state, and the outputs are
+# asserted equal. The edit lies in an output's logic alone, so the state
+# stays equal, and an edit that changes an output fails at the first step.
+MBIST_REGISTERS = {"busy_q": 1, "draining": 1, "done_q": 1, "element": 3, "address": 6, "second": 1,
+                   "drain_count": 4, "start_ack_q": 1, "fail_q": 16,
+                   "u_start_sync.stage1": 1, "u_start_sync.stage2": 1}
+MBIST_OUTPUTS = {"start_ack": 1, "busy": 1, "done": 1, "fail": 16, "bist_active": 1, "bist_write": 1,
+                 "bist_read": 1, "bist_addr": 6, "bist_data": 1, "bist_compare": 1, "bist_expect": 1}
+
+
+def wire_name(register):
+    return register.replace(".", "_")
+
+
+def mbist_job(folder, mutant, angles):
+    declarations = []
+    probes = []
+    instances = []
+    for copy, module in (("rtl", "cpr_mbist"), (mutant and "mutant", mutant)):
+        for name, bits in MBIST_OUTPUTS.items():
+            declarations.append(f"    wire [{bits - 1}:0] {copy}_{name};")
+        for name, bits in MBIST_REGISTERS.items():
+            declarations.append(f"    wire [{bits - 1}:0] {copy}_state_{wire_name(name)};")
+            probes.append(f"connect -set {copy}_state_{wire_name(name)} u_{copy}.{name}")
+        pins = ["clk", "rst_n", "start_request", "fail_in"]
+        connections = [f"        .{pin:13s} ({pin})" for pin in pins] \
+            + [f"        .{name:13s} ({copy}_{name})" for name in MBIST_OUTPUTS]
+        instances.append(f"    {module} u_{copy} (\n" + ",\n".join(connections) + "\n    );")
+    registers = [wire_name(name) for name in MBIST_REGISTERS]
+    start = [f"            assume (rtl_state_{name} == mutant_state_{name});" for name in registers]
+    checks = [f"        assert (rtl_state_{name} == mutant_state_{name});" for name in registers] \
+        + [f"        assert (rtl_{name} == mutant_{name});" for name in MBIST_OUTPUTS]
+    newline = "\n"
+    text = f"""module miter (
+    input        clk,
+    input        rst_n,
+    input        start_request,
+    input [15:0] fail_in
+);
+{newline.join(declarations)}
+{newline.join(instances)}
+    reg first = 1'b1;
+    always @(posedge clk) begin
+        first <= 1'b0;
+    end
+    always @* begin
+        if (first) begin
+{newline.join(start)}
+        end
+{newline.join(checks)}
+    end
+endmodule
+"""
+    return {
+        "sources":    [os.path.join(SOURCE_ROOT, "rtl/cpr_sync.v"), write(folder, "miter.sv", text)],
+        "passes":     probes,
+        "multiclock": False,
+    }
+
+
 MITERS = {
+    "cpr_mbist":       mbist_job,
     "cpr_derotator":   derotator_job,
     "cpr_reset_sync":  reset_sync_job,
     "cpr_deskew":      deskew_job,
@@ -639,7 +737,7 @@ def sby_file(proof, folder, angles):
     copy, name = edited_copy(proof, folder)
     if proof["kind"] == "miter":
         job = MITERS[proof["module"]](folder, name, angles)
-        sources = [os.path.join(REPOSITORY, proof["file"]), copy] + job["sources"]
+        sources = [os.path.join(SOURCE_ROOT, proof["file"]), copy] + job["sources"]
         top = "miter"
         setup = ""
         passes = job["passes"]
@@ -725,11 +823,16 @@ def main():
     parser = argparse.ArgumentParser(prog="mutant_proof.py")
     parser.add_argument("--output", default=os.path.join(REPOSITORY, "build", "checks", "mutant_proof"))
     parser.add_argument("--bad", action="store_true", help="run the bad proofs, which must fail")
+    parser.add_argument("--set", choices=sorted(PROOF_SETS), default="base",
+                        help="the proofs of the repository's RTL (base) or of release 1.6's controller (fix)")
+    parser.add_argument("--rtl-root", default=REPOSITORY, help="folder that holds the rtl/ that the proofs read")
     arguments = parser.parse_args()
 
+    global SOURCE_ROOT
+    SOURCE_ROOT = os.path.abspath(arguments.rtl_root)
     angles = angle_count()
     met = 0
-    chosen = [proof for proof in PROOFS if proof["bad"] == arguments.bad]
+    chosen = [proof for proof in PROOF_SETS[arguments.set] if proof["bad"] == arguments.bad]
     for proof in chosen:
         status = run(proof, arguments.output, angles)
         met += status == ("FAIL" if arguments.bad else "PASS")
@@ -737,7 +840,7 @@ def main():
         print(f"{met} of {len(chosen)} bad proofs failed")
         return 0 if met == len(chosen) else 1
     verdict = "PASS" if met == len(chosen) else "FAIL"
-    print(f"CHECK {verdict} check-mutant-proof")
+    print(f"CHECK {verdict} {'check-mutant-proof' if arguments.set == 'base' else arguments.set + '-mutant-proof'}")
     return 0 if met == len(chosen) else 1
 
 

@@ -40,3 +40,21 @@ fix-angles-bad: $(METAL)/design.json $(FIX_ANGLE_CELLS) fix/angles_tb.sv
 	else echo "CHECK FAIL fix-angles did not fail on release 1.5's sources"; exit 1; fi
 
 .PHONY: fix-angles fix-angles-bad
+
+# ----------------------------------------------------------------------------
+# Proof of the controller's surviving mutant
+# ----------------------------------------------------------------------------
+# The top's mutant check of release 1.6 leaves the mutant that holds bit 0
+# of drain_count at 0 in the compare that lowers bist_active alive. The
+# proof shows the BIST controller with that edit equal to release 1.6's at
+# every output and register from any common state; the bad proof, bit 1
+# held at 0, must fail.
+fix-mutant-proof: $(FIX)/design.json checks/mutant_proof.py
+	@python3 checks/mutant_proof.py --set fix --rtl-root $(FIX_SRC) --output $(FIX)/mutant_proof
+
+fix-mutant-proof-bad: $(FIX)/design.json checks/mutant_proof.py
+	@caught=0; expected=1; \
+	python3 checks/mutant_proof.py --set fix --bad --rtl-root $(FIX_SRC) --output $(FIX)/mutant_proof_bad && caught=1; \
+	$(call verdict_bad,fix-mutant-proof,bit 1 of drain_count held at 0)
+
+.PHONY: fix-mutant-proof fix-mutant-proof-bad
