@@ -340,6 +340,7 @@ signoff-fix:
 	$(MAKE) fix-mutant-proof-bad
 	$(MAKE) fix-dropin
 	$(MAKE) fix-dropin-bad
+	$(MAKE) fix-list
 	$(check_slot) handoff-fix
 	$(check_slot) handoff-sdc-check-fix
 

@@ -7,8 +7,10 @@
 # ----------------------------------------------------------------------------
 # Release 1.5's settings on release 1.6's sources, layout and sign-off: the
 # slip flag is still the spare flop of release 1.5, and ID and IDCODE read
-# as in release 1.5.
-FIX_CHECK_SETTINGS = $(subst _metal,_fix,$(subst build/metal/,build/fix/,$(METAL_CHECK_SETTINGS)))
+# as in release 1.5. The test view of metal-flag-bad reads the March C-
+# sequence from release 1.6's controller.
+FIX_CHECK_SETTINGS = $(subst _metal,_fix,$(subst build/metal/,build/fix/,$(METAL_CHECK_SETTINGS))) \
+  HANDOFF_TEST_MBIST_RTL=$(FIX_SRC)/rtl/cpr_mbist.v
 
 # The layout is read as it stands, so a missing file fails here.
 fix_checks = failed=0; \
@@ -79,11 +81,11 @@ fix-report:
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# The top with the change order's cells in magenta, and the center region
+# The top with the change order's cells (fix_N_) in magenta, and the center region
 # enlarged
 FIX_PICTURE = $(FIX)/picture
 fix_picture = python3 flow/common/layout_picture.py --top-def $(FX_BUILD)/final.def --partition-def $(SP_BUILD)/final.def \
-	  $(addprefix --lef ,$(PICTURE_LEFS) $(filter %_R_1x_220121a.lef,$(SPARE_LEFS))) --highlight '^eco_[0-9]+$$' \
+	  $(addprefix --lef ,$(PICTURE_LEFS) $(filter %_R_1x_220121a.lef,$(SPARE_LEFS))) --highlight '^fix_[0-9]+_$$' \
 	  --highlight-label 'repair change order'
 
 $(FIX_PICTURE)/$(TOP)_fix_layout.png $(FIX_PICTURE)/$(TOP)_fix_center.png: $(FX_BUILD)/final.def flow/common/layout_picture.py
@@ -96,11 +98,24 @@ fix-picture: $(FIX_PICTURE)/$(TOP)_fix_layout.png
 .PHONY: fix-picture
 
 # ----------------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------------
+# Release 1.5's spare distance check and list on release 1.6's top, whose
+# change order uses no spare cell: the ten cells of the slip flag are
+# marked used.
+FIX_DISTANCE = $(FIX)/distance
+
+fix-list:
+	@$(MAKE) --no-print-directory METAL_LAYOUT=$(FX_BUILD) METAL_DISTANCE=$(FIX_DISTANCE) metal-list
+
+.PHONY: fix-list
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# Release 1.5's hand-off with release 1.6's top, its sign-off and its
-# drop-in report against release 1.5 as notes.
-FIX_HANDOFF_NOTES = $(SPARE)/distance/$(PARTITION)_spare_list.csv $(FIX)/dropin.txt
+# Release 1.5's hand-off with release 1.6's top, its sign-off, its spare
+# list and its drop-in report against release 1.5 as notes.
+FIX_HANDOFF_NOTES = $(SPARE)/distance/$(PARTITION)_spare_list.csv $(FIX_DISTANCE)/$(TOP)_spare_list.csv $(FIX)/dropin.txt
 FIX_HANDOFF_FILES = $(subst _metal,_fix,$(subst build/metal/,build/fix/,$(filter-out $(METAL_HANDOFF_NOTES),$(METAL_HANDOFF_FILES)))) \
   $(FIX_HANDOFF_NOTES)
 

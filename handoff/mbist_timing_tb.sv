@@ -115,9 +115,15 @@ module mbist_timing_tb;
     int last_operation  = -1;
     int first_active    = -1;
     int last_active     = -1;
+    int done_clk = -1;
+    int done_tck = -1;
     int tck_at_edge [2];
     int unequal;
     bit reported;
+
+    // Done is read at the controller's own register, whose name every
+    // release's netlist keeps.
+    wire done_core = !bench.dut.\u_mbist.done_q$_SDFFE_PP0P_ .QN;
 
     always @(posedge bench.clk) begin
         clk_edges      <= clk_edges + 1;
@@ -142,15 +148,16 @@ module mbist_timing_tb;
             writes += write_pins[0];
         end
 
-        // Done rises at the core at the edge that starts the last active
-        // cycle at the pins, one broadcast register ahead of them. That edge
-        // is one clk edge back, so its tck count is the older one.
-        if (started && !reported && last_active >= 0 && !active_pins[0]) begin
+        if (started && done_clk < 0 && first_active >= 0 && done_core === 1'b1) begin
+            done_clk = clk_edges;
+            done_tck = tck_at_edge[0];
+        end
+        if (started && !reported && last_active >= 0 && !active_pins[0] && done_clk >= 0) begin
             reported = 1'b1;
             $display("mbist timing: operations reads %0d writes %0d first clk %0d last clk %0d",
                      reads, writes, first_operation, last_operation);
             $display("mbist timing: active clk %0d to %0d, done clk %0d tck %0d, pins unequal in %0d cycles",
-                     first_active, last_active, last_active, tck_at_edge[1], unequal);
+                     first_active, last_active, done_clk, done_tck, unequal);
         end
     end
 

@@ -21,6 +21,9 @@ HANDOFF_TEST_SIM = $(if $(GRADE),$(HANDOFF_LOGS)/mbist_timing,$(CHECKS_BUILD)/mb
 # IDCODE. A release that changes IDCODE names its own patched copy.
 HANDOFF_TEST_TAP_RTL ?= rtl/cpr_tap.v
 
+# BIST controller RTL from which the view takes the March C- sequence
+HANDOFF_TEST_MBIST_RTL ?= rtl/cpr_mbist.v
+
 .PHONY: handoff-test
 
 # The view reads the routed layouts as they stand and never rebuilds them,
@@ -39,4 +42,4 @@ handoff-test: $(CHECK_CELLS) handoff/test_view.py handoff/mbist_timing_tb.sv che
 	grep '^memory BIST\|^mbist timing' $(HANDOFF_TEST_SIM)/sim.log
 	@python3 handoff/test_view.py --out $(HANDOFF_TEST) $(addprefix --lef ,$(HANDOFF_TEST_LEFS)) \
 	  --cells $(CHECK_CELLS) --mbist-log $(HANDOFF_TEST_SIM)/sim.log$(if $(scan_off_chain), $(scan_off_chain)) \
-	  $(scan_flag) --tap-rtl $(HANDOFF_TEST_TAP_RTL) $(foreach level,$(LEVELS),--folder $(level)=$(call handoff_build,$(level)))
+	  $(scan_flag) --tap-rtl $(HANDOFF_TEST_TAP_RTL) --mbist-rtl $(HANDOFF_TEST_MBIST_RTL) $(foreach level,$(LEVELS),--folder $(level)=$(call handoff_build,$(level)))

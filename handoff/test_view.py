@@ -452,11 +452,20 @@ def read_mbist_rtl(path, sync_path):
     text = open(path).read()
     last = re.search(r"localparam\s+\[\d+:0\]\s+LAST_ELEMENT\s*=\s*(\d+'d\d+)", text)
     drain = re.search(r"localparam\s+\[\d+:0\]\s+DRAIN_LAST\s*=\s*(\d+'d\d+)", text)
+    lead = re.search(r"localparam\s+\[\d+:0\]\s+ACTIVE_LAST\s*=\s*DRAIN_LAST\s*-\s*(\d+'d\d+)\s*;", text)
+    active = re.search(r"assign\s+bist_active\s*=\s*(.*?);", text)
     address = re.search(r"reg\s+\[(\d+):0\]\s+address\s*;", text)
     single = re.search(r"read_then_write\s*=\s*\(element != 3'd0\) && \(element != LAST_ELEMENT\)", text)
     stages = len(re.findall(r"reg\s+\[WIDTH-1:0\]\s+stage\d+\s*;", open(sync_path).read()))
-    if not (last and drain and address and single) or stages == 0:
+    if not (last and drain and address and single and active) or stages == 0:
         raise ViewError("%s: March C- sequence not found" % path)
+    # bist_active either follows busy or falls ACTIVE_LAST's lead before it
+    if active.group(1).strip() == "busy_q":
+        active_lead = 0
+    elif lead and active.group(1).strip() == "busy_q && !(draining && drain_count > ACTIVE_LAST)":
+        active_lead = verilog_number(lead.group(1))[1]
+    else:
+        raise ViewError("%s: bist_active is neither busy nor busy ending ACTIVE_LAST early" % path)
     elements = verilog_number(last.group(1))[1] + 1
     return {
         "elements": elements,
@@ -464,6 +473,7 @@ def read_mbist_rtl(path, sync_path):
         "words": 1 << (int(address.group(1)) + 1),
         "drain": verilog_number(drain.group(1))[1] + 1,
         "sync_stages": stages,
+        "active_lead": active_lead,
     }
 
 
@@ -525,7 +535,8 @@ def mbist_figures(sequence, measured, clk_ns, tck_ns):
         ("reads", measured["reads"], operations // 2),
         ("first operation at the pins", measured["first_operation"] - edge, busy_from + 1),
         ("operation cycles", measured["last_operation"] - measured["first_operation"] + 1, operations),
-        ("active cycles at the pins", measured["last_active"] - measured["first_active"] + 1, done_at - busy_from),
+        ("active cycles at the pins", measured["last_active"] - measured["first_active"] + 1,
+         done_at - busy_from - sequence["active_lead"]),
         ("done after the start edge", measured["done_clk"] - edge, done_at),
         ("cycles with unequal pins", measured["unequal"], 0),
     ]
@@ -760,7 +771,10 @@ def write_view(out, chains, flag, tap, sequence, measured, figures, sources, clk
         "The run was simulated on the final netlists of both levels with the SRAM",
         "model, from the test access port. The figures below compare it with the",
         "arithmetic above. Operations are counted at the BIST pins of all eight",
-        "partitions, one broadcast register after the controller.", ""]
+        "partitions, one broadcast register after the controller.%s" % (
+            " BIST active falls %d cycles before busy, so that the partitions" % sequence["active_lead"]
+            if sequence["active_lead"] else ""),
+    ] + (["leave the run at the edge at which busy falls."] if sequence["active_lead"] else []) + [""]
     rows = [
         ["operations, reads and writes", figures["operations"], measured["reads"] + measured["writes"]],
         ["reads", figures["operations"] // 2, measured["reads"]],
@@ -768,7 +782,7 @@ def write_view(out, chains, flag, tap, sequence, measured, figures, sources, clk
          measured["first_operation"] - measured["start_clk"] - 1],
         ["clk cycles with an operation", figures["operations"],
          measured["last_operation"] - measured["first_operation"] + 1],
-        ["clk cycles with BIST active at the pins", figures["busy_cycles"],
+        ["clk cycles with BIST active at the pins", figures["busy_cycles"] - sequence["active_lead"],
          measured["last_active"] - measured["first_active"] + 1],
         ["clk cycles, E to done", figures["done_at"], measured["done_clk"] - measured["start_clk"] - 1],
         ["tck edges, start Update-DR to first capture of done", "%d at most" % figures["capture_after_start"],
@@ -801,6 +815,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell, macro and partition LEF")
     parser.add_argument("--cells", help="cell models, for checks/scan_chains.py")
     parser.add_argument("--mbist-log", help="log of handoff/mbist_timing_tb.sv")
+    parser.add_argument("--mbist-rtl", default="rtl/cpr_mbist.v", help="the release's BIST controller RTL")
     parser.add_argument("--clk-period", type=float, default=1.0, help="ns")
     parser.add_argument("--tck-period", type=float, default=20.0, help="ns")
     parser.add_argument("--off-chain", help="instance name pattern of scan flops that stay off the chains")
@@ -892,7 +907,7 @@ def main():
             tap["idcode"] >> 16, tap["idcode"] & 0xFFFF, arguments.tap_rtl,
             ", version from tie pairs" if tap["version_bits"] else ""))
 
-        sequence = read_mbist_rtl("rtl/cpr_mbist.v", "rtl/cpr_sync.v")
+        sequence = read_mbist_rtl(arguments.mbist_rtl, "rtl/cpr_sync.v")
         measured = read_mbist_log(arguments.mbist_log)
         figures, mbist_problems = mbist_figures(sequence, measured, arguments.clk_period, arguments.tck_period)
         problems += mbist_problems
