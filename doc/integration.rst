@@ -927,7 +927,7 @@ timing exception is added.
 Release 1.5's top is not signed off. Its whole sign-off passes every check
 but two goals of the ``[frozen]`` check, which counts the three tie cells
 whose revision nets move as cells added and removed, though no cell of
-release 1.4 changed (release notes, section 8.7). The hand-off's MANIFEST
+release 1.4 changed (release notes, section 9.7). The hand-off's MANIFEST
 gives the verdict of the run that it copies.
 
 The views are in ``build/handoff_metal`` with their own MANIFEST, written
@@ -991,3 +991,47 @@ passes, release 1.5 drops in for release 1.4 in the chip with the same
 clock tree balance. In run r27 every item passed, with mean ``clk``
 arrivals of 436.97, 317.26 and 247.27 ps at SS, TT and FF, within 0.02 ps
 of release 1.4's.
+
+14. Release 1.6
+===============
+
+Release 1.6 is release 1.5 with three faults of the top's RTL mended by a
+change order on release 1.5's routed top (specification section 16, release
+notes section 1). The partition is release 1.4's, unchanged. The outline,
+pins, layers, partition and SRAM places, bumps, port timing, constraints,
+``ID``, IDCODE and scan chains are release 1.5's, and no timing exception
+is added. The change order adds 89 cells and removes 83 at the top, so the
+top's base layers change as well as its metal; the partition's GDS is
+release 1.4's. Release 1.6's top gives SIGNOFF PASS with the release bars
+(run r30).
+
+The views are in ``build/handoff_fix`` with their own MANIFEST, written by
+``make handoff-fix`` and laid out as section 1 gives, and ``make
+handoff-sdc-check-fix`` checks the constraint files against the release's
+sign-off runs. The hand-off adds three files at the top of its folder: the
+spare lists of the partition (release 1.4's) and of the top, where the slip
+flag's ten cells are marked used as in release 1.5, and the report of the
+drop-in check against release 1.5 (``dropin.txt``), which compares the
+items of section 13.2 with release 1.5's layout and its mean ``clk``
+arrivals of 436.97, 317.26 and 247.27 ps at SS, TT and FF.
+
+14.1 What changes for integration
+---------------------------------
+
+=========================================== ============================== ==============================
+Item                                        Release 1.5                    Release 1.6
+=========================================== ============================== ==============================
+BIST start first sampled at edge 0 of the   runs while the partitions are  dropped; from edge 1 a start
+``rst_n`` release                           in reset, and fault-free SRAMs runs and passes
+                                            read as failing
+words driven in cycles E + 657 and E + 658  leave with ``tx_valid`` 0      leave valid
+of a BIST run
+edge at which the partitions leave a run    E + 660                        E + 658, as busy falls
+partitions' parameters                      their defaults                 the top's ``N_ANGLES`` and
+                                                                           ``DIST_W`` (built at 20 alone)
+=========================================== ============================== ==============================
+
+The memory BIST procedure of section 6.4 and its cycle counts are
+unchanged. The test view counts 654 cycles with the BIST active at the
+partitions' pins, two fewer than release 1.5's 656, and the same figures of
+the operations and done.

@@ -6,15 +6,191 @@
 Slioch-CPR release notes
 ========================
 
-Slioch-CPR is one hard block with six releases for the same chip. Release
+Slioch-CPR is one hard block with seven releases for the same chip. Release
 1.0 is the first signed-off layout of both levels. Release 1.1 adds two
 unwrap counters to the top by a change order on release 1.0's routed top.
 Release 1.2 is a 1.1 GHz speed grade of release 1.1, release 1.3 is release
 1.1's function at 1.0 GHz with less power, release 1.4 is release 1.3 with
-spare cells and a revision that metal alone can change, and release 1.5
-adds a sticky slip flag to release 1.4's top in metal alone.
+spare cells and a revision that metal alone can change, release 1.5 adds
+a sticky slip flag to release 1.4's top in metal alone, and release 1.6
+mends three faults of the top's RTL by a change order on release 1.5's
+routed top.
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is release 1.5 with three faults of the top's RTL mended, by a
+change order on release 1.5's routed top. The partition is release 1.4's,
+and ``ID`` (0x4350_5203) and the IDCODE (0x2000_1001) read as in release
+1.5. The three faults, present in every earlier release (section 1.1), and
+their mends:
+
+* The top did not pass ``N_ANGLES`` and ``DIST_W`` to the eight
+  partitions, so a top built at ``N_ANGLES`` below 20 kept the 20-angle
+  table and read its phase word with the wrong width. The top now passes
+  both. At 20, the only value built, the netlist is unchanged, and the
+  build stops unless every partition instance carries the hardened
+  defaults.
+* The BIST controller left reset in cycle 1 and the partitions in cycle 4,
+  so a start first sampled at edge 0 of the reset release ran while the
+  partitions' BIST port registers were still held clear, and fault-free
+  SRAMs read as failing. The controller now takes its reset from the first
+  of the partitions' two reset pipeline registers and leaves reset in
+  cycle 2. A start sampled up to edge 0 is dropped, and from edge 1 on it
+  runs and passes.
+* ``bist_active`` reached the partitions two cycles after busy, so the words
+  driven in cycles E + 657 and E + 658 were dropped after the run had
+  ended. ``bist_active`` now falls two cycles before busy, during the drain
+  and after the last compare; the figures of busy, the operations and done
+  are unchanged, and the words from E + 657 on leave valid.
+
+The change order (run r29) copies the new next-state logic of 17 of the BIST
+controller's registers and of the eight ``bist_active`` broadcast registers:
+89 cells added, 83 cells of the old cones removed, no cell of release 1.5
+moved or resized, 134 nets routed with no violation, and no register added,
+so the clock tree and the scan chains are release 1.5's.
+
+.. image:: images/slioch_cpr_fix_center.png
+   :alt: Center region of release 1.6's top with the change order's cells in magenta
+
+The picture shows the center region of release 1.6's top with the 89 cells
+of the change order in magenta (``make fix-picture``, run r29's layout),
+beside the BIST controller and the test access port.
+
+The figures of release 1.6 are compared with release 1.5's below (run r30,
+against release 1.5's run r27 figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 1.5
+     - Release 1.6
+   * - Sign-off of the top
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (section 9.7)
+     - SIGNOFF PASS with the release bars, 31 checks passed
+   * - ``[frozen]``: cells added, removed, moved, resized
+     - 89, 83, 0, 0 (the patch's estimate)
+     - \
+     - 89, 83, 0, 0
+   * - Nets rerouted
+     - at most 225 (the patch's estimate)
+     - \
+     - 218
+   * - Setup at SS, top and flat
+     - 0
+     - +50.4 ps, +30.3 ps
+     - +50.4 ps, +30.3 ps
+   * - Hold at FF, top and flat
+     - 0
+     - +2.5 ps, +2.5 ps
+     - +2.5 ps, +2.5 ps
+   * - Power: partition, top's own, hierarchy
+     - 20.90, 13.47, 180.7 mW
+     - 20.835, 11.732, 178.40 mW
+     - 20.835, 11.732, 178.40 mW
+   * - IR drop VDD / VSS, top
+     - 1.8%
+     - 1.016 / 0.885%
+     - 1.016 / 0.885%
+   * - Mean ``clk`` arrival SS / TT / FF
+     - within 5 ps of release 1.5's
+     - 436.97 / 317.26 / 247.27 ps
+     - 436.98 / 317.26 / 247.27 ps
+   * - Skew across the hierarchy, SS / FF
+     - 100 ps
+     - 37.6 / 28.7 ps
+     - 37.6 / 28.7 ps
+   * - SLVT share of the hierarchy
+     - 32%
+     - 6.2% with the spares counted
+     - 6.2% with the spares counted
+   * - Top's mutants caught
+     - 85% of all, 70% of control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20; the survivor in the new compare is proved equivalent (section 9.2)
+
+Each fault has a test of the project's own that fails on release 1.5 and
+passes on release 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - Release 1.5
+     - Release 1.6
+   * - Partitions at 20 angles
+     - ``make fix-angles``: the whole RTL at ``N_ANGLES`` = 12, symbols rotated by -phi(b) for every phase word, X1 against the coefficient formula
+     - fails (``make fix-angles-bad``): X1 0x3a71 at q 1, b 0
+     - passes: 37,360 words at 48 phase words, X1 0x5a5a at q 1, b 0
+   * - BIST start at reset release
+     - bench test ``start_at_reset``: starts at edges -3 to 5 of the reset release with symbols flowing and SRAMs holding data from before the reset
+     - fails: ``STATUS`` 0xffff_0002 at edge 0
+     - passes: dropped up to edge 0, passing from edge 1
+   * - Words lost after the run
+     - bench test ``bist_end``: every word driven from E - 58 to E + 656 dropped, the words from E + 657 on valid and derotated
+     - fails: the words of E + 657 and E + 658 invalid
+     - passes
+
+The two bench tests run in the sign-off's bench on the RTL and in its
+gate-level simulation on the synthesized and the final netlist (run r30).
+The twelve-angle check runs on the RTL alone, because the only netlist
+built is at 20 angles (section 9.8).
+
+1.1 Faults by release
+---------------------
+
+Every earlier release stays as released and carries the three faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Partitions at 20 angles
+     - BIST start at edge 0
+     - Words of E + 657 and E + 658 dropped
+   * - 1.0 to 1.5
+     - yes, seen only in a top built at ``N_ANGLES`` below 20; every released top is built at 20
+     - yes
+     - yes
+   * - 1.6
+     - mended
+     - mended
+     - mended
+
+1.2 Make targets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make fix-src``, ``make fix-synth``
+     - the patched copy of release 1.5's sources with the mends and tests, and the top synthesized from it, its partition instances checked against the hardened defaults
+   * - ``make fix-patch``, ``make fix-top-layout``, ``make fix-top``
+     - the change order's patch, the change order with release 1.4's final stage and GDS, and the top's views
+   * - ``make fix-config``, ``make fix-config-check``
+     - signoff/slioch_cpr_fix.toml written from release 1.5's configuration and fix/frozen.toml, and the check that it is up to date
+   * - ``make slioch_cpr_fix-signoff``, ``make fix-bench``, ``make fix-report``
+     - the whole sign-off of the top, its bench alone, and its figures against release 1.5's
+   * - ``make fix-own-checks``
+     - flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks, with a ``-bad`` target
+   * - ``make fix-angles``, ``make fix-mutant-proof``
+     - the twelve-angle check and the proof of the BIST controller's surviving mutant, each with a ``-bad`` target
+   * - ``make fix-reference-check``, ``make fix-dropin``
+     - release 1.5's reference arrivals against its sign-off report, and the drop-in check against release 1.5, with a ``-bad`` target
+   * - ``make fix-picture``, ``make fix-list``
+     - the pictures of the change order's cells, and the top's spare list with the slip flag's ten cells marked used
+   * - ``make handoff-fix``, ``make handoff-sdc-check-fix``
+     - the hand-off in build/handoff_fix and its constraint check
+   * - ``make signoff-fix``
+     - the layout, sign-off, own checks, twelve-angle check, proof, drop-in check, spare list and hand-off in order, after release 1.5's, in the fourth lane of ``make signoff``, whose end runs the reference check and the report
+
+2. Release 1.5
 ==============
 
 Release 1.5 is release 1.4's top with a sticky slip flag, ``STATUS[2]``
@@ -56,7 +232,7 @@ against release 1.4's run r24 figures).
    * - Sign-off of the top
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF OPEN: every check passes but two goals, listed as ``tool:`` rows (section 8.7)
+     - SIGNOFF OPEN: every check passes but two goals, listed as ``tool:`` rows (section 9.7)
    * - ``[frozen]``: cells added, removed, moved, resized
      - 0, 0, 0, 0
      - \
@@ -138,12 +314,12 @@ Release 1.5 adds these make targets:
    * - ``make handoff-metal``, ``make handoff-sdc-check-metal``
      - the hand-off in build/handoff_metal and its constraint check
    * - ``make signoff-metal``
-     - all of the above in order, as the second part of release 1.4's lane of ``make signoff``; every step runs, and the lane fails at the end naming the steps that failed, since the top's open sign-off fails the release bars and the hand-off's manifest
+     - all of the above in order, in the fourth lane of ``make signoff`` after release 1.4's and before release 1.6's; every step runs, and the lane fails at the end naming the steps that failed, since the top's open sign-off fails the release bars and the hand-off's manifest
 
-The release run of releases 1.0 to 1.5 from one clean clone has not been
-made, and the top's pending rows would fail its release bars.
+The release run from one clean clone has not been made with release 1.5,
+and the top's pending rows would fail its release bars (section 9.7).
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is release 1.3 with islands of spare cells in both levels and
@@ -166,7 +342,7 @@ locked and passes unchanged.
    :alt: Routed top of release 1.4 with the spare islands and revision ties in magenta
 
 The picture shows the spare islands and the revision ties in magenta on the
-routed top of run r23, with the unit colors of section 6.
+routed top of run r23, with the unit colors of section 7.
 
 The figures of release 1.4 are compared with release 1.3's below (run r23).
 
@@ -272,7 +448,7 @@ the layouts, where release 1.4's revision patch read release 1.3's sign-off
 views before any lane had written them; it now reads the timing model of
 release 1.3's partition layout, with the same patch and layout.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is release 1.1's function with less power, for the same chip. On
@@ -343,7 +519,7 @@ the release is not a drop-in for the clock tree and give its figures.
 
 The picture is drawn by flow/common/layout_picture.py from release 1.3's
 routed DEFs of run r19 (``make slioch_cpr_lp-picture``), in the colors of
-section 6. The phase delay (purple) is smaller than in release 1.1's
+section 7. The phase delay (purple) is smaller than in release 1.1's
 partitions.
 
 Release 1.3 was signed off in the working folder in run r19 (commit 7afc5c3)
@@ -354,7 +530,7 @@ rebuilt all three releases to the same layouts and figures and gave SIGNOFF
 PASS with the release bars on all seven levels in 4 hours 1 minute. It
 stopped in release 1.3's hand-off, after every sign-off and own check had
 passed, and the hand-off and the last checks then ran in the same clone at
-commit fe2f29c, which fixes only that step (section 8.4). Releases 1.1 and
+commit fe2f29c, which fixes only that step (section 9.4). Releases 1.1 and
 1.2 rebuild to their released final DEF digests with the release's changes
 to the scripts, which ``make release-digests`` checks at the end of ``make
 signoff`` (run r21).
@@ -413,7 +589,7 @@ The release's own make targets are given below.
      - the hand-off in build/handoff_lp with the drop-in note, and its
        constraint check
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 adds a 1.1 GHz speed grade of release 1.1. It has the same
@@ -502,7 +678,7 @@ both grades from a clean clone. The grade's own make targets are given below.
    * - ``make handoff-1100``, ``make handoff-sdc-check-1100``
      - the grade's hand-off in build/handoff_1100, and its constraint check
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 maps two counters of the unwrap at the free register addresses
@@ -609,7 +785,7 @@ clean clone. The release's own make targets are given below.
    * - ``make eco-picture``
      - the layout picture with the change order's cells marked
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 970636c (run r11). One ``make signoff RELEASE=1
@@ -632,7 +808,7 @@ holds the estimator (red), the register port (cyan) and the BIST and TAP
 (white). Cells without a unit in their names (logic and buffers) are grey.
 The partitions east of the center are mirrored.
 
-7. RTL freeze
+8. RTL freeze
 =============
 
 The RTL is frozen at commit 742f332 with the outline below (run r03). A later
@@ -658,13 +834,13 @@ change to the RTL needs a reason from a report, a review or a failing test.
      - 9.85 to 9.90 um, end gaps 5.0 um
      - \
 
-8. Open items
+9. Open items
 =============
 
 The items below are open. doc/integration.rst section 8 lists the same items
 for chip integration.
 
-8.1 Size and estimates
+9.1 Size and estimates
 ----------------------
 
 * The size estimate of 223,000 instances is not reached (runs r01, r08, r14
@@ -677,7 +853,7 @@ for chip integration.
   605 at the top), and markers in rules that stock blocks also break are not
   judged.
 
-8.2 Surviving mutants
+9.2 Surviving mutants
 ---------------------
 
 * Mutants survive the sign-off's mutant check. Three survive at the top (27
@@ -715,7 +891,17 @@ for chip integration.
   27 of 30 with release 1.1's three survivors, which the same target proves.
   No mutant survived in the two changed units.
 
-8.3 Identification, views and hand-off
+* Release 1.6's top caught 27 of 30 and 20 of 20 control mutants (run
+  r30). Two survivors, 17 and 20 (the reset synchronizer's ``test_mode``
+  input and the deskew read pointer's reset value), are proved by ``make
+  check-mutant-proof``. The third, 26, holds bit 0 of ``drain_count`` at 0 in the
+  compare that lowers ``bist_active``; ``ACTIVE_LAST`` is 13, so the
+  compare gives the same result at every count, and ``make
+  fix-mutant-proof`` proves the controller with it equal to release 1.6's
+  at every output and register from any common state. Its bad proof, bit 1
+  held at 0, fails.
+
+9.3 Identification, views and hand-off
 --------------------------------------
 
 * The IDCODE's manufacturer field is 0, which names no JEDEC manufacturer.
@@ -731,7 +917,7 @@ for chip integration.
 * The grade's test view gives the BIST wait at 1 GHz. doc/integration.rst
   section 10.1 states which figure applies at 0.909 ns.
 
-8.4 Release 1.3
+9.4 Release 1.3
 ---------------
 
 * Release 1.3 is not a drop-in for release 1.1's clock tree. Its mean
@@ -745,7 +931,7 @@ for chip integration.
   reset excludes. The phase delay returns other words from before a reset
   for 40 - tap cycles after it, which no valid word reads.
 
-8.5 Release 1.4
+9.5 Release 1.4
 ---------------
 
 * The islands in the top's channels have no ungated clock leaf within 7 um,
@@ -753,7 +939,7 @@ for chip integration.
   partitions' ``clk`` pins. A spare flop in a channel needs a new clock
   branch.
 
-8.6 Repeated code
+9.6 Repeated code
 -----------------
 
 * Only the ECO's testbench uses the shared tb/cpr_bench_tasks.svh. The check
@@ -772,16 +958,19 @@ for chip integration.
   metal/release.mk, metal/checks.mk and metal/handoff.mk repeat release
   1.4's make fragments with release 1.5's folders.
 
-8.7 Release 1.5
+9.7 Release 1.5
 ---------------
 
 * The top signs off as SIGNOFF OPEN, not PASS. The frozen check counts 3
   cells added and 3 removed for the three tie pairs whose nets move, against
   goals of 0, while its base-layer and placement items and ``make
   metal-masks`` find no cell changed. Both goals stand in signoff/pending as
-  ``tool:`` rows, and the top can't pass the release bars with them.
-* The release run of releases 1.0 to 1.5 from one clean clone, with the
-  release bars and the digest of release 1.5's final DEF, has not been made.
+  ``tool:`` rows, and the top can't pass the release bars with them. Tried
+  again with signoff 1.6d (run r30), the check gives the same counts.
+* The release run of releases 1.0 to 1.6 from one clean clone, with the
+  release bars and the digests of releases 1.5's and 1.6's final DEFs, has
+  not been made. While release 1.5's rows stand, the fourth lane of ``make
+  signoff`` runs release 1.6's steps and then fails, naming release 1.5's.
 * The crossing of the register port's registers into the flag in ``shift``
   is listed with its reason, and the crossing check takes it unverified.
 * On a scratch copy of the RTL in which ``rp_rst_n`` also clears the flag,
@@ -791,3 +980,26 @@ for chip integration.
   simulation fails, so none of the flag tests follows it.
 * The route step may move a kept net's wires aside for others: the reset
   net of the monitor's counts kept 53 of its 68 wire pieces.
+
+9.8 Release 1.6
+---------------
+
+* ``ID`` and the IDCODE read as in release 1.5 (0x4350_5203 and
+  0x2000_1001), so neither software nor a tester can tell release 1.6 from
+  release 1.5 by them. The revision fields change in metal alone, but the
+  repair changed no field.
+* The twelve-angle check (``make fix-angles``) runs on the RTL alone. No
+  netlist is built at 12 angles, because the partition is hardened at 20.
+  It runs at deskew 0 and reads neither ``UNWRAP`` nor ``SLIPS``.
+* The bench finds E from the time of the Update-DR edge, by the rule of
+  doc/interface.rst section 6, and checks that the controller took the
+  start at that edge; no port shows E.
+* The boundary of a start request first sampled at the end of a run (E +
+  656 ignored, E + 657 a new run, doc/interface.rst section 5) was found
+  with a scratch bench on release 1.6's RTL, but no test of the project's
+  bench times a second start to the end of a running run.
+* fix/checks.mk writes its own cell models from the slow-corner Liberty for
+  the twelve-angle check, as the check benches of earlier releases do.
+* fix/release.mk runs release 1.5's own checks, hand-off and spare list
+  with release 1.6's folders by substituting them into release 1.5's
+  settings, so the two releases' make fragments depend on each other.

@@ -1383,4 +1383,30 @@ other sinks of the leaf that gains the flag.
 15.4 Results
 ------------
 
-Figures are given in the release notes, section 1.
+Figures are given in the release notes, section 2.
+
+16. Release 1.6: repair of the top's RTL
+========================================
+
+Release 1.6 is release 1.5 with the top's RTL as sections 2, 6.3 and 7 give
+it: the top passes ``N_ANGLES`` and ``DIST_W`` to every partition, the
+memory BIST controller takes its reset from the first of the partitions'
+two reset pipeline registers, and ``bist_active`` falls two cycles before
+busy. Every earlier release carries the three faults that these mend
+(release notes, section 1.1). The partition is release 1.4's, unchanged,
+and built at ``N_ANGLES`` = 20, so the top is built at 20 as well, and its
+synthesis stops unless every partition instance carries the partition's
+defaults.
+
+The top is a change order on release 1.5's routed top. It copies the new
+next-state logic of the changed registers from the new top's netlist, adds
+and removes only those cells, moves no cell of release 1.5 and adds no
+register, so the clock tree and scan chains are release 1.5's. It signs off
+with ``signoff/slioch_cpr_fix.toml``, which ``fix/fix_config.py`` writes
+from release 1.5's configuration and ``fix/frozen.toml``, with release
+1.5's limits and goals, a ``[frozen]`` table against release 1.5's final
+DEF and the change order's own estimate as the goals of cells added,
+removed, moved and resized and of nets rerouted. It drops in for release
+1.5 in outline, pins, layers, places, bumps and mean ``clk`` arrival, within
+5 ps. ``ID`` and the IDCODE read as in release 1.5. Figures are given in the
+release notes, section 1.

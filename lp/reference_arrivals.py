@@ -25,7 +25,7 @@ RELEASES = {
     "1.1": (Path("lp/reference_arrivals.json"), "r17"),
     "1.3": (Path("spare/reference_arrivals.json"), "r21"),
     "1.4": (Path("metal/reference_arrivals.json"), "r24"),
-    "1.5": (Path("fix/reference_arrivals.json"), "r28"),
+    "1.5": (Path("fix/reference_arrivals.json"), "r30"),
 }
 
 

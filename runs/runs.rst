@@ -80,7 +80,18 @@ r24_release                 8c4d7c3  slioch_cpr_spare  sign-off   +50.4  0.0    
 r26_metal_change_order      e507f96  slioch_cpr_metal  routing    +40.6  0.0    +33.4   0     3,244
 r27_metal_signoff, 1st      e507f96  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
 r27_metal_signoff, 2nd      e507f96  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
+r29_fix_change_order        e06f80c  slioch_cpr_fix    routing    +40.6  0.0    +33.4   0     3,245
+r30_fix_signoff             e06f80c  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
+r30_fix_signoff             e06f80c  slioch_cpr_fix    sign-off   +50.4  0.0    +2.5    0     3,245
+r30_fix_signoff, 1.5 again  e06f80c  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
+
+Runs r29 and r30 ran on the tree of commit e06f80c, from an empty build
+folder; the commits that record them change no input of the layouts or of
+the sign-off runs. The r29 row is the flow's own timing at SS after
+extraction, and the r30 rows the partition's and release 1.6's top's
+sign-offs with the release bars (SIGNOFF PASS) and release 1.5's top again
+(SIGNOFF OPEN with its two ``tool:`` rows).
 
 Runs r26 and r27 ran on the working tree that commit e507f96 recorded.
 The r26 row is the flow's own timing at SS after extraction, and the r27
@@ -183,3 +194,10 @@ the top in r03 (target 0.10).
   drop-in, revision, spare and mask checks.
 * r28_reset_crossings.rst: the reset crossings of ``rst_n`` and
   ``rp_rst_n`` judged in ``mbist`` in every top configuration.
+* r29_fix_change_order.rst: release 1.6's sources, the check of the
+  partitions' parameters, the patch of the BIST controller's registers and
+  the change order on release 1.5's routed top.
+* r30_fix_signoff.rst: the whole sign-off of release 1.6's top with the
+  release bars, its figures against release 1.5's, the own, twelve-angle,
+  proof, drop-in and hand-off checks, and release 1.5's ``tool:`` rows
+  tried again.

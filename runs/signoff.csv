@@ -102,6 +102,22 @@ slioch_cpr_eco,setup_slack_ns,0.068912
 slioch_cpr_eco,synth_cells,9988
 slioch_cpr_eco,timed_endpoints,27005
 slioch_cpr_eco,wire_length_um,271197
+slioch_cpr_fix,bench_cycles,6864
+slioch_cpr_fix,bench_symbols_per_cycle,32
+slioch_cpr_fix,cell_area_um2,3244.53
+slioch_cpr_fix,core_area_um2,58880.9
+slioch_cpr_fix,die_area_um2,59198.1
+slioch_cpr_fix,excepted_endpoints,5018
+slioch_cpr_fix,exceptions,17
+slioch_cpr_fix,hold_slack_ns,0.002548
+slioch_cpr_fix,max_delays_ns,31
+slioch_cpr_fix,own_power_mw,11.7322
+slioch_cpr_fix,period_ns,1
+slioch_cpr_fix,power_mw,178.404
+slioch_cpr_fix,setup_slack_ns,0.05043
+slioch_cpr_fix,synth_cells,9396
+slioch_cpr_fix,timed_endpoints,27016
+slioch_cpr_fix,wire_length_um,276916
 slioch_cpr_lp,bench_cycles,6864
 slioch_cpr_lp,bench_symbols_per_cycle,32
 slioch_cpr_lp,cell_area_um2,3179.56
