@@ -31,6 +31,16 @@ fix/rtl.patch changes two files of the top:
   ``drain_count > ACTIVE_LAST``, with ``ACTIVE_LAST = DRAIN_LAST - 2``, so
   that it falls two cycles before busy.
 
+The top drives the partitions' ports from three units. The BIST
+controller sends one-cycle operations, the first of which was lost while
+the partitions were still in reset. The register file sends the
+configuration levels ``cfg_enable`` and ``cfg_deskew``, which the port
+registers take whenever they leave reset, and a value that changes then
+follows the change rule of doc/interface.rst section 4.3. The estimator's
+``phase_valid`` follows the partitions' own distance valids, which are 0
+until the partitions leave reset. So the controller is the one unit whose
+reset had to follow the partitions'.
+
 At ``N_ANGLES`` = 20 the partitions' parameters equal their defaults, so
 their hardened layout serves. ``fix/block_parameters.py`` reads the
 synthesized netlist and stops the build unless every partition instance
