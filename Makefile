@@ -188,8 +188,8 @@ $(TOP)-signoff: $(TOP)-final $(TOP)-bumps $(PARTITION)-views
 # top reports of releases 1.1, 1.3, 1.4 and 1.5, release 1.4's sign-off
 # figures with release 1.3's, which another lane makes, release 1.5's with
 # release 1.4's and release 1.6's with release 1.5's, and every released
-# final DEF is checked against its digest. A lane that fails fails the run once every
-# lane has ended.
+# final DEF is checked against its digest. These last steps run whatever
+# the lanes gave, and a lane or step that fails fails the run at its end.
 #
 # A whole sign-off takes up to 22 GB and the flat checks of a top 16 GB, so
 # in the lanes each waits for its own slot: one whole sign-off at a time,
@@ -218,16 +218,14 @@ signoff:
 	failed=0; for entry in $(RELEASE_LANES); do \
 	  lane=$${entry%%:*}; grep -h '^SIGNOFF\|^CHECK\|^dropin:\|^manifest:' $(RELEASE_RUN)/$$lane.log | sed "s/^/$$lane: /"; \
 	  [ "$$(cat $(RELEASE_RUN)/$$lane.rc 2>/dev/null)" = 0 ] || { echo "release run: $$lane failed"; tail -30 $(RELEASE_RUN)/$$lane.log; failed=1; }; \
+	done; \
+	for step in $(RELEASE_END_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "release run: $$step failed"; failed=1; }; \
 	done; exit $$failed
-	$(MAKE) lp-reference-check
-	$(MAKE) spare-reference-check
-	$(MAKE) spare-report
-	$(MAKE) metal-reference-check
-	$(MAKE) metal-report
-	$(MAKE) fix-reference-check
-	$(MAKE) fix-report
-	$(MAKE) release-digests
-	$(MAKE) release-digests-bad
+
+# Steps after the lanes, each run whatever the lanes gave
+RELEASE_END_STEPS = lp-reference-check spare-reference-check spare-report metal-reference-check metal-report \
+  fix-reference-check fix-report release-digests release-digests-bad
 
 # Layouts, views and bump maps of every release, in order
 signoff-layouts:

@@ -52,12 +52,19 @@ def main(arguments):
     paths = arguments[1:] if check else arguments
     if len(paths) != 1:
         sys.exit(__doc__)
-    text = json.dumps(arrivals(paths[0], release, run), indent=1) + "\n"
+    found = arrivals(paths[0], release, run)
+    text = json.dumps(found, indent=1) + "\n"
     if check:
-        if not TARGET.exists() or TARGET.read_text() != text:
+        # The level and its arrivals must agree. The verdict is the one of
+        # the run that the file names, and a run with the release bars
+        # gives another where rows are pending, so it is printed only.
+        kept = json.loads(TARGET.read_text()) if TARGET.exists() else {}
+        if any(kept.get(key) != found[key] for key in ("note", "name", "figures")):
             print(f"reference_arrivals: {TARGET} differs from {paths[0]}")
             return 1
-        print(f"reference_arrivals: {TARGET} agrees with {paths[0]}")
+        verdict = "" if kept.get("verdict") == found["verdict"] else \
+            f" (verdict {found['verdict']} there, {kept.get('verdict')} in the run that the file names)"
+        print(f"reference_arrivals: {TARGET} agrees with {paths[0]}{verdict}")
         return 0
     TARGET.write_text(text)
     print(f"reference_arrivals: wrote {TARGET}")
