@@ -84,7 +84,13 @@ r29_fix_change_order        e06f80c  slioch_cpr_fix    routing    +40.6  0.0    
 r30_fix_signoff             e06f80c  cpr_subc._spare   sign-off   +30.3  0.0    +9.8    0     2,266
 r30_fix_signoff             e06f80c  slioch_cpr_fix    sign-off   +50.4  0.0    +2.5    0     3,245
 r30_fix_signoff, 1.5 again  e06f80c  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
+r31_release                 ac5e134  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
+r31_release                 ac5e134  slioch_cpr_fix    sign-off   +50.4  0.0    +2.5    0     3,245
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
+
+Run r31 rebuilt and signed off every level of releases 1.0 to 1.6 from a
+clean clone of commit ac5e134; its rows above are the two tops that its
+lane adds to r24's, whose other levels gave r24's figures (r31).
 
 Runs r29 and r30 ran on the tree of commit e06f80c, from an empty build
 folder; the commits that record them change no input of the layouts or of
@@ -201,3 +207,6 @@ the top in r03 (target 0.10).
   release bars, its figures against release 1.5's, the own, twelve-angle,
   proof, drop-in and hand-off checks, and release 1.5's ``tool:`` rows
   tried again.
+* r31_release.rst: releases 1.0 to 1.6 from one clean clone of one commit
+  with the release bars, release 1.5's lane failing on its ``tool:`` rows,
+  and the steps after the lanes.

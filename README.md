@@ -35,28 +35,30 @@ that release 1.5's did, and none of their scripts or patches leaves the
 build. `make signoff` still rebuilds every released layout, release 1.1's
 change order among them.
 
-One `make signoff RELEASE=1 THREADS=12` from a clean clone of commit 8c4d7c3
-rebuilt releases 1.0 to 1.4 from synthesis and signed off all nine levels
-with the release bars, SIGNOFF PASS on each, with every own check, drop-in
-check, hand-off and released layout digest passing, in 3 h 26 min (run r24).
-Release 1.5's top is not signed off: its whole sign-off gives SIGNOFF OPEN,
-every check passing but the `[frozen]` goals of no cell added or removed.
-The check counts the three tie cells whose revision nets move as added and
-removed, though no cell of release 1.4 changed, so both goals stand as
-`tool:` rows in signoff/pending (runs r27 and r30). Release 1.6's top,
-whose `[frozen]` start is release 1.5's final DEF, passes every check
-with the release bars, and its own checks, drop-in check against release
-1.5 and hand-off pass in the working tree (run r30). The release run of
-releases 1.0 to 1.6 from one clean clone has not been made.
+One `make signoff RELEASE=1 THREADS=12` from a clean clone of commit ac5e134
+rebuilt releases 1.0 to 1.6 from synthesis in 1 h 37 min (run r31). It
+signed off ten of the eleven levels with the release bars, SIGNOFF PASS on
+each, release 1.6's top among them, with every own check, drop-in check,
+twelve-angle check, proof and hand-off of those releases passing, and
+every released layout digest matching. Release 1.5's top is not signed
+off: every check passes but the `[frozen]` goals of no cell added or
+removed. The check counts the three tie cells whose revision nets move as
+added and removed, though no cell of release 1.4 changed, so both goals
+stand as `tool:` rows in signoff/pending (runs r27 and r30), its sign-off
+gives SIGNOFF OPEN (FAIL with the release bars), and its hand-off's
+MANIFEST fails, so the run exits with a failure. The steps after the lanes
+ran by hand in the same clone, because `make signoff` stopped before them
+at that commit; it now runs them whatever the lanes give.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) and hold also at the fast
 corner, with 5% derate, 30 ps setup and 10 ps hold uncertainty, on extracted
 parasitics, worst over the modes func, shift and mbist. Figures come from the
-runs of the first row unless a cell names another, and run r24 rebuilt
-releases 1.0 to 1.4 to the same figures. Release 1.5's figures come from run
-r27 and release 1.6's from run r30, both in the working tree. Power and IR rest on the SRAM's
+runs of the first row unless a cell names another, and runs r24 and r31
+rebuilt releases 1.0 to 1.4 to the same figures. Release 1.5's figures come
+from run r27 and release 1.6's from run r30, both in the working tree, and
+run r31 rebuilt both to the same. Power and IR rest on the SRAM's
 typical-only view and are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.1 GHz) | Release 1.3 | Release 1.4 | Release 1.5 | Release 1.6 |
@@ -99,7 +101,7 @@ section named in parentheses.
 * release 1.3's clock tree, proofs at narrowed widths (9.4)
 * release 1.4's channel islands' clock leaves (9.5)
 * check benches with their own copies of the bench tasks, and the change orders' shared steps (9.6)
-* release 1.5's top not signed off (two `tool:` rows), the release run of releases 1.0 to 1.6 not made, and release 1.5's unverified checks (9.7)
+* release 1.5's top not signed off (two `tool:` rows), so the release run of releases 1.0 to 1.6 fails in its lane, and release 1.5's unverified checks (9.7)
 * release 1.6's ID and IDCODE equal to release 1.5's, the twelve-angle check on the RTL alone, and the start at the end of a run untested (9.8)
 
 ## Using it
@@ -138,10 +140,13 @@ layouts and every whole sign-off run only in `make signoff`. The patched
 copies are written first, then the steps run in three lanes side by side at
 four threads each, each lane in order, and the logs are printed in step order
 at the end.
-`bash .ci/run` on a clean clone of commit e726588, with only `PATH` and an
-empty `HOME`, passed all 42 steps in 868 s, its lanes taking 730, 839 and
-855 s. Release 1.5 adds its configuration check, the revision check on its
-synthesized top and its top's bench.
+Release 1.5 adds its configuration check, the revision check on its
+synthesized top and its top's bench, and release 1.6 its configuration
+check, the twelve-angle check and the proof of its BIST controller's
+surviving mutant, each with its bad input, and its top's bench.
+`bash .ci/run` on a clean clone of commit 03357c9, with only `PATH` and an
+empty `HOME`, passed all 49 steps in 393 s, its lanes' steps taking 392,
+271 and 262 s.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
