@@ -96,7 +96,7 @@ Each item below is given with its reason in doc/release_notes.rst, in the
 section named in parentheses.
 
 * size estimate not reached, SRAM figures estimates, DRC on sampled windows (9.1)
-* surviving mutants at both levels, each proved (9.2)
+* surviving mutants at both levels (9.2)
 * IDCODE manufacturer 0, and limits of the hand-off's views and constraints (9.3)
 * release 1.3's clock tree, proofs at narrowed widths (9.4)
 * release 1.4's channel islands' clock leaves (9.5)
@@ -144,9 +144,9 @@ Release 1.5 adds its configuration check, the revision check on its
 synthesized top and its top's bench, and release 1.6 its configuration
 check, the twelve-angle check and the proof of its BIST controller's
 surviving mutant, each with its bad input, and its top's bench.
-`bash .ci/run` on a clean clone of commit 03357c9, with only `PATH` and an
-empty `HOME`, passed all 49 steps in 393 s, its lanes' steps taking 392,
-271 and 262 s.
+`bash .ci/run` on a clean clone of commit c24d51a, with only `PATH` and an
+empty `HOME`, passed all 49 steps in 467 s, its lanes' steps taking 467,
+294 and 289 s.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
