@@ -336,6 +336,7 @@ signoff-fix:
 	$(MAKE) fix-angles-bad
 	$(MAKE) fix-mutant-proof
 	$(MAKE) fix-mutant-proof-bad
+	$(MAKE) fix-tdo-reset-bad
 	$(MAKE) fix-dropin
 	$(MAKE) fix-dropin-bad
 	$(MAKE) fix-list
@@ -427,7 +428,8 @@ handoff: $(PARTITION)-views $(HANDOFF_TOP_MAKE) $(HANDOFF_VIEW_FILES)
 # input on its synthesized top, and its top's bench, and release 1.5 the
 # same for its own top. Release 1.6 adds its configuration check, the check
 # of the top at twelve test angles and the proof of its BIST controller's
-# surviving mutant, each with its bad input, and its top's bench.
+# surviving mutant, each with its bad input, and its top's bench, with the
+# bench's run on a TAP that keeps tdo through trst_n, which must fail.
 # The steps run in three lanes side by side, THREADS each: the lanes share
 # no build folder, and a lane runs its steps in order, each in a make of
 # its own without parallel jobs. The lanes together use 3 x THREADS cores.
@@ -437,7 +439,7 @@ CI_LANE_1 = eco-config-check eco-function eco-check-wrap eco-check-wrap-bad lp-p
 CI_LANE_2 = $(PARTITION)-function $(TOP)-bench \
   check-xprop check-loop check-loop-bad check-mutant-proof check-mutant-proof-bad \
   grade-config-check $(TOP)_1100-bench $(TOP)_1100-early \
-  lp-config-check lp-proof spare-bench
+  lp-config-check lp-proof spare-bench fix-tdo-reset-bad
 CI_LANE_3 = $(PARTITION)-synth $(TOP)-synth \
   $(PARTITION)-gpl $(PARTITION)-equiv \
   $(PARTITION)-early $(TOP)-early \

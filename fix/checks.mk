@@ -58,3 +58,38 @@ fix-mutant-proof-bad: $(FIX)/design.json checks/mutant_proof.py
 	$(call verdict_bad,fix-mutant-proof,bit 1 of drain_count held at 0)
 
 .PHONY: fix-mutant-proof fix-mutant-proof-bad
+
+# ----------------------------------------------------------------------------
+# Bench test of tdo under trst_n, on a faulty TAP
+# ----------------------------------------------------------------------------
+# The bench's tdo_reset test and its check of tdo while trst_n is low must
+# fail on release 1.6's sources with fix/tdo_reset_fault.patch, which drops
+# the assignment that clears tdo in the reset branch of cpr_tap.v. The bench
+# runs through the sign-off command on a design file that names the faulty
+# copy of cpr_tap.v; both tdo_reset messages are needed, so that a run that
+# fails for another reason never counts as the expected miss.
+FIX_TDO_BAD = $(FIX)/tdo_reset_bad
+
+fix-tdo-reset-bad: $(FIX)/design.json fix/tdo_reset_fault.patch
+	@rm -rf $(FIX_TDO_BAD); mkdir -p $(FIX_TDO_BAD)/rtl
+	@cp $(FIX_SRC)/rtl/cpr_tap.v $(FIX_TDO_BAD)/rtl/
+	@patch -s -p1 -d $(FIX_TDO_BAD) < fix/tdo_reset_fault.patch \
+	  || { echo "CHECK FAIL fix/tdo_reset_fault.patch does not apply"; exit 1; }
+	@sed 's|"$(FIX_SRC)/rtl/cpr_tap.v"|"$(FIX_TDO_BAD)/rtl/cpr_tap.v"|' $(FIX)/design.json > $(FIX_TDO_BAD)/design.json
+	@grep -q '"$(FIX_TDO_BAD)/rtl/cpr_tap.v"' $(FIX_TDO_BAD)/design.json \
+	  || { echo "CHECK FAIL the design file does not name the faulty cpr_tap.v"; exit 1; }
+	@printf 'kind = "block"\nkit = "asap7"\ndesign = "%s"\n\n[[macro]]\nname = "fakeregfile_64x64"\nmodel = ["rtl/macros/fakeregfile_64x64.v"]\n' \
+	  $(FIX_TDO_BAD)/design.json > $(FIX_TDO_BAD)/slioch_cpr_fix.toml
+	@signoff run $(FIX_TDO_BAD)/slioch_cpr_fix.toml --only bench -j $(THREADS) --out $(FIX_TDO_BAD)/signoff \
+	  > $(FIX_TDO_BAD)/signoff.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) +bench|^SIGNOFF' $(FIX_TDO_BAD)/signoff.log; \
+	grep -h '^ERROR.*tdo' $(FIX_TDO_BAD)/signoff/bench/run.*.log | head -5; \
+	caught=0; expected=3; \
+	[ $$status -ne 0 ] && grep -q '^FAIL *bench' $(FIX_TDO_BAD)/signoff.log && caught=$$((caught + 1)); \
+	grep -q 'tdo is 1 0.5 ns after trst_n fell in Shift-DR with tck stopped' $(FIX_TDO_BAD)/signoff/bench/run.*tdo_reset*.log \
+	  && caught=$$((caught + 1)); \
+	grep -q 'tdo is 1 0.5 ns after trst_n fell in Shift-IR with tck running' $(FIX_TDO_BAD)/signoff/bench/run.*tdo_reset*.log \
+	  && caught=$$((caught + 1)); \
+	$(call verdict_bad,fix-bench,a TAP whose trst_n leaves tdo as it was)
+
+.PHONY: fix-tdo-reset-bad
