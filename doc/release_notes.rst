@@ -179,6 +179,8 @@ Every earlier release stays as released and carries the three faults:
      - signoff/slioch_cpr_fix.toml written from release 1.5's configuration and fix/frozen.toml, and the check that it is up to date
    * - ``make slioch_cpr_fix-signoff``, ``make fix-bench``, ``make fix-report``
      - the whole sign-off of the top, its bench alone, and its figures against release 1.5's
+   * - ``make fix-tdo-reset-bad``
+     - the bench on release 1.6's sources with a TAP whose reset leaves ``tdo`` as it was (section 1.3), which must fail
    * - ``make fix-own-checks``
      - flat timing, skew, scan shift, four-state, BIST, SLVT and loop checks, with a ``-bad`` target
    * - ``make fix-angles``, ``make fix-mutant-proof``
@@ -190,7 +192,40 @@ Every earlier release stays as released and carries the three faults:
    * - ``make handoff-fix``, ``make handoff-sdc-check-fix``
      - the hand-off in build/handoff_fix and its constraint check
    * - ``make signoff-fix``
-     - the layout, sign-off, own checks, twelve-angle check, proof, drop-in check, spare list and hand-off in order, after release 1.5's, in the fourth lane of ``make signoff``, whose end runs the reference check and the report
+     - the layout, sign-off, own checks, twelve-angle check, proof, the bench on the faulty TAP, drop-in check, spare list and hand-off in order, after release 1.5's, in the fourth lane of ``make signoff``, whose end runs the reference check and the report
+
+1.3 Test of ``tdo`` under the test reset
+----------------------------------------
+
+``trst_n`` clears ``tdo`` asynchronously (doc/interface.rst section 5).
+Release 1.6's bench checks it in two ways:
+
+* In every run, ``tdo`` must be 0 at each rising edge of ``tck`` while
+  ``trst_n`` is low. The check starts when ``trst_n`` falls, or, with
+  ``trst_n`` low from time 0, at the first falling edge of ``tck``, by
+  which a netlist that starts from random values has reset.
+* The test ``tdo_reset``, in the run
+  ``+test=tap,identifiers,start_at_reset,tdo_reset +seed=8``, brings
+  ``tdo`` to 1 twice: in Shift-DR of IDCODE, whose bit 0 is 1, with
+  ``tck`` stopped low, and in Shift-IR, whose captured bit 0 is 1, with
+  ``tck`` running. Each time
+  ``trst_n`` falls 3 ns after a falling edge of ``tck``, and ``tdo`` must
+  be 0 0.5 ns later and 60.5 ns later; ``trst_n`` rises with ``tms``
+  high, and IDCODE then reads whole.
+
+The bench's check that ``tdo`` is 0 outside Shift-DR and Shift-IR starts
+at the first falling edge of ``tck`` after ``trst_n`` rises, so it does
+not look at ``tdo`` during the reset.
+
+``make fix-tdo-reset-bad`` runs the bench through the sign-off command on
+release 1.6's sources with fix/tdo_reset_fault.patch, which turns the
+assignment that clears ``tdo`` in the reset branch of cpr_tap.v into an
+empty statement. It passes only if the bench fails with both of the
+test's messages at 0.5 ns. On that copy the tap run fails and the other
+eleven runs pass.
+
+Every release's ``tdo`` register is the same and clears with ``trst_n``,
+but only release 1.6's bench has this test (section 9.8).
 
 2. Release 1.5
 ==============
@@ -1002,6 +1037,12 @@ for chip integration.
   656 ignored, E + 657 a new run, doc/interface.rst section 5) was found
   with a scratch bench on release 1.6's RTL, but no test of the project's
   bench times a second start to the end of a running run.
+* The benches of releases 1.0 to 1.5 have no test of ``tdo`` while
+  ``trst_n`` is low, and pass with a TAP whose reset leaves ``tdo`` as it
+  was. Release 1.0's bench is a locked file, and releases 1.1 to 1.5 keep
+  the benches that they were signed off with; release 1.6's bench has the
+  test (section 1.3), and CI runs it on release 1.6's sources, whose
+  ``tdo`` register is that of every release.
 * fix/checks.mk writes its own cell models from the slow-corner Liberty for
   the twelve-angle check, as the check benches of earlier releases do.
 * fix/release.mk runs release 1.5's own checks, hand-off and spare list

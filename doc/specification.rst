@@ -711,7 +711,8 @@ run r08 counted them at the slow corner.
      - Clears the TAP state, instruction, start request and ``tdo``
        register asynchronously, with ``tck`` stopped.
      - crossings ``other`` (IEEE 1149.1 test reset), ``+test=tap``,
-       ``+test=resets``
+       ``+test=resets``; ``tdo`` in release 1.6's bench test
+       ``tdo_reset`` (release notes, section 1.3)
    * - partition
      - ``test_mode``, ``scan_en``
      - every pin they reach

@@ -102,7 +102,7 @@ section named in parentheses.
 * release 1.4's channel islands' clock leaves (9.5)
 * check benches with their own copies of the bench tasks, and the change orders' shared steps (9.6)
 * release 1.5's top not signed off (two `tool:` rows), so the release run of releases 1.0 to 1.6 fails in its lane, and release 1.5's unverified checks (9.7)
-* release 1.6's ID and IDCODE equal to release 1.5's, the twelve-angle check on the RTL alone, and the start at the end of a run untested (9.8)
+* release 1.6's ID and IDCODE equal to release 1.5's, the twelve-angle check on the RTL alone, the start at the end of a run untested, and the test of `tdo` under `trst_n` in release 1.6's bench alone (9.8)
 
 ## Using it
 
@@ -143,7 +143,9 @@ at the end.
 Release 1.5 adds its configuration check, the revision check on its
 synthesized top and its top's bench, and release 1.6 its configuration
 check, the twelve-angle check and the proof of its BIST controller's
-surviving mutant, each with its bad input, and its top's bench.
+surviving mutant, each with its bad input, and its top's bench, with that
+bench's run on a test access port whose reset leaves `tdo` as it was,
+which must fail (doc/release_notes.rst section 1.3).
 `bash .ci/run` on a clean clone of commit c24d51a, with only `PATH` and an
 empty `HOME`, passed all 49 steps in 467 s, its lanes' steps taking 467,
 294 and 289 s.
