@@ -58,9 +58,10 @@ of the change order in magenta (``make fix-picture``, run r29's layout),
 beside the BIST controller and the test access port.
 
 The figures of release 1.6 are compared with release 1.5's below (run r30,
-against release 1.5's run r27 figures). Run r31 rebuilt both from a clean
-clone of commit ac5e134 to the same figures, and signed off release 1.6's
-top there with the release bars.
+against release 1.5's run r27 figures). Runs r31 and r32 rebuilt both
+from clean clones of commits ac5e134 and 6f6cfe1 to the same figures, and
+signed off release 1.6's top there with the release bars, run r32 with the
+bench of section 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +354,8 @@ Release 1.5 adds these make targets:
    * - ``make signoff-metal``
      - all of the above in order, in the fourth lane of ``make signoff`` after release 1.4's and before release 1.6's; every step runs, and the lane fails at the end naming the steps that failed, since the top's open sign-off fails the release bars and the hand-off's manifest
 
-In the release run from one clean clone (run r31) the top's pending rows
-fail its release bars (section 9.7).
+In the release runs from one clean clone (runs r31 and r32) the top's
+pending rows fail its release bars (section 9.7).
 
 3. Release 1.4
 ==============
@@ -1004,12 +1005,12 @@ for chip integration.
   metal-masks`` find no cell changed. Both goals stand in signoff/pending as
   ``tool:`` rows, and the top can't pass the release bars with them. Tried
   again with signoff 1.6d (run r30), the check gives the same counts.
-* The release run of releases 1.0 to 1.6 from one clean clone (run r31,
-  commit ac5e134) signed off every other level with the release bars and
-  matched every released digest, but fails in release 1.5's lane: its top
-  gives SIGNOFF FAIL with the release bars on the two rows, and its
-  hand-off's MANIFEST fails with it. Release 1.6's steps in the same lane
-  all pass.
+* The release runs of releases 1.0 to 1.6 from one clean clone (runs r31
+  and r32, commits ac5e134 and 6f6cfe1) signed off every other level with
+  the release bars and matched every released digest, but fail in release
+  1.5's lane: its top gives SIGNOFF FAIL with the release bars on the two
+  rows, and its hand-off's MANIFEST fails with it. Release 1.6's steps in
+  the same lane all pass.
 * The crossing of the register port's registers into the flag in ``shift``
   is listed with its reason, and the crossing check takes it unverified.
 * On a scratch copy of the RTL in which ``rp_rst_n`` also clears the flag,

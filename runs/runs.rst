@@ -86,11 +86,15 @@ r30_fix_signoff             e06f80c  slioch_cpr_fix    sign-off   +50.4  0.0    
 r30_fix_signoff, 1.5 again  e06f80c  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
 r31_release                 ac5e134  slioch_cpr_metal  sign-off   +50.4  0.0    +2.5    0     3,244
 r31_release                 ac5e134  slioch_cpr_fix    sign-off   +50.4  0.0    +2.5    0     3,245
+r32_release                 6f6cfe1  slioch_cpr_fix    sign-off   +50.4  0.0    +2.5    0     3,245
 =========================== ======== ================= ========== ====== ====== ======= ===== ==========
 
 Run r31 rebuilt and signed off every level of releases 1.0 to 1.6 from a
 clean clone of commit ac5e134; its rows above are the two tops that its
 lane adds to r24's, whose other levels gave r24's figures (r31).
+Run r32 did the same from a clean clone of commit 6f6cfe1, with release
+1.6's bench test of ``tdo`` under ``trst_n``; its row is the top whose
+bench changed, and every level gave the figures of runs/signoff.csv (r32).
 
 Runs r29 and r30 ran on the tree of commit e06f80c, from an empty build
 folder; the commits that record them change no input of the layouts or of
@@ -210,3 +214,6 @@ the top in r03 (target 0.10).
 * r31_release.rst: releases 1.0 to 1.6 from one clean clone of one commit
   with the release bars, release 1.5's lane failing on its ``tool:`` rows,
   and the steps after the lanes.
+* r32_release.rst: releases 1.0 to 1.6 from one clean clone with release
+  1.6's bench test of ``tdo`` under ``trst_n``, its gate-level runs and its
+  run on a faulty test access port.

@@ -21,7 +21,7 @@ earlier release carries: the partitions now take the top's `N_ANGLES` and
 `DIST_W`, a BIST start at the release of `rst_n` is either dropped or runs
 and passes, and the words driven just after a BIST run leave valid. It is
 a change order on release 1.5's routed top, with release 1.4's partition,
-and its top gives SIGNOFF PASS with the release bars (run r30).
+and its top gives SIGNOFF PASS with the release bars (runs r30 and r32).
 Release 1.5 adds a sticky slip flag (`STATUS[2]`) and revision 0x03 to
 release 1.4's top in metal alone, release 1.4 is release 1.3 with spare
 cells and a revision that metal alone can change, release 1.3 keeps
@@ -35,20 +35,21 @@ that release 1.5's did, and none of their scripts or patches leaves the
 build. `make signoff` still rebuilds every released layout, release 1.1's
 change order among them.
 
-One `make signoff RELEASE=1 THREADS=12` from a clean clone of commit ac5e134
-rebuilt releases 1.0 to 1.6 from synthesis in 1 h 37 min (run r31). It
-signed off ten of the eleven levels with the release bars, SIGNOFF PASS on
-each, release 1.6's top among them, with every own check, drop-in check,
-twelve-angle check, proof and hand-off of those releases passing, and
-every released layout digest matching. Release 1.5's top is not signed
+One `make signoff RELEASE=1 THREADS=12` from a clean clone of commit 6f6cfe1
+rebuilt releases 1.0 to 1.6 from synthesis in 3 h 9 min (run r32; run r31
+took 1 h 37 min on a faster machine). It signed off ten of the eleven
+levels with the release bars, SIGNOFF PASS on each, release 1.6's top
+among them with its bench's test of `tdo` under `trst_n` on the RTL and
+both netlists, with every own check, drop-in check, twelve-angle check,
+proof and hand-off of those releases passing, and every released layout
+digest matching. Release 1.5's top is not signed
 off: every check passes but the `[frozen]` goals of no cell added or
 removed. The check counts the three tie cells whose revision nets move as
 added and removed, though no cell of release 1.4 changed, so both goals
 stand as `tool:` rows in signoff/pending (runs r27 and r30), its sign-off
 gives SIGNOFF OPEN (FAIL with the release bars), and its hand-off's
-MANIFEST fails, so the run exits with a failure. The steps after the lanes
-ran by hand in the same clone, because `make signoff` stopped before them
-at that commit; it now runs them whatever the lanes give.
+MANIFEST fails, so the run exits with a failure after the steps that
+follow the lanes, which all pass.
 
 ## Targets and results
 
@@ -58,12 +59,12 @@ parasitics, worst over the modes func, shift and mbist. Figures come from the
 runs of the first row unless a cell names another, and runs r24 and r31
 rebuilt releases 1.0 to 1.4 to the same figures. Release 1.5's figures come
 from run r27 and release 1.6's from run r30, both in the working tree, and
-run r31 rebuilt both to the same. Power and IR rest on the SRAM's
+runs r31 and r32 rebuilt both to the same. Power and IR rest on the SRAM's
 typical-only view and are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.1 GHz) | Release 1.3 | Release 1.4 | Release 1.5 | Release 1.6 |
 |---|---|---|---|---|---|---|---|---|
-| Runs | | r08, r11, r24 | r14, r17, r24 | r16, r17, r24 | r19, r20, r21, r24 | r22, r23, r24 | r25, r26, r27 | r29, r30 |
+| Runs | | r08, r11, r24 | r14, r17, r24 | r16, r17, r24 | r19, r20, r21, r24 | r22, r23, r24 | r25, r26, r27 | r29, r30, r32 |
 | Core clock | 1.0 GHz, 1.1 GHz for release 1.2 | setup +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | +45.5 ps (partition), +68.9 ps (top), +45.5 ps flat | +29.3 ps (partition), +70.2 ps (top), +29.3 ps flat | +30.3 ps (partition), +51.3 ps (top), +30.3 ps flat | +30.3 ps (partition), +50.4 ps (top), +30.3 ps flat | +30.3 ps (partition, release 1.4's), +50.4 ps (top), +30.3 ps flat | +30.3 ps (partition, release 1.4's), +50.4 ps (top), +30.3 ps flat |
 | Hold | SS and FF | +9.2 ps (partition), +5.9 ps (top), +5.9 ps flat at FF | +9.2 ps, +6.0 ps, +6.0 ps flat at FF | +7.8 ps, +4.4 ps, +4.4 ps flat at FF | +9.8 ps, +2.6 ps, +2.6 ps flat at FF | +9.8 ps, +2.6 ps, +2.6 ps flat at FF | +9.8 ps, +2.5 ps, +2.5 ps flat at FF | +9.8 ps, +2.5 ps, +2.5 ps flat at FF |
 | Register port and test clocks | 100 MHz, 50 MHz, asynchronous | timed, crossings bounded and listed | the same | the same | the same | the same | the same; the flag's crossing in shift listed | the same; the flag's crossing in shift listed |
