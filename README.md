@@ -147,9 +147,9 @@ check, the twelve-angle check and the proof of its BIST controller's
 surviving mutant, each with its bad input, and its top's bench, with that
 bench's run on a test access port whose reset leaves `tdo` as it was,
 which must fail (doc/release_notes.rst section 1.3).
-`bash .ci/run` on a clean clone of commit c24d51a, with only `PATH` and an
-empty `HOME`, passed all 49 steps in 467 s, its lanes' steps taking 467,
-294 and 289 s.
+`bash .ci/run` on a clean clone of commit f8746aa, with only `PATH` and an
+empty `HOME`, passed all 50 steps in 720 s, its lanes' steps taking 718,
+681 and 638 s.
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
